@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+the faults below, each with its failing case. A second reading of the plan added
+rows S1 to S5. Every row names the test or run that covers it. The results of
+those tests and runs are in the README's target table and in runs/.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 27
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Test or run
+   * - R1
+     - Bank 0 gets updates to beads 4, 8, 12, 4 on consecutive cycles. The second
+       update to bead 4 reads the row before the first sum is written, and the
+       first contribution is lost.
+     - high
+     - The bank pipeline's edges are fixed (update t, read address t+1, read data
+       t+2, add t+3, write t+4). The add takes the newest matching sum from three
+       bead-tagged sources (the add register and two holding registers after the
+       write). A read and write of one row on one edge return old data, in the
+       macro model too.
+     - Top bench run ``test=repeats`` (gaps 1 to 4 in every bank), and the chain
+       workload checked against the model.
+   * - R2
+     - With a ready signal on registered links, a full partition input drops the
+       third term in flight, and its bead indices shift every later result onto
+       the wrong beads.
+     - high
+     - Position, force and table links use credits. The sender starts with none,
+       and the partition returns its four input credits only after its reset.
+     - Partition bench ``test=credits``, top bench ``test=credits`` and
+       ``test=resets``.
+   * - R3
+     - A drain requested right after the last term clears bead 0 before that
+       term's forces arrive, which then land in the next step.
+     - high
+     - ``term_ready`` falls when the request reaches the core. The drain starts
+       only when the unit is empty and clears through the bank pipeline. STATUS
+       has an idle bit.
+     - Top bench ``test=midtraffic``: drains at several offsets, checked against
+       exactly the terms accepted before ``term_ready`` fell.
+   * - R4
+     - A dihedral needs about 56 multiplies and an angle about 38, against 48 and
+       36 lane slots at 6 lanes, so the stated rate cannot be met on the lanes
+       alone.
+     - high
+     - The arithmetic specification lists every multiply with its lane and cycle.
+       The surplus runs on dedicated multipliers beside the arctangent and the
+       table.
+     - Top bench ``test=workload`` figures ``angles_per_kcycle`` and
+       ``dihedrals_per_kcycle`` against the locked goals.
+   * - R5
+     - Three lanes pass the normalized rate goal, and a 4-cycle lookup passes
+       every locked goal.
+     - high
+     - A locked goal holds ``bench_lanes`` to 4 to 8. A unit bench of the lookup
+       measures it at the unit's ports and fails above 3 cycles.
+     - Lookup unit bench (``FIGURE lookup_cycles``), run in CI, and the
+       ``bench_lanes`` goal.
+   * - R6
+     - At 8 lanes an integer angle interval gives 800 angles per 1,000 cycles
+       against 889.
+     - medium
+     - ``LANES`` is 4, 6 or 8. At 8 the angle schedule starts two angles every 9
+       cycles.
+     - Rate goals at the chosen ``LANES``.
+   * - R7
+     - Five-bead chains streamed molecule by molecule make plain round robin
+       change kind twice every 20 terms, and each change drains the schedule.
+     - medium
+     - Kind-aware dispatch.
+     - Top bench ``test=mixed`` (``FIGURE mixed_per_kcycle``), reported in the
+       README.
+   * - R8
+     - An energy read pair tears across the 32-bit port (off by 2^32).
+     - medium
+     - A low-word read copies all 48 bits into a snapshot, and the high word is
+       read from it.
+     - Top bench ``test=energy``: reads during the chain workload.
+   * - R9
+     - A table write during traffic pairs new and old knots, and a core reset
+       after the acknowledge loses a write that the host saw complete.
+     - medium
+     - Each partition writes both macros of an entry in one cycle. A commit runs
+       only while the unit is idle and is acknowledged after every partition's
+       ``tbl_done``.
+     - Top bench ``test=midtraffic`` and ``test=resets`` (a core reset in each
+       cycle of a commit).
+   * - R10
+     - With ``scan_en`` held at 1, OpenSTA passes no clock through the ICGs, so
+       the flow repairs no hold on gated scan flops that sign-off then times.
+     - medium
+     - The flow's SDC leaves ``scan_en`` free. Only the sign-off modes hold it.
+     - Sign-off hold in ``shift`` at the fast corner, and the scan shift
+       simulation through every chain.
+   * - R11
+     - The locked cell ceilings (56,000 and 36,000) are twice the estimates and
+       would pass a partition three times the estimate.
+     - medium
+     - No change. The figure is a ceiling that allows for synthesis settings.
+       The size is held by ``LANES`` and by the 52% utilization of the floorplan,
+       and every synthesis count is reported.
+     - First synthesis of each level, with its count in the runs table and the
+       README.
+   * - S1
+     - In sign-off ``shift`` the ICGs pass no clock, so scan paths to and from
+       gated registers are timed in no sign-off mode. A 20 ps hold miss between
+       a gated and an ungated scan flop would pass.
+     - high
+     - A timing run on the final layout with the shift clocks and ``scan_en``
+       free, at both corners and levels, failing on any scan-path violation and
+       any unclocked scan flop.
+     - Not built yet. The flow's shift SDC is in place; the run joins
+       ``make signoff`` with the first routed layout.
+   * - S2
+     - All partitions last ran angles. The window holds a dihedral, then an
+       angle. The dihedral is gathered with no partition of its kind free, the
+       angle keeps every partition from changing kind, and nothing moves.
+     - high
+     - A term leaves the window only with a credit reserved in a partition that
+       already runs its kind. When the oldest term has no such partition, one
+       partition stops taking terms and changes kind once empty.
+     - Top bench ``test=directed`` (dihedral then angles after an angle batch).
+   * - S3
+     - A pause in the term stream empties the streamer, ``pos_ready`` rises, and
+       the next step's positions are written in mid-batch.
+     - high
+     - ``pos_ready`` is low from the first accepted term until the following
+       drain completes.
+     - Top bench ``test=directed`` (30-cycle pause with ``pos_valid`` held).
+   * - S4
+     - A register-port reset alone leaves a table commit waiting behind a stalled
+       drain. A later status read raises the request again and receives the old
+       commit's acknowledge, and the stale commit is performed.
+     - medium
+     - The core copies address and data on arrival from held registers, cancels
+       a waiting request when its synchronized request falls, and the front end
+       raises no request until the old acknowledge has fallen.
+     - Top bench ``test=directed``.
+   * - S5
+     - A core reset between the four words of a table entry clears the staged
+       words, and the last word commits a corrupt entry.
+     - medium
+     - The four words are held in the register domain and acknowledged there.
+       ``TBL_COMMIT`` sends the whole entry as one request, repeated in full
+       after a core reset.
+     - Top bench ``test=directed``.

@@ -1,0 +1,260 @@
+Bonded-term unit: specification
+===============================
+
+The bonded-term unit (BTU) is the angle and dihedral force engine that sits beside
+the nonbonded pipelines of a coarse-grained molecular-dynamics accelerator. The
+chip carries 16 of them. A term streamer at the top gathers bead positions, four
+identical term partitions compute each term's energy and bead forces from
+tabulated potentials, and the top accumulates the forces per bead and the
+energies per term type. A 288-bit segment of the chip's ring passes through the
+block on its own clock. The block is closed on ASAP7 at 1.0 GHz (SS, 0.63 V,
+100 C) with OpenROAD-flow-scripts and our own Tcl hooks.
+
+What the host sees at the ports and registers is in the interface note, and the
+arithmetic of one term in the arithmetic note. This note covers the structure:
+levels, clocks, data flow, memories, floorplan and timing budgets.
+
+Levels
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Module
+     - Instances
+     - Sign-off configuration
+   * - top
+     - ``btu``
+     - 1
+     - signoff/btu.toml
+   * - partition
+     - ``btu_part``
+     - ``u_part0`` to ``u_part3``
+     - signoff/btu_part.toml
+
+The partition is hardened once and placed four times from one GDS. The east
+partitions are mirrored (MY). The sizing parameter is ``LANES`` in ``btu_pkg``
+(4, 6 or 8).
+
+Clocks, resets and modes
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - ``func`` period
+     - ``shift`` period
+     - Clocks
+   * - ``clk_core``
+     - 1.000 ns
+     - 10 ns
+     - streamer, position cache, partitions, scatter, accumulators, energies, drain
+   * - ``clk_ring``
+     - 0.909 ns
+     - 10 ns
+     - the two 288-bit ring stages
+   * - ``clk_reg``
+     - 10 ns
+     - 10 ns
+     - register-port front end
+
+- The three clocks are asynchronous. Every crossing goes through ``btu_sync`` or
+  is held data qualified by a synchronized signal. The only crossings are the
+  register port's request and acknowledge with their held fields, and the two
+  resets.
+- ASAP7 scan flops have no asynchronous reset, so every flop that needs a reset
+  has a synchronous one. ``rst_core_n`` and ``rst_reg_n`` are synchronized into
+  their own domains by two flops. Each partition takes its reset from its own top
+  register. The ring stages carry data only and have no reset.
+- ``shift`` holds ``scan_en`` high and runs every clock at 10 ns. Every clock gate
+  is then open through its test enable. Chains never mix clock domains, and the
+  partitions' chains come to top ports unchanged.
+- The flow's SDC leaves ``scan_en`` free, so that shift paths through gated
+  registers are timed and repaired. Only the sign-off modes hold it by case
+  analysis, because OpenSTA passes no clock edge through an ICG whose test enable
+  is held at 1.
+- Clock gates (``btu_icg``) serve groups of registers with a common enable: the
+  partition engine (stalled as a whole when its output is full), idle lanes, the
+  energy sums, table write staging and the accumulator pipelines.
+
+Top data flow
+-------------
+
+- Terms enter a skid buffer and a four-entry issue window. A bead's position bank
+  is ``bead[1:0]`` and its row ``bead[9:2]``, so the beads of a chain angle
+  (i, i+1, i+2) or dihedral (i to i+3) never share a bank.
+- Each cycle the streamer issues the oldest window term whose beads use distinct
+  banks and whose kind has a partition with a free credit that already runs that
+  kind. The credit is reserved at issue, so a gathered term never waits for a
+  partition. A term whose beads share a bank is held back while later terms
+  pass. Its beads are then gathered over two or more cycles.
+- Dispatch is kind-aware round robin. A partition changes kind only when every
+  result it owes has returned. It changes when no term of its current kind waits
+  in the window, or when the oldest window term has no partition of its kind, in
+  which case one partition stops taking terms until it is empty and then
+  changes. A per-partition FIFO of 16 entries keeps each term's bead indices,
+  kind and type, since each partition returns results in order.
+- The scatter splits each result into three or four per-bead updates and queues
+  them by bank (``bead[1:0]``). Within a bank, ``bead[9]`` selects the macro and
+  ``bead[8:2]`` the row. Each bank starts one read-add-write per cycle. An update
+  is registered at edge t, the macro samples its read address at t+1, the read
+  data is registered at t+2, the add at t+3, and the macro writes the row at t+4.
+  An update to the same bead that entered 1, 2 or 3 cycles later reads the old
+  row, so its add takes the newest matching sum from three bead-tagged sources
+  (the add register and two holding registers after the write). Accumulation is
+  modulo 2^21 per component, so the result does not depend on the order.
+- Each result's energy is added to its type's 48-bit sum (16 sums in flops).
+- Positions load one bead per cycle, only between batches. A batch opens with
+  its first accepted term and closes when the following drain completes.
+- A drain is started by a register write. ``term_ready`` falls when the request
+  reaches the core, and the drain starts when the window, the FIFOs, the
+  partitions, the scatter queues and the bank pipelines are empty. It streams
+  beads 0 to 1023 and clears each through the bank pipeline.
+- A table commit carries a whole 128-bit entry, collected in the register domain.
+  The core performs it only while the unit is idle, as two beats to all four
+  partitions, and acknowledges it after every partition's ``tbl_done``.
+- The ring passes ``ring_in`` to ``ring_out`` through exactly two flop stages on
+  ``clk_ring``, with no enable, reset or clock gate.
+
+Partition data flow
+-------------------
+
+- A four-entry input buffer holds the terms that the top has sent.
+- Differences are taken modulo 2^21 (minimum image) and scaled into 18-bit lane
+  operands.
+- ``LANES`` signed 18x18 multipliers, each pipelined in three stages, run a
+  static modulo schedule. An angle starts every 36/``LANES`` cycles and a
+  dihedral every 48/``LANES`` cycles. At 8 lanes the angle schedule starts two
+  angles every 9 cycles. Multiplies beyond the lane budget run on a few dedicated
+  multipliers. The arithmetic note lists every multiply with its lane and cycle.
+- An angle gives cos theta through a reciprocal square root. A dihedral gives phi
+  through a pipelined shift-add arctangent on its own adders.
+- The interval index ``{type, interval}`` reaches the registered 128-bit
+  coefficients exactly three cycles later. Hermite interpolation gives the energy
+  and the derivative, which is projected onto three or four bead forces.
+- The engine runs on a gated clock. The shell stops it as a whole when its
+  output buffer could not take the next result, so the schedule itself never
+  stalls.
+- A change of kind drains the schedule. Kind-aware dispatch keeps changes rare.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Use
+     - Kit macro
+     - Count
+     - Wrapper
+   * - partition
+     - term tables, 4 banks, each a pair
+     - ``fakeram_256x64``
+     - 8 per partition, 32 in all
+     - ``btu_sram_sp256x64``
+   * - top
+     - position cache, 4 banks
+     - ``fakeram_256x64``
+     - 4
+     - ``btu_sram_sp256x64``
+   * - top
+     - force accumulators, 4 banks of 2
+     - ``fakeregfile_128x64``
+     - 8
+     - ``btu_sram_rf128x64``
+
+That is 44 macros, all of shapes that the new memory release lists. The release
+withdraws ``fakeram_256x128``, so each table bank is a pair of 256x64 macros read
+at the same row in the same cycle. The kit's ``fakeregfile_128x64`` model has the
+wrong ports, so we keep our own simulation models of both macros with the LEF's
+pins. For static IR drop each instance is taken at 1.6 mW (256x64) and 2.0 mW
+(128x64), as the limits state.
+
+Partition interface
+-------------------
+
+Each of the four partitions (``btu_part``, instances ``u_part0`` to ``u_part3``)
+is hardened once. Every port is registered next to its pin on both sides of the
+boundary, so each link is one flop-to-flop path. A ready signal would then arrive
+two cycles late, so the links use credits instead.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Direction
+     - Description
+   * - ``clk_core``
+     - in
+     - core clock
+   * - ``rst_core_n``
+     - in
+     - synchronous reset, active low, from a register at the top
+   * - ``scan_en``, ``scan_in[3:0]``, ``scan_out[3:0]``
+     - in, in, out
+     - four scan chains, stitched by the flow
+   * - ``plink_valid``
+     - in
+     - a gathered term
+   * - ``plink_kind``
+     - in
+     - 0 angle, 1 dihedral
+   * - ``plink_type[3:0]``
+     - in
+     - term type
+   * - ``plink_pos[255:0]``
+     - in
+     - bead k's position in bits 64k+63 to 64k, ``{1'b0, z, y, x}``; bead 3 is zero for an angle
+   * - ``plink_credit``
+     - out
+     - one pulse for each freed slot of the four-entry input buffer
+   * - ``flink_valid``
+     - out
+     - a result
+   * - ``flink_frc[255:0]``
+     - out
+     - the force on bead k in bits 64k+63 to 64k, ``{1'b0, fz, fy, fx}``; bead 3 is zero for an angle
+   * - ``flink_energy[31:0]``
+     - out
+     - the term's energy, two's complement
+   * - ``flink_credit``
+     - in
+     - one pulse for each freed slot of the top's four-entry result buffer for this partition
+   * - ``tbl_valid``
+     - in
+     - a table write beat
+   * - ``tbl_addr[10:0]``
+     - in
+     - ``{type[3:0], interval[5:0], half}``
+   * - ``tbl_data[63:0]``
+     - in
+     - half 0: ``{derivative, potential}`` at the lower knot; half 1: the same at the upper knot
+   * - ``tbl_done``
+     - out
+     - one pulse when both macros of the entry have been written
+
+Credits. The sender starts with no credit and may send one beat per credit it
+holds. The receiver pulses its credit output once for each slot it frees. After
+its reset ends the partition pulses ``plink_credit`` four times, once a cycle, and
+the top likewise pulses each ``flink_credit`` four times after its own reset.
+
+Results. A partition returns its results in the order in which it received the
+terms, so the top keeps each term's bead indices in a FIFO per partition.
+
+Kind. ``plink_kind`` may change only when the partition holds no term: the top
+changes a partition's kind only after every result of the old kind has returned.
+
+Table writes. The top sends half 0 and then half 1 of an entry, in consecutive or
+separate cycles, only while the partition holds no term. The partition stages
+half 0, writes both macros of the pair in one cycle after half 1 arrives, and then
+pulses ``tbl_done``. An entry ``{type, interval}`` lives in bank ``type[3:2]`` at row
+``{type[1:0], interval}``. The low macro of the bank's pair holds half 0 and the
+high macro half 1.
+
+Lookup. The registered interval index ``{type, interval}`` reaches the registered
+128-bit coefficients exactly three cycles later: the bank address is registered
+at the first edge, the macros sample it at the second, and the coefficient
+register captures both macros' outputs at the third.

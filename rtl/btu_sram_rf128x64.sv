@@ -1,0 +1,25 @@
+// Two-port 128x64 register file: the release's fakeregfile_128x64 macro.
+module btu_sram_rf128x64 (
+  input  logic        clk,
+  input  logic        ren,
+  input  logic [6:0]  raddr,
+  output logic [63:0] rdata,
+  input  logic        wen,
+  input  logic [6:0]  waddr,
+  input  logic [63:0] wdata
+);
+
+  // Both ports run on the core clock. The write mask is not used: every write is a whole row.
+  fakeregfile_128x64 u_macro (
+    .rclk      (clk),
+    .ren_in    (ren),
+    .raddr_in  (raddr),
+    .rdata_out (rdata),
+    .wclk      (clk),
+    .wen_in    (wen),
+    .waddr_in  (waddr),
+    .wdata_in  (wdata),
+    .wmask_in  ({64{1'b1}})
+  );
+
+endmodule
