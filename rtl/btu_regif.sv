@@ -1,0 +1,122 @@
+// Register port front end on clk_reg, with the request crossing to the core domain.
+module btu_regif
+  import btu_pkg::*;
+(
+  input  logic         clk,               // clk_reg
+  input  logic         rst_n,             // synchronous, register domain
+
+  input  logic         reg_req,
+  input  logic         reg_we,
+  input  logic [15:0]  reg_addr,
+  input  logic [31:0]  reg_wdata,
+  output logic         reg_ack,
+  output logic [31:0]  reg_rdata,
+
+  // core-domain access, four-phase across the clocks
+  output logic         xreq,              // level, register output
+  input  logic         xack,              // level from the core, not synchronized
+  output logic         xreq_we,           // held while xreq is high
+  output logic [15:0]  xreq_addr,
+  output logic [31:0]  xreq_wdata,
+  output logic [127:0] xreq_entry,        // TBL_DATA0 to TBL_DATA3, held while xreq is high
+  input  logic [31:0]  xack_rdata         // held by the core while xack is high
+);
+
+  // ADDRESS DECODE
+  logic table_word;
+  logic core_access;
+
+  assign table_word = reg_addr[15:2] == REG_TBL_DATA0[15:2];
+  assign core_access = reg_addr == REG_STATUS
+                    || reg_addr == REG_CONTROL
+                    || reg_addr == REG_TBL_COMMIT
+                    || reg_addr[15:5] == REG_ENERGY_BASE[15:5];
+
+  // ACKNOWLEDGE CROSSING
+  logic xack_sync;
+
+  btu_sync u_xack_sync (
+    .clk      (clk),
+    .async_in (xack),
+    .sync_out (xack_sync)
+  );
+
+  // HANDSHAKE
+  logic accept;                           // access sampled, not yet performed or sent
+  logic answer;                           // register-domain access performed
+  logic idle;
+  logic start;
+  logic perform;
+  logic raise;
+  logic answered;
+  logic release_ack;
+
+  assign idle = !(accept || answer || xreq || reg_ack);
+  assign start = idle && reg_req;
+  assign perform = accept && !core_access;
+
+  // A new request waits for the acknowledge of the previous one to fall, so it can never take an old acknowledge.
+  assign raise = accept && core_access && !xack_sync;
+  assign answered = xreq && xack_sync;
+  assign release_ack = reg_ack && !reg_req;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      accept <= 1'b0;
+      answer <= 1'b0;
+      xreq <= 1'b0;
+      reg_ack <= 1'b0;
+    end else begin
+      accept <= start || (accept && !perform && !raise);
+      answer <= perform;
+      xreq <= raise || (xreq && !answered);
+      reg_ack <= answer || answered || (reg_ack && !release_ack);
+    end
+  end
+
+  // TABLE ENTRY STAGING
+  logic [31:0] table_data [4];
+
+  always_ff @(posedge clk) begin
+    for (int word = 0; word < 4; word++) begin
+      if (!rst_n) begin
+        table_data[word] <= '0;
+      end else if (perform && reg_we && table_word && reg_addr[1:0] == word[1:0]) begin
+        table_data[word] <= reg_wdata;
+      end
+    end
+  end
+
+  // READ DATA
+  logic [31:0] local_rdata;
+
+  always_comb begin
+    local_rdata = '0;
+    if (reg_addr == REG_ID) begin
+      local_rdata = {16'h4254, ID_VERSION, 8'(LANES)};
+    end else if (table_word) begin
+      local_rdata = table_data[reg_addr[1:0]];
+    end
+  end
+
+  // The core's read data is held while xack is high, so it is taken on the edge that sees the synchronized acknowledge.
+  always_ff @(posedge clk) begin
+    if (answered) begin
+      reg_rdata <= xack_rdata;
+    end else if (perform) begin
+      reg_rdata <= local_rdata;
+    end
+  end
+
+  // HELD REQUEST
+  // No reset: these change only when a request is raised, so a core still copying an old request never sees them move.
+  always_ff @(posedge clk) begin
+    if (raise) begin
+      xreq_we <= reg_we;
+      xreq_addr <= reg_addr;
+      xreq_wdata <= reg_wdata;
+      xreq_entry <= {table_data[3], table_data[2], table_data[1], table_data[0]};
+    end
+  end
+
+endmodule
