@@ -9,7 +9,7 @@ starts a drain that returns the accumulated forces, and reads the energies. Tabl
 and energies are reached through a register port on a clock of its own.
 
 This note gives everything that is visible at the ports and registers. The
-arithmetic of one term, bit for bit, is in the arithmetic section at the end.
+arithmetic of one term, bit for bit, is in the arithmetic note.
 
 Clocks and resets
 -----------------
@@ -92,7 +92,7 @@ A descriptor is accepted on a rising edge of ``clk_core`` where ``term_valid`` a
 
 A term may name the same bead twice. Its beads are then gathered over more than
 one cycle, like any beads that share a bank, and its geometry is degenerate (the
-arithmetic section gives the result).
+arithmetic note gives the result).
 
 ``term_ready`` is low while the core domain is in reset, during the accumulator
 clear that follows a core reset (128 cycles), from the arrival of a drain request
@@ -195,8 +195,11 @@ Register port
 The port is a four-phase handshake on ``clk_reg``. The host raises ``reg_req`` with
 the access. The unit raises ``reg_ack`` once the access is done, the host lowers
 ``reg_req``, and the unit lowers ``reg_ack``. The host raises the next request only
-after it has seen ``reg_ack`` low. ``reg_ack`` stays low while ``rst_reg_n`` is
-asserted and until the register front end has left reset.
+after it has seen ``reg_ack`` low. Because ``rst_reg_n`` passes two synchronizer
+flops, ``reg_ack`` falls at most three ``clk_reg`` edges after ``rst_reg_n`` is
+asserted, and stays low until the register front end has left reset. Likewise
+``term_ready``, ``pos_ready`` and ``frc_valid`` are low from the fourth
+``clk_core`` edge after ``rst_core_n`` is asserted.
 
 Register map
 ~~~~~~~~~~~~
@@ -293,7 +296,7 @@ Table entry format
      - ``TBL_DATA3``
      - derivative at the upper knot
 
-The formats of the potential and derivative are in the arithmetic section. Reset
+The formats of the potential and derivative are in the arithmetic note. Reset
 never clears the tables.
 
 Ring pass-through
@@ -350,15 +353,21 @@ Resets
      - Minimum length
      - What it does
    * - ``rst_core_n``
-     - 16 ``clk_core`` cycles
+     - 16 ``clk_core`` cycles or 3 ``clk_reg`` cycles, whichever is longer
      - clears the core domain: streamer, dispatch, partitions' control, scatter,
        accumulator pipelines, energy sums, drain and the core side of the register
        crossing; then clears the accumulators (128 cycles) before ``term_ready`` and
        ``pos_ready`` rise
    * - ``rst_reg_n``
-     - 8 ``clk_reg`` cycles
+     - 8 ``clk_reg`` cycles or 5 ``clk_core`` cycles, whichever is longer
      - clears the register front end and ``TBL_DATA0`` to ``TBL_DATA3``; an access
        in progress is dropped without an acknowledge
+
+The minimum lengths cover both clocks because each side of the register crossing
+must see the other side's handshake settle. A core reset must outlast the front
+end's reaction to an acknowledge raised just before it (two synchronizer stages of
+``clk_reg`` and the core's own stages), and a register-port reset must outlast the
+core's withdrawal of an old acknowledge.
 
 Reset never clears the position cache or the tables. ``ID`` and ``TBL_DATA``
 accesses need only the register domain, and are acknowledged while the core
@@ -372,7 +381,8 @@ staged words, which the core reset does not touch), and only then acknowledged.
 If ``rst_reg_n`` acts while a core-domain access is pending, the core sees the
 synchronized request fall. A request that is still waiting (a table commit behind
 a busy unit) is cancelled and has no effect. A request already being performed
-finishes within 16 ``clk_core`` cycles. The register front end raises no new
+finishes in a bounded time (two beats and the partitions' table write, under
+16 ``clk_core`` cycles). The register front end raises no new
 request until the core has answered the old one, so a later access never takes an
 old acknowledge. The core copies the access's address and data on arrival, from
 registers in the register domain that are held while the request is high.

@@ -609,6 +609,18 @@ module btu_tb;
   endtask
 
   // RESETS
+  // Minimum reset lengths
+  // Each minimum covers the other clock too (interface note, Resets), so it is counted in both.
+  function automatic int core_reset_min();
+    int cycles = $rtoi($ceil(3.0 * reg_period / core_period));
+    return cycles > CORE_RESET_CYCLES ? cycles : CORE_RESET_CYCLES;
+  endfunction
+
+  function automatic int reg_reset_min();
+    int cycles = $rtoi($ceil(5.0 * core_period / reg_period));
+    return cycles > REG_RESET_CYCLES ? cycles : REG_RESET_CYCLES;
+  endfunction
+
   task automatic core_reset(input real offset_ns, input int cycles);
     #(offset_ns);
     rst_core_n = 1'b0;
@@ -641,8 +653,8 @@ module btu_tb;
 
   task automatic both_resets(input real core_offset, input real reg_offset);
     fork
-      core_reset(core_offset, CORE_RESET_CYCLES);
-      reg_reset(reg_offset, REG_RESET_CYCLES);
+      core_reset(core_offset, core_reset_min());
+      reg_reset(reg_offset, reg_reset_min());
     join
   endtask
 
@@ -1179,7 +1191,7 @@ module btu_tb;
     // The same at the minimum length
     send_group(0);
     wait_core(200);
-    core_reset(0.6, CORE_RESET_CYCLES);
+    core_reset(0.6, core_reset_min());
     wait_sent(40000);
     drain();
 
@@ -1192,7 +1204,7 @@ module btu_tb;
     frc_policy = FRC_RANDOM;
     frc_percent = 20;
     wait_core(200);
-    core_reset(0.7, CORE_RESET_CYCLES);
+    core_reset(0.7, core_reset_min());
     frc_policy = FRC_ALWAYS;
     wait_ready(400);
     check_status(32'h1, "after a reset that cut a drain");
@@ -1202,7 +1214,7 @@ module btu_tb;
     foreach (position_set[1][i])
       position_queue.push_back(position_set[1][i]);
     wait_core(20);
-    core_reset(0.2, CORE_RESET_CYCLES);
+    core_reset(0.2, core_reset_min());
     wait_positions(4000);
     send_group(1);
     wait_sent(40000);
@@ -1220,7 +1232,7 @@ module btu_tb;
         wait_core(100);
         fork
           reg_access(0, REG_STATUS, 32'd0, word, acknowledged);
-          reg_reset(2.5 * reg_period + 0.3, REG_RESET_CYCLES);
+          reg_reset(2.5 * reg_period + 0.3, reg_reset_min());
         join
         if (acknowledged)
           fail("a STATUS read that crosses two synchronizers finished before a reset 2.5 clk_reg cycles later");
@@ -1263,9 +1275,9 @@ module btu_tb;
     wait (reg_req);
     fork
       if (kind != 1)
-        core_reset(offset, CORE_RESET_CYCLES);
+        core_reset(offset, core_reset_min());
       if (kind != 0)
-        reg_reset(offset, REG_RESET_CYCLES);
+        reg_reset(offset, reg_reset_min());
     join
   endtask
 
@@ -1398,7 +1410,7 @@ module btu_tb;
     stage_entry(entry_data(1, cancelled));
     fork
       reg_access(1, REG_TBL_COMMIT, 32'(cancelled), word, acknowledged);
-      reg_reset(20 * reg_period + 0.2, REG_RESET_CYCLES);
+      reg_reset(20 * reg_period + 0.2, reg_reset_min());
     join
     if (acknowledged)
       fail("a commit waiting behind a drain was acknowledged");
@@ -1416,7 +1428,7 @@ module btu_tb;
       logic [127:0] entry = entry_data(2, rebuilt);
       for (int k = 0; k < 3; k++)
         reg_write(REG_TBL_DATA0 + 16'(k), entry[32 * k +: 32]);
-      core_reset(0.3, CORE_RESET_CYCLES);
+      core_reset(0.3, core_reset_min());
       reg_write(REG_TBL_DATA0 + 16'd3, entry[127:96]);
       for (int k = 0; k < 4; k++) begin
         reg_read(REG_TBL_DATA0 + 16'(k), word);
