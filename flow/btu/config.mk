@@ -1,0 +1,76 @@
+export REPO_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+export PART_VIEWS = $(REPO_DIR)/build/flow_part/views
+
+export PLATFORM = asap7
+export DESIGN_NAME = btu
+export DESIGN_NICKNAME = btu
+
+# SOURCES
+# btu_part comes from its placed views. Synthesis reads its fixed port list in place of its RTL and takes it as a
+# black box, because slang mishandles the generate blocks of a black-boxed module.
+export TOP_RTL = $(REPO_DIR)/rtl/btu_pkg.sv $(filter-out $(REPO_DIR)/rtl/btu_pkg.sv $(REPO_DIR)/rtl/btu_part% \
+	$(REPO_DIR)/rtl/btu_core_%,$(wildcard $(REPO_DIR)/rtl/*.sv)) $(REPO_DIR)/rtl/stubs/btu_part.sv
+export VERILOG_FILES ?= $(TOP_RTL)
+export SDC_FILE = $(REPO_DIR)/sdc/btu_flow.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef $(PLATFORM_DIR)/lef/fakeregfile_128x64.lef \
+	$(PART_VIEWS)/btu_part.lef
+export MACRO_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib $(PLATFORM_DIR)/lib/NLDM/fakeregfile_128x64.lib
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(PART_VIEWS)/btu_part_slow.lib
+
+# SYNTHESIS
+# As for the partition: LVT first, slang with every array as registers, no adder map, ABC only once.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SLANG_ARGS = --no-implicit-memories
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PART_VIEWS)/btu_part_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PART_VIEWS)/btu_part_fast.lib
+
+# FLOORPLAN
+# The outline follows from the partition's (constraints note, Floorplan): two partitions and the channel high,
+# two partitions and the spine wide, inside a 2.16 um core inset.
+export SPINE_WIDTH = 79.92
+export PART_CHANNEL = 6.48
+PART_OUTLINE := $(shell sed -n 's/^export DIE_AREA = 0 0 //p' $(REPO_DIR)/flow/btu_part/config.mk)
+TOP_WIDTH := $(shell echo $(PART_OUTLINE) | awk '{printf "%.2f", 2 * $$1 + $(SPINE_WIDTH) + 4.32}')
+TOP_HEIGHT := $(shell echo $(PART_OUTLINE) | awk '{printf "%.2f", 2 * $$2 + $(PART_CHANNEL) + 4.32}')
+export DIE_AREA = 0 0 $(TOP_WIDTH) $(TOP_HEIGHT)
+export CORE_AREA = 2.16 2.16 $(shell awk 'BEGIN {printf "%.2f %.2f", $(TOP_WIDTH) - 2.16, $(TOP_HEIGHT) - 2.16}')
+export POST_FLOORPLAN_TCL = $(REPO_DIR)/flow/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(REPO_DIR)/flow/scripts/top_macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(REPO_DIR)/flow/scripts/top_pdn.tcl
+
+# ROUTING LAYERS
+# M8 and M9 carry only the supply mesh.
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M7
+
+# PLACEMENT
+export PLACE_DENSITY = 0.60
+export PRE_IO_PLACEMENT_TCL = $(REPO_DIR)/flow/scripts/top_pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+export POST_GLOBAL_PLACE_TCL = $(REPO_DIR)/flow/scripts/scan_stitch.tcl
+export SCAN_CHAINS = clk_core:5 clk_ring:2 clk_reg:1
+export SCAN_PORT_FIRST = 16
+
+# REPAIR
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+
+# FINISHING
+export GDS_ALLOW_EMPTY = fake.*

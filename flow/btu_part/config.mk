@@ -1,0 +1,74 @@
+export REPO_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
+
+export PLATFORM = asap7
+export DESIGN_NAME = btu_part
+export DESIGN_NICKNAME = btu_part
+
+# SOURCES
+# The partition's own files, as its design file lists them.
+export PART_RTL = $(REPO_DIR)/rtl/btu_pkg.sv $(sort $(wildcard $(REPO_DIR)/rtl/btu_part*.sv $(REPO_DIR)/rtl/btu_core_*.sv)) \
+	$(REPO_DIR)/rtl/btu_sram_sp256x64.sv $(REPO_DIR)/rtl/btu_icg.sv
+export VERILOG_FILES ?= $(PART_RTL)
+export SDC_FILE = $(REPO_DIR)/sdc/btu_part_flow.sdc
+export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+# SYNTHESIS
+# LVT comes first, so flops and clock buffers are LVT. DONT_USE_CELLS is given on make's command line, since the
+# platform sets it after this file.
+export ASAP7_USE_VT = LVT RVT SLVT
+export CORNER = WC
+# slang reads the package imports in module headers. Every array in the RTL is a set of registers (the buffers
+# clock each entry through its own gate), which Yosys would otherwise take for a memory and leave unmapped.
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SLANG_ARGS = --no-implicit-memories
+# The partition is flattened. Keeping every module cost 29% more cells (no constants or unused bits cross a
+# module boundary), and keeping only the large ones 15% (runs/part_flat.rst).
+export SYNTH_HIERARCHICAL = 0
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+export ABC_CLOCK_PERIOD_IN_PS = 1000
+
+# CORNERS
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+# The typical corner serves only the top's power and its timing view.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+
+# FLOORPLAN
+# The outline is derived in the constraints note (Floorplan). Both sides are whole multiples of 2.16 um, which
+# holds rows, sites and the M4 and M5 tracks on the same grid in R0 and MY.
+# The core is inset by 2.16 um on every side.
+export DIE_AREA = 0 0 194.40 177.12
+export CORE_AREA = 2.16 2.16 192.24 174.96
+export POST_FLOORPLAN_TCL = $(REPO_DIR)/flow/scripts/scan_swap.tcl
+export MACRO_PLACEMENT_TCL = $(REPO_DIR)/flow/scripts/part_macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = $(REPO_DIR)/flow/scripts/part_pdn.tcl
+
+# ROUTING LAYERS
+export MIN_ROUTING_LAYER = M2
+export MIN_CLK_ROUTING_LAYER = M4
+export MAX_ROUTING_LAYER = M5
+
+# PLACEMENT
+export PLACE_DENSITY = 0.62
+export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
+export PRE_IO_PLACEMENT_TCL = $(REPO_DIR)/flow/scripts/part_pins.tcl
+export IO_PLACER_H = M4
+export IO_PLACER_V = M5
+export POST_GLOBAL_PLACE_TCL = $(REPO_DIR)/flow/scripts/scan_stitch.tcl
+export SCAN_CHAINS = clk_core:4
+export SCAN_PORT_FIRST = 0
+
+# REPAIR
+export HOLD_SLACK_MARGIN = 20
+export SETUP_SLACK_MARGIN = 0
+export TNS_END_PERCENT = 100
+export SKIP_REPORT_METRICS = 0
+
+# FINISHING
+export GDS_ALLOW_EMPTY = fake.*

@@ -1,0 +1,154 @@
+FLOW_HOME ?= /opt/orfs/flow
+FLOW_CORES ?= 4
+
+# The platform assigns DONT_USE_CELLS after the design's config, so the list goes on ORFS's command line.
+# DFFHQx4 has no scan twin.
+FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
+
+PART_WORK := $(abspath build/flow_part)
+PART_RESULTS := $(PART_WORK)/results/asap7/btu_part/base
+PART_STAMPS := $(PART_WORK)/stamps
+PART_VIEWS := $(PART_WORK)/views
+PART_NETLIST := $(PART_RESULTS)/1_2_yosys.v
+PART_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/btu_part/config.mk) WORK_HOME=$(PART_WORK) \
+	NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+TOP_WORK := $(abspath build/flow_top)
+TOP_RESULTS := $(TOP_WORK)/results/asap7/btu/base
+TOP_STAMPS := $(TOP_WORK)/stamps
+TOP_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
+TOP_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/btu/config.mk) WORK_HOME=$(TOP_WORK) \
+	NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
+
+RTL_FILES := $(sort $(wildcard rtl/*.sv))
+TOP_RTL_FILES := $(filter-out rtl/btu_part% rtl/btu_core_%,$(RTL_FILES)) rtl/stubs/btu_part.sv
+PART_RTL_FILES := rtl/btu_pkg.sv $(sort $(wildcard rtl/btu_part*.sv rtl/btu_core_*.sv)) rtl/btu_sram_sp256x64.sv \
+	rtl/btu_icg.sv
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the digest of its inputs changes, so a stage reruns on a change of content and
+# not on a touch or a fresh checkout. The synthesis stamps read only the settings that synthesis uses, so that a
+# new outline does not synthesize again.
+SYNTH_SETTINGS := ^export (REPO_DIR|PART_VIEWS|VERILOG_FILES|SDC_FILE|ADDITIONAL_L|MACRO_LIBS|SYNTH_|ASAP7_USE_VT|CORNER |ADDER_MAP_FILE|ABC_)
+
+define write_stamp
+	@mkdir -p $(dir $@)
+	@sha256sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+define write_synth_stamp
+	@mkdir -p $(dir $@)
+	@{ sha256sum $(filter-out FORCE %.mk,$^); grep -E '$(SYNTH_SETTINGS)' $(filter %.mk,$^); } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# Later stages call ORFS's do- targets, which run the steps without tracing timestamps back to the RTL. The
+# stamps above decide what is stale.
+
+# PARTITION
+$(PART_STAMPS)/synth.inputs: $(PART_RTL_FILES) flow/btu_part/config.mk sdc/btu_part_flow.sdc FORCE
+	$(write_synth_stamp)
+
+$(PART_STAMPS)/floorplan.inputs: $(PART_STAMPS)/synth.done flow/btu_part/config.mk flow/scripts/scan_swap.tcl \
+		flow/scripts/part_macros.tcl flow/scripts/part_pdn.tcl FORCE
+	$(write_stamp)
+
+$(PART_STAMPS)/place.inputs: $(PART_STAMPS)/floorplan.done flow/btu_part/config.mk flow/scripts/part_pins.tcl \
+		flow/scripts/scan_stitch.tcl FORCE
+	$(write_stamp)
+
+$(PART_STAMPS)/synth.done: $(PART_STAMPS)/synth.inputs
+	$(PART_FLOW) clean_synth
+	$(PART_FLOW) synth
+	sha256sum $(PART_RESULTS)/1_synth.odb > $@
+
+$(PART_STAMPS)/floorplan.done: $(PART_STAMPS)/floorplan.inputs
+	$(PART_FLOW) clean_floorplan
+	$(PART_FLOW) do-floorplan
+	sha256sum $(PART_RESULTS)/2_floorplan.odb > $@
+
+$(PART_STAMPS)/place.done: $(PART_STAMPS)/place.inputs
+	$(PART_FLOW) clean_place
+	$(PART_FLOW) do-place
+	sha256sum $(PART_RESULTS)/3_place.odb > $@
+
+# The top reads the partition through an abstract LEF and Liberty written from the placed partition, one
+# corner a session (write_views.tcl).
+PART_VIEW_FILES := $(PART_VIEWS)/btu_part.lef $(foreach corner,slow fast typical,$(PART_VIEWS)/btu_part_$(corner).lib)
+
+$(PART_VIEW_FILES) &: $(PART_STAMPS)/place.done flow/scripts/write_views.tcl sdc/btu_part_flow.sdc
+	@mkdir -p $(PART_VIEWS)
+	$(PART_FLOW) vars
+	for corner in slow fast typical; do \
+		FLOW_HOME=$(FLOW_HOME) VIEW_VARS=$(PART_WORK)/objects/asap7/btu_part/base/vars.tcl VIEW_CORNER=$$corner \
+		VIEW_ODB=$(PART_RESULTS)/3_place.odb VIEW_SDC=$(abspath sdc/btu_part_flow.sdc) VIEW_DIR=$(PART_VIEWS) \
+		openroad -exit -no_splash -threads $(FLOW_CORES) $(abspath flow/scripts/write_views.tcl) \
+		> $(PART_VIEWS)/write_views_$$corner.log 2>&1 || exit 1; \
+	done
+
+.PHONY: part-synth part-floorplan part-place part-views
+part-synth: $(PART_STAMPS)/synth.done
+part-floorplan: $(PART_STAMPS)/floorplan.done
+part-place: $(PART_STAMPS)/place.done
+part-views: $(PART_VIEW_FILES)
+
+# TOP
+$(TOP_STAMPS)/synth.inputs: $(TOP_RTL_FILES) $(PART_VIEW_FILES) flow/btu/config.mk sdc/btu_flow.sdc FORCE
+	$(write_synth_stamp)
+
+# The top's outline is computed from the partition's settings.
+$(TOP_STAMPS)/floorplan.inputs: $(TOP_STAMPS)/synth.done flow/btu/config.mk flow/btu_part/config.mk \
+		flow/scripts/scan_swap.tcl flow/scripts/top_macros.tcl flow/scripts/top_pdn.tcl FORCE
+	$(write_stamp)
+
+$(TOP_STAMPS)/place.inputs: $(TOP_STAMPS)/floorplan.done flow/btu/config.mk flow/scripts/top_pins.tcl \
+		flow/scripts/scan_stitch.tcl FORCE
+	$(write_stamp)
+
+$(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.inputs
+	$(TOP_FLOW) clean_synth
+	$(TOP_FLOW) synth
+	sha256sum $(TOP_RESULTS)/1_synth.odb > $@
+
+$(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.inputs
+	$(TOP_FLOW) clean_floorplan
+	$(TOP_FLOW) do-floorplan
+	sha256sum $(TOP_RESULTS)/2_floorplan.odb > $@
+
+$(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.inputs
+	$(TOP_FLOW) clean_place
+	$(TOP_FLOW) do-place
+	sha256sum $(TOP_RESULTS)/3_place.odb > $@
+
+.PHONY: top-synth top-floorplan top-place
+top-synth: $(TOP_STAMPS)/synth.done
+top-floorplan: $(TOP_STAMPS)/floorplan.done
+top-place: $(TOP_STAMPS)/place.done
+
+# FLOORPLAN AND SCAN TARGETS
+.PHONY: check-floorplan check-floorplan-part check-floorplan-top
+check-floorplan: check-floorplan-part check-floorplan-top
+
+check-floorplan-part: $(PART_STAMPS)/place.done
+	CHECK_LEVEL=btu_part CHECK_ODB=$(PART_RESULTS)/3_place.odb CHECK_CONFIG=flow/btu_part/config.mk \
+		openroad -exit -no_splash scripts/check_floorplan.tcl
+
+check-floorplan-top: $(TOP_STAMPS)/place.done
+	CHECK_LEVEL=btu CHECK_ODB=$(TOP_RESULTS)/3_place.odb CHECK_CONFIG=flow/btu/config.mk \
+		openroad -exit -no_splash scripts/check_floorplan.tcl
+
+# PICTURES
+PICTURE = QT_QPA_PLATFORM=offscreen openroad -no_splash -exit flow/scripts/save_picture.tcl < /dev/null
+
+$(PART_WORK)/btu_part_place.png: $(PART_STAMPS)/place.done flow/scripts/save_picture.tcl
+	PICTURE_ODB=$(PART_RESULTS)/3_place.odb PICTURE_PNG=$@ $(PICTURE) > $(PART_WORK)/picture.log 2>&1
+
+$(TOP_WORK)/btu_place.png: $(TOP_STAMPS)/place.done flow/scripts/save_picture.tcl
+	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=$@ $(PICTURE) > $(TOP_WORK)/picture.log 2>&1
+
+.PHONY: pictures
+pictures: $(PART_WORK)/btu_part_place.png $(TOP_WORK)/btu_place.png

@@ -1,0 +1,8 @@
+run,level,stage_reached,outline_um,cells,std_cell_area_um2,utilization_pct,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,record
+part-synth-1,btu_part,synthesis,,137977,17597,,,,,,,part_synth.rst
+part-synth-2,btu_part,synthesis,,114082,14750,,,,,,,part_synth.rst
+part-synth-3,btu_part,synthesis,,113413,14717,,,,,,,part_synth.rst
+part-place-1,btu_part,detailed placement,226.80 x 196.56,110740,15384,49.1,-39.2,-1309,-3.5 (ideal clocks),placer 9.7% of tiles,not run,part_place.rst
+part-place-2,btu_part,detailed placement,220.32 x 190.08,110773,15396,52.4,-35.7,-610,-3.5 (ideal clocks),global route 430 (M2 to M5),not run,part_place.rst
+top-synth-1,btu,synthesis,,45879,7144,,,,,,,top_place.rst
+top-place-1,btu,detailed placement,524.88 x 390.96,56141,8711,44.6 (spine),-0.8,-0.8,-11.5 (ideal clocks),placer 1.8% of tiles,not run,top_place.rst

@@ -1,0 +1,43 @@
+include = "signoff/btu_part.limits.toml"
+design = "designs/btu_part.json"
+
+[files]
+synth = "build/flow_part/results/asap7/btu_part/base/1_2_yosys.v"
+odb = "build/flow_part/results/asap7/btu_part/base/6_final.odb"
+gds = "build/flow_part/results/asap7/btu_part/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["sdc/btu_part_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["sdc/btu_part_shift.sdc"]
+
+# The partition's own port budgets (constraints note, Partition budgets). Both ends of every link are registered.
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.6]
+output_ns = [0.0, 0.6]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 6.0]
+output_ns = [0.0, 6.0]
+
+[[timing.port]]
+name = "*"
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/macros/fakeram_256x64.sv"]
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "the flow swaps every flop for a scan flop after synthesis and stitches the four chains after global placement; the RTL ties scan_out low"
