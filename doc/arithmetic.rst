@@ -260,8 +260,10 @@ Units per partition:
   other 15.
 - One 18 x 38 bit multiplier for the four Hermite products, shared by both kinds
   at fixed offsets from the coefficients.
-- Two output shift units that round and saturate the force products.
-- The arctangent pipeline of nine stages, two rotations each, followed by two
+- Two output shift units that round and saturate the force products. A unit
+  registers its operands, then the shifted product, then the force, so the force
+  is registered three edges after the issue cycle.
+- The arctangent pipeline of eighteen stages, one rotation each, followed by two
   cycles that sum the arctangents of the steps.
 - Five seed tables (three reciprocal root, two reciprocal) and the normalizers.
 

@@ -244,8 +244,10 @@ module btu_core_angle
   end
 
   // COSINE
-  logic signed [37:0] cosine_sum;
   logic signed [35:0] cosine_part [3];
+  logic [17:0]        cosine_low;         // low 16 bits of the parts and their carries
+  logic signed [21:0] cosine_high;
+  logic signed [21:0] cosine_sum;
 
   for (genvar c = 0; c < 3; c++) begin : g_cosine
     assign op_x[A_OP_CC0+c] = g_unit_chain[0].g_component[c].tap[hold_stages(A_D_UNITA, a_issue(A_OP_CC0+c), II)];
@@ -258,11 +260,17 @@ module btu_core_angle
     );
   end
 
-  assign cosine_sum = (38'(cosine_part[0]) + 38'(cosine_part[1]) + 38'(cosine_part[2])) >>> 16;
+  // The sum of the parts, shifted down by 16, is split at bit 16 over two cycles.
+  always_ff @(posedge clk) begin
+    cosine_low <= 18'(cosine_part[0][15:0]) + 18'(cosine_part[1][15:0]) + 18'(cosine_part[2][15:0]);
+    cosine_high <= 22'(cosine_part[0] >>> 16) + 22'(cosine_part[1] >>> 16) + 22'(cosine_part[2] >>> 16);
+  end
+
+  assign cosine_sum = cosine_high + 22'(cosine_low[17:16]);
 
   always_ff @(posedge clk) begin
-    if (cosine_sum[37:16] != {22{cosine_sum[37]}}) begin
-      cosine <= cosine_sum[37] ? -18'sd65536 : 18'sd65535;
+    if (cosine_sum[21:16] != {6{cosine_sum[21]}}) begin
+      cosine <= cosine_sum[21] ? -18'sd65536 : 18'sd65535;
     end else begin
       cosine <= 18'(cosine_sum);
     end
@@ -286,6 +294,10 @@ module btu_core_angle
       logic signed [17:0] cosine_g;
       logic signed [17:0] unit_other;
       logic signed [35:0] cross_product;
+      logic [17:0]        taken;            // product bits 33 to 16
+      logic [9:0]         low;
+      logic [8:0]         high;
+      logic [8:0]         high_borrow;
 
       btu_core_hold #(.WIDTH(18), .FROM(A_D_COORD), .TO(a_issue(op_g(s)+c)), .II(II)) u_cosine (
         .phase_clk (phase_clk),
@@ -304,8 +316,14 @@ module btu_core_angle
 
       assign unit_other = g_unit_chain[1-s].g_component[c].tap[hold_stages(depth_unit(1-s), A_S_GVEC, II)];
 
+      // Carry select at bit 9: both high differences are formed while the low borrow settles.
+      assign taken = cross_product[33:16];
+      assign low = {1'b0, unit_other[8:0]} - {1'b0, taken[8:0]};
+      assign high = unit_other[17:9] - taken[17:9];
+      assign high_borrow = unit_other[17:9] + ~taken[17:9];
+
       always_ff @(posedge clk) begin
-        cross_term[s][c] <= unit_other - 18'(cross_product >>> 16);
+        cross_term[s][c] <= {low[9] ? high_borrow : high, low[8:0]};
       end
     end
   end

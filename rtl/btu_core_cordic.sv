@@ -1,16 +1,15 @@
-// Shift-add arctangent: vectoring rotations that drive y to zero, two steps per stage.
+// Shift-add arctangent: vectoring rotations that drive y to zero, one step per stage.
 module btu_core_cordic
   import btu_core_schedule_pkg::*;
 (
   input  logic               clk,
   input  logic signed [18:0] x_in,
   input  logic signed [18:0] y_in,
-  input  logic               degenerate,    // eleven edges after x_in
-  output logic [19:0]        angle          // turns, twelve edges after x_in
+  input  logic               degenerate,    // twenty edges after x_in
+  output logic [19:0]        angle          // turns, twenty-one edges after x_in
 );
 
-  localparam int STAGES = 9;
-  localparam int STEPS = 2 * STAGES;
+  localparam int STEPS = 18;
 
   // Every step adds or subtracts its arctangent; subtracting all of them up front leaves
   // twice the arctangent of each step that adds.
@@ -25,10 +24,10 @@ module btu_core_cordic
 
   localparam logic [19:0] BASE = all_steps_negated();
 
-  logic signed [22:0] x [STAGES];
-  logic signed [22:0] y [STAGES];
-  logic [STEPS-1:0]   adds [STAGES+1];       // steps so far that added their arctangent
-  logic               half_turn [STAGES+1];
+  logic signed [22:0] x [STEPS-1];
+  logic signed [22:0] y [STEPS];
+  logic [STEPS-1:0]   adds [STEPS+1];        // steps so far that added their arctangent
+  logic               half_turn [STEPS+1];
   logic signed [22:0] x_guard;
   logic signed [22:0] y_guard;
   logic [19:0]        early;
@@ -48,41 +47,36 @@ module btu_core_cordic
   end
 
   // ROTATIONS
-  for (genvar s = 0; s < STAGES; s++) begin : g_stage
-    localparam int FIRST = 2 * s;
-    localparam int SECOND = 2 * s + 1;
-
-    logic signed [22:0] x_mid;
-    logic signed [22:0] y_mid;
-    logic [STEPS-1:0]   adds_next;
+  for (genvar i = 0; i < STEPS; i++) begin : g_step
+    logic [STEPS-1:0] adds_next;
 
     always_comb begin
-      adds_next = adds[s];
-      adds_next[FIRST] = !y[s][22];
-      if (!y[s][22]) begin
-        x_mid = x[s] + (y[s] >>> FIRST);
-        y_mid = y[s] - (x[s] >>> FIRST);
-      end else begin
-        x_mid = x[s] - (y[s] >>> FIRST);
-        y_mid = y[s] + (x[s] >>> FIRST);
-      end
-      adds_next[SECOND] = !y_mid[22];
+      adds_next = adds[i];
+      adds_next[i] = !y[i][22];
     end
 
     always_ff @(posedge clk) begin
-      adds[s+1] <= adds_next;
-      half_turn[s+1] <= half_turn[s];
+      adds[i+1] <= adds_next;
+      half_turn[i+1] <= half_turn[i];
     end
 
-    // The last stage needs only the direction of its second step.
-    if (s < STAGES - 1) begin : g_carry
+    // The last step needs only its direction, and the one before it only its y.
+    if (i < STEPS - 1) begin : g_y
       always_ff @(posedge clk) begin
-        if (!y_mid[22]) begin
-          x[s+1] <= x_mid + (y_mid >>> SECOND);
-          y[s+1] <= y_mid - (x_mid >>> SECOND);
+        if (!y[i][22]) begin
+          y[i+1] <= y[i] - (x[i] >>> i);
         end else begin
-          x[s+1] <= x_mid - (y_mid >>> SECOND);
-          y[s+1] <= y_mid + (x_mid >>> SECOND);
+          y[i+1] <= y[i] + (x[i] >>> i);
+        end
+      end
+    end
+
+    if (i < STEPS - 2) begin : g_x
+      always_ff @(posedge clk) begin
+        if (!y[i][22]) begin
+          x[i+1] <= x[i] + (y[i] >>> i);
+        end else begin
+          x[i+1] <= x[i] - (y[i] >>> i);
         end
       end
     end
@@ -91,13 +85,13 @@ module btu_core_cordic
   // ANGLE
   // The arctangent sum is split over two cycles: each half of the steps, then the total.
   always_comb begin
-    early = BASE ^ {half_turn[STAGES], 19'd0};
+    early = BASE ^ {half_turn[STEPS], 19'd0};
     late = '0;
     for (int i = 0; i < STEPS / 2; i++) begin
-      if (adds[STAGES][i]) begin
+      if (adds[STEPS][i]) begin
         early = early + (cordic_atan(i) << 1);
       end
-      if (adds[STAGES][STEPS/2+i]) begin
+      if (adds[STEPS][STEPS/2+i]) begin
         late = late + (cordic_atan(STEPS/2+i) << 1);
       end
     end

@@ -246,6 +246,8 @@ module btu_core_dihedral
     localparam int OP_BOND = op_bond(s);
 
     logic signed [35:0] part [3];
+    logic [19:0]        low;            // low 18 bits of the parts and their carries
+    logic [18:0]        high;
     logic signed [36:0] dot [1];
     logic signed [17:0] normal [1];
 
@@ -265,8 +267,14 @@ module btu_core_dihedral
       );
     end
 
+    // The sum is split at bit 18. Both halves are added in the first cycle and the low carry in the second.
     always_ff @(posedge clk) begin
-      dot[0] <= 37'(part[0]) + 37'(part[1]) + 37'(part[2]);
+      low <= 20'(part[0][17:0]) + 20'(part[1][17:0]) + 20'(part[2][17:0]);
+      high <= 19'(part[0] >>> 18) + 19'(part[1] >>> 18) + 19'(part[2] >>> 18);
+    end
+
+    always_ff @(posedge clk) begin
+      dot[0] <= {high + 19'(low[19:18]), low[17:0]};
     end
 
     btu_core_norm #(
@@ -351,6 +359,10 @@ module btu_core_dihedral
   end
 
   // ARCTANGENT OPERANDS
+  logic [19:0]        cosine_low;
+  logic [18:0]        cosine_high;
+  logic [19:0]        sine_low;
+  logic [18:0]        sine_high;
   logic signed [36:0] cosine_sum [1];
   logic signed [36:0] sine_sum;
   logic signed [17:0] cosine_normal [1];
@@ -389,9 +401,17 @@ module btu_core_dihedral
     );
   end
 
+  // Both sums are split at bit 18 like the bond dot products.
   always_ff @(posedge clk) begin
-    cosine_sum[0] <= 37'(g_atan[0].cosine_part) + 37'(g_atan[1].cosine_part) + 37'(g_atan[2].cosine_part);
-    sine_sum <= 37'(g_atan[0].sine_part) + 37'(g_atan[1].sine_part) + 37'(g_atan[2].sine_part);
+    cosine_low <= 20'(g_atan[0].cosine_part[17:0]) + 20'(g_atan[1].cosine_part[17:0]) + 20'(g_atan[2].cosine_part[17:0]);
+    cosine_high <= 19'(g_atan[0].cosine_part >>> 18) + 19'(g_atan[1].cosine_part >>> 18) + 19'(g_atan[2].cosine_part >>> 18);
+    sine_low <= 20'(g_atan[0].sine_part[17:0]) + 20'(g_atan[1].sine_part[17:0]) + 20'(g_atan[2].sine_part[17:0]);
+    sine_high <= 19'(g_atan[0].sine_part >>> 18) + 19'(g_atan[1].sine_part >>> 18) + 19'(g_atan[2].sine_part >>> 18);
+  end
+
+  always_ff @(posedge clk) begin
+    cosine_sum[0] <= {cosine_high + 19'(cosine_low[19:18]), cosine_low[17:0]};
+    sine_sum <= {sine_high + 19'(sine_low[19:18]), sine_low[17:0]};
   end
 
   btu_core_norm #(
@@ -618,11 +638,20 @@ module btu_core_dihedral
     );
   end
 
-  // The end force of bead l and the q term carry a minus sign.
-  assign scale[0] = scale_product[0][33:16];
-  assign scale[1] = -scale_product[1][33:16];
-  assign scale[2] = scale_product[2][33:16];
-  assign scale[3] = -scale_product[3][33:16];
+  logic degenerate_scale;
+
+  btu_core_hold #(.WIDTH(1), .FROM(D_D_MNORM), .TO(D_S_SCALE), .II(II)) u_degenerate_scale (
+    .phase_clk (phase_clk),
+    .data_in   (degenerate),
+    .data_out  (degenerate_scale)
+  );
+
+  // The end force of bead l and the q term carry a minus sign. A degenerate term takes zero scales,
+  // which round to zero forces, so the result needs no select of its own.
+  assign scale[0] = degenerate_scale ? '0 : scale_product[0][33:16];
+  assign scale[1] = degenerate_scale ? '0 : -scale_product[1][33:16];
+  assign scale[2] = degenerate_scale ? '0 : scale_product[2][33:16];
+  assign scale[3] = degenerate_scale ? '0 : -scale_product[3][33:16];
 
   // FORCE SHIFTS
   logic signed [7:0] slope_shift_s;
@@ -748,15 +777,8 @@ module btu_core_dihedral
   end
 
   // RESULT
-  logic               degenerate_result;
   logic [31:0]        energy_result;
   logic signed [20:0] bead_force [4][3];
-
-  btu_core_hold #(.WIDTH(1), .FROM(D_D_MNORM), .TO(D_S_RESULT), .II(II)) u_degenerate_result (
-    .phase_clk (phase_clk),
-    .data_in   (degenerate),
-    .data_out  (degenerate_result)
-  );
 
   btu_core_hold #(.WIDTH(32), .FROM(D_D_ENERGY), .TO(D_S_RESULT), .II(II)) u_energy (
     .phase_clk (phase_clk),
@@ -765,19 +787,10 @@ module btu_core_dihedral
   );
 
   for (genvar c = 0; c < 3; c++) begin : g_result
-    always_comb begin
-      if (degenerate_result) begin
-        bead_force[0][c] = '0;
-        bead_force[1][c] = '0;
-        bead_force[2][c] = '0;
-        bead_force[3][c] = '0;
-      end else begin
-        bead_force[0][c] = out_force[c];
-        bead_force[1][c] = -out_force[c] - out_force[6+c] + out_force[9+c];
-        bead_force[2][c] = -out_force[3+c] + out_force[6+c] - out_force[9+c];
-        bead_force[3][c] = out_force[3+c];
-      end
-    end
+    assign bead_force[0][c] = out_force[c];
+    assign bead_force[1][c] = -out_force[c] - out_force[6+c] + out_force[9+c];
+    assign bead_force[2][c] = -out_force[3+c] + out_force[6+c] - out_force[9+c];
+    assign bead_force[3][c] = out_force[3+c];
 
     for (genvar b = 0; b < 4; b++) begin : g_bead
       assign frc[64*b + 21*c +: 21] = bead_force[b][c];

@@ -22,8 +22,12 @@ module btu_core_lookup_hold
   localparam int ANGLE_PHASE = (A_D_LOOKUP + FROM + 2 * A_II) % A_II;
   localparam int DIHEDRAL_PHASE = (D_D_LOOKUP + FROM + 2 * D_II) % D_II;
 
+  localparam bit SELECT = ANGLE_TAP != DIHEDRAL_TAP;
+  localparam int DIHEDRAL_FROM = DIHEDRAL_TAP > 0 ? DIHEDRAL_TAP - 1 : 0;
+
   logic             hold_clk;
   logic [WIDTH-1:0] stage [STAGES];
+  logic [WIDTH-1:0] dihedral_in;
 
   btu_icg u_icg (
     .clk         (clk),
@@ -32,13 +36,21 @@ module btu_core_lookup_hold
     .gated_clk   (hold_clk)
   );
 
+  // Where the taps differ, the kind selects at the input of the last stage, so the reader sees a register.
+  // Both taps load at the same edges, and the kind changes only while no term is in flight.
+  assign dihedral_in = DIHEDRAL_TAP == 0 ? data_in : stage[DIHEDRAL_FROM];
+
   always_ff @(posedge hold_clk) begin
     stage[0] <= data_in;
     for (int i = 1; i < STAGES; i++) begin
-      stage[i] <= stage[i-1];
+      if (SELECT && i == STAGES - 1) begin
+        stage[i] <= mode ? dihedral_in : stage[i-1];
+      end else begin
+        stage[i] <= stage[i-1];
+      end
     end
   end
 
-  assign data_out = mode ? stage[DIHEDRAL_TAP] : stage[ANGLE_TAP];
+  assign data_out = SELECT ? stage[STAGES-1] : stage[ANGLE_TAP];
 
 endmodule

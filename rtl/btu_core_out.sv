@@ -9,7 +9,7 @@ module btu_core_out
   input  logic [5:0]         angle_shift [A_SHIFT_OPS],       // shift amount + 21
   input  logic signed [35:0] dihedral_product [D_SHIFT_OPS],
   input  logic [5:0]         dihedral_shift [D_SHIFT_OPS],
-  output logic signed [20:0] force_out [SHIFT_UNITS]          // two edges after the issue
+  output logic signed [20:0] force_out [SHIFT_UNITS]          // three edges after the issue
 );
 
   for (genvar u = 0; u < SHIFT_UNITS; u++) begin : g_unit
@@ -17,10 +17,13 @@ module btu_core_out
     logic [5:0]         shift;
     logic signed [35:0] product_q;
     logic [5:0]         shift_q;
-    logic [5:0]         lead;
+    logic [34:0]        spread;           // bits that differ from the sign
     logic               overflow;
     logic signed [57:0] placed;
     logic signed [22:0] shifted;
+    logic               overflow_q;
+    logic               negative_q;
+    logic signed [22:0] shifted_q;
     logic signed [21:0] rounded;
 
     // OPERAND SELECT
@@ -47,24 +50,26 @@ module btu_core_out
     end
 
     // SIGNIFICANT BITS
-    always_comb begin
-      lead = '0;
-      for (int b = 0; b < 35; b++) begin
-        if (product_q[b] != product_q[35]) begin
-          lead = 6'(b + 1);
-        end
-      end
-    end
+    // A product bit at or above the shift that differs from the sign overflows the force.
+    assign spread = product_q[34:0] ^ {35{product_q[35]}};
+    assign overflow = (spread >> shift_q) != '0;
 
     // The product sits 22 bits up; after the right shift bit 0 is the rounding bit.
     assign placed = 58'(product_q) <<< 22;
     assign shifted = 23'(placed >>> shift_q);
-    assign overflow = lead > shift_q;
-    assign rounded = 22'((24'(shifted) + 24'sd1) >>> 1);
 
     always_ff @(posedge clk) begin
-      if (overflow || rounded > 22'sd1048575 || rounded < -22'sd1048576) begin
-        force_out[u] <= product_q[35] ? -21'sd1048576 : 21'sd1048575;
+      overflow_q <= overflow;
+      negative_q <= product_q[35];
+      shifted_q <= shifted;
+    end
+
+    // ROUND AND SATURATE
+    assign rounded = 22'((24'(shifted_q) + 24'sd1) >>> 1);
+
+    always_ff @(posedge clk) begin
+      if (overflow_q || rounded > 22'sd1048575 || rounded < -22'sd1048576) begin
+        force_out[u] <= negative_q ? -21'sd1048576 : 21'sd1048575;
       end else begin
         force_out[u] <= 21'(rounded);
       end

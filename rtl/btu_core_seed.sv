@@ -11,14 +11,20 @@ module btu_core_seed
   output logic [17:0]  seed             // Q1.16, three edges after square
 );
 
+  logic [19:0] low;             // low 18 bits of the squares and their carries
+  logic [17:0] high;
   logic [35:0] total;
   logic        zero;
   logic [7:0]  index;
 
   // MANTISSA
+  // The sum is split at bit 18. Both halves are added in the first cycle and the low carry in the second.
   always_ff @(posedge clk) begin
-    total <= square[0] + square[1] + square[2];
+    low <= 20'(square[0][17:0]) + 20'(square[1][17:0]) + 20'(square[2][17:0]);
+    high <= square[0][35:18] + square[1][35:18] + square[2][35:18];
   end
+
+  assign total = {high + 18'(low[19:18]), low[17:0]};
 
   always_ff @(posedge clk) begin
     scale <= total[35:34] != 2'd0;

@@ -10,7 +10,7 @@ sys.path.insert(0, os.path.join(ROOT, 'model'))
 import btu_term  # noqa: E402
 
 MUL_LATENCY = 4          # operand register to product register
-SHIFT_LATENCY = 2        # force product to rounded force component
+SHIFT_LATENCY = 3        # force product to rounded force component
 SHIFT_UNITS = 2
 HERMITE_ISSUE = {'h1': 2, 'h2': 7, 'h4': 9, 'h3': 12}   # as in btu_core_hermite, after the coefficients
 HERMITE_SLOPE = 15       # normalized dV/dt after the coefficients arrive
@@ -73,7 +73,7 @@ ANGLE = (
     + [('unita', 'logic', names('ua') + ['msa'], 0),
        ('unitb', 'logic', names('ub') + ['msb'], 0)]
     + vector('cc', ['unita', 'unitb'])
-    + [('coord', 'logic', names('cc'), 1)]
+    + [('coord', 'logic', names('cc'), 2)]
     + vector('ga', ['coord', 'unita']) + vector('gb', ['coord', 'unitb'])
     + [('gvec', 'logic', names('ga') + names('gb') + ['unita', 'unitb'], 1)]
     + hermite()
@@ -92,18 +92,18 @@ DIHEDRAL = (
        ('mnorm', 'logic', ['cross'], 1)]
     + vector('dbb', ['front']) + vector('dab', ['front']) + vector('dcb', ['front'])
     + reciprocal_root('2', names('dbb'))
-    + [('dots', 'logic', names('dab') + names('dcb'), 1),
+    + [('dots', 'logic', names('dab') + names('dcb'), 2),
        ('n12', 'logic', ['dots'], 1)]
     + vector('dmm', ['mnorm']) + vector('dnn', ['mnorm']) + vector('dmn', ['mnorm'])
     + vector('d1n', ['front', 'mnorm'])
     + reciprocal('m', names('dmm'), 'im') + reciprocal('n', names('dnn'), 'in')
-    + [('xsum', 'logic', names('dmn'), 1),
+    + [('xsum', 'logic', names('dmn'), 2),
        ('xnorm', 'logic', ['xsum'], 1),
        ('px', 'mul', ['xnorm', 'r2'], None),
-       ('ysum', 'logic', names('d1n'), 1),
+       ('ysum', 'logic', names('d1n'), 2),
        ('align', 'logic', ['px', 'ysum', 'xnorm', 'ms2', 'mnorm'], 2),
        ('pair', 'logic', ['align'], 1),
-       ('coord', 'logic', ['pair', 'mnorm'], 3 + btu_term.CORDIC_STEPS // 2)]
+       ('coord', 'logic', ['pair', 'mnorm'], 3 + btu_term.CORDIC_STEPS)]
     + hermite()
     + [('lb', 'mul', ['ms2', 'r2'], None),
        ('wk', 'mul', ['wnorm'], None),
