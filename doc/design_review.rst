@@ -117,8 +117,10 @@ those tests and runs are in the README's target table and in runs/.
      - A timing run on the final layout with the shift clocks and ``scan_en``
        free, at both corners and levels, failing on any scan-path violation and
        any unclocked scan flop.
-     - Not built yet. The flow's shift SDC is in place; the run joins
-       ``make signoff`` with the first routed layout.
+     - Not built yet. The scan timing SDCs (``sdc/btu_scan.sdc``,
+       ``sdc/btu_part_scan.sdc``) are in place, and the run joins
+       ``make signoff`` with the first routed layout. A trial on the placed top
+       found no unclocked scan flop and a worst shift hold of +12.7 ps.
    * - S2
      - All partitions last ran angles. The window holds a dihedral, then an
        angle. The dihedral is gathered with no partition of its kind free, the

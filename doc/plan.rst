@@ -173,6 +173,74 @@ wrong ports, so we keep our own simulation models of both macros with the LEF's
 pins. For static IR drop each instance is taken at 1.6 mW (256x64) and 2.0 mW
 (128x64), as the limits state.
 
+Floorplan
+---------
+
+The outlines are derived in the constraints note (Floorplan) from the synthesized
+partition, so that standard cells, taps and macros fill 52% of the partition's
+core.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Region
+     - Size (um)
+     - Contents
+   * - top die
+     - 473.04 x 365.04 (1.30:1)
+     - four partitions, the spine, two channels
+   * - partition
+     - 194.40 x 177.12
+     - P0 north-west and P2 south-west (R0), P1 north-east and P3 south-east (MY)
+   * - spine
+     - 79.92 wide, full height, centred
+     - all top logic and the 12 top macros
+   * - channels
+     - 6.48
+     - only between the upper and lower partition of each side, no cells
+
+- Every partition pin lies on the spine-facing edge, on M4, in a window at the
+  edge's vertical middle. Mirroring the east partitions keeps one GDS.
+- The spine's south end holds the term, position and force ports and the
+  accumulator banks. Its middle holds the streamer and the position cache between
+  the partitions' pin windows, so the four links are short and alike. Its north
+  end holds the register port, its synchronizers and the ring stages.
+- The ring runs on M6 in a band over P0 and P1 about 40 um below the north edge.
+- Inside a partition the eight table macros form four pairs. The two macros of a
+  pair face each other across an 8.64 um channel that holds the bank's address and
+  coefficient registers, since ``fakeram`` pins all lie on one edge. The pairs sit
+  in the partition's outer corners, away from the spine.
+- Partitions route on M1 to M5 and the top on M1 to M7. M8 and M9 carry power
+  only. The IR budget is 1.0% in the partition and 2.0% at the top.
+
+Timing plan
+-----------
+
+- The slow corner sets the pipeline. A stage has about 850 ps of logic after
+  uncertainty (30 ps), 5% OCV, setup and clock-to-output. A lane multiplier takes
+  three stages and the 63-bit force add fits in one.
+- The macros have typical views only, so they are derated by 10%. Their read is
+  about 240 ps, which leaves about 600 ps for the bank select and the coefficient
+  register.
+- Partition links are registered at both ends. We give 600 ps outside and 400 ps
+  inside the partition (constraints note, Partition budgets), and flat timing of
+  the whole block checks the sum.
+- Flops and clock buffers are LVT. SLVT is used where timing needs it and must
+  stay under 35% of cells at each level.
+
+Verification
+------------
+
+- The bit-accurate model (model/btu_term.py for one term, model/btu_model.py for
+  the unit) writes the expected results that the benches read.
+- The top bench checks every drained force and energy, and prints the lane count,
+  the sustained angle and dihedral rates, the mixed-batch rate and the ring
+  latency. Its workload run gives the activity for power.
+- The partition bench checks each result bit for bit and measures the initiation
+  intervals at the partition's ports. A unit bench of the table measures the
+  lookup at its ports and fails above three cycles.
+- The review's hazards each have a directed test (design review note).
+
 Partition interface
 -------------------
 

@@ -6,3 +6,6 @@ part-place-1,btu_part,detailed placement,226.80 x 196.56,110740,15384,49.1,-39.2
 part-place-2,btu_part,detailed placement,220.32 x 190.08,110773,15396,52.4,-35.7,-610,-3.5 (ideal clocks),global route 430 (M2 to M5),not run,part_place.rst
 top-synth-1,btu,synthesis,,45879,7144,,,,,,,top_place.rst
 top-place-1,btu,detailed placement,524.88 x 390.96,56141,8711,44.6 (spine),-0.8,-0.8,-11.5 (ideal clocks),placer 1.8% of tiles,not run,top_place.rst
+part-synth-4,btu_part,synthesis (4 lanes; modules over 2000 gates kept),,84252,11024,,,,,,,part_flat.rst
+part-synth-5,btu_part,synthesis (4 lanes; flat),,73506,10024,,,,,,,part_flat.rst
+part-place-3,btu_part,detailed placement (4 lanes; flat),187.92 x 172.80,75215,11313,55.0,-66.6,-4061,,,not run,part_flat.rst

@@ -22,8 +22,8 @@ export CORNER = WC
 # clock each entry through its own gate), which Yosys would otherwise take for a memory and leave unmapped.
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SLANG_ARGS = --no-implicit-memories
-# The partition is flattened. Keeping every module cost 29% more cells (no constants or unused bits cross a
-# module boundary), and keeping only the large ones 15% (runs/part_flat.rst).
+# The partition is flattened. Keeping the modules of 2,000 gates and more gave 15% more cells at 4 lanes
+# (84,252 against 73,506), because constants and unused bits do not cross a module boundary (runs/part_flat.rst).
 export SYNTH_HIERARCHICAL = 0
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
