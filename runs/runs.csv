@@ -9,3 +9,5 @@ top-place-1,btu,detailed placement,524.88 x 390.96,56141,8711,44.6 (spine),-0.8,
 part-synth-4,btu_part,synthesis (4 lanes; modules over 2000 gates kept),,84252,11024,,,,,,,part_flat.rst
 part-synth-5,btu_part,synthesis (4 lanes; flat),,73506,10024,,,,,,,part_flat.rst
 part-place-3,btu_part,detailed placement (4 lanes; flat),187.92 x 172.80,75215,11313,55.0,-66.6,-4061,,,not run,part_flat.rst
+part-place-4,btu_part,detailed placement (4 lanes; flat; long paths split),194.40 x 177.12,70789,11079,50.8,-17.5,-23.6,,,not run,part_timing.rst
+top-place-2,btu,detailed placement (flat 4-lane partition),473.04 x 365.04,48454,,,+43.2,0,-14.7 (ideal clocks),,not run,top_place_flat_part.rst
