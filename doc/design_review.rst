@@ -4,8 +4,8 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 the faults below, each with its failing case. A second reading of the plan added
-rows S1 to S5. Every row names the test or run that covers it. The results of
-those tests and runs are in the README's target table and in runs/.
+rows S1 to S5. Every row names the test or run that covers it and what it showed
+on the commit that the README names.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +27,7 @@ those tests and runs are in the README's target table and in runs/.
        write). A read and write of one row on one edge return old data, in the
        macro model too.
      - Top bench run ``test=repeats`` (gaps 1 to 4 in every bank), and the chain
-       workload checked against the model.
+       workload checked against the model. Both pass.
    * - R2
      - With a ready signal on registered links, a full partition input drops the
        third term in flight, and its bead indices shift every later result onto
@@ -36,7 +36,7 @@ those tests and runs are in the README's target table and in runs/.
      - Position, force and table links use credits. The sender starts with none,
        and the partition returns its four input credits only after its reset.
      - Partition bench ``test=credits``, top bench ``test=credits`` and
-       ``test=resets``.
+       ``test=resets``. All pass.
    * - R3
      - A drain requested right after the last term clears bead 0 before that
        term's forces arrive, which then land in the next step.
@@ -45,7 +45,7 @@ those tests and runs are in the README's target table and in runs/.
        only when the unit is empty and clears through the bank pipeline. STATUS
        has an idle bit.
      - Top bench ``test=midtraffic``: drains at several offsets, checked against
-       exactly the terms accepted before ``term_ready`` fell.
+       exactly the terms accepted before ``term_ready`` fell. Passes.
    * - R4
      - A dihedral needs about 56 multiplies and an angle about 38, against 48 and
        36 lane slots at 6 lanes, so the stated rate cannot be met on the lanes
@@ -55,7 +55,8 @@ those tests and runs are in the README's target table and in runs/.
        The surplus runs on dedicated multipliers beside the arctangent and the
        table.
      - Top bench ``test=workload`` figures ``angles_per_kcycle`` and
-       ``dihedrals_per_kcycle`` against the locked goals.
+       ``dihedrals_per_kcycle`` against the locked goals. At 4 lanes: 444.4 and
+       333.3, which is 1000 of the normalized goal for each.
    * - R5
      - Three lanes pass the normalized rate goal, and a 4-cycle lookup passes
        every locked goal.
@@ -63,27 +64,28 @@ those tests and runs are in the README's target table and in runs/.
      - A locked goal holds ``bench_lanes`` to 4 to 8. A unit bench of the lookup
        measures it at the unit's ports and fails above 3 cycles.
      - Lookup unit bench (``FIGURE lookup_cycles``), run in CI, and the
-       ``bench_lanes`` goal.
+       ``bench_lanes`` goal. The lookup measures 3 cycles and the lane count is 4.
    * - R6
      - At 8 lanes an integer angle interval gives 800 angles per 1,000 cycles
        against 889.
      - medium
      - ``LANES`` is 4, 6 or 8. At 8 the angle schedule starts two angles every 9
        cycles.
-     - Rate goals at the chosen ``LANES``.
+     - Rate goals at the chosen ``LANES``. ``LANES`` is 4, so this case does not
+       arise, and the schedule generator refuses 8.
    * - R7
      - Five-bead chains streamed molecule by molecule make plain round robin
        change kind twice every 20 terms, and each change drains the schedule.
      - medium
      - Kind-aware dispatch.
      - Top bench ``test=mixed`` (``FIGURE mixed_per_kcycle``), reported in the
-       README.
+       README: 208.3, open (three partitions of one kind settle against one).
    * - R8
      - An energy read pair tears across the 32-bit port (off by 2^32).
      - medium
      - A low-word read copies all 48 bits into a snapshot, and the high word is
        read from it.
-     - Top bench ``test=energy``: reads during the chain workload.
+     - Top bench ``test=energy``: reads during the chain workload. Passes.
    * - R9
      - A table write during traffic pairs new and old knots, and a core reset
        after the acknowledge loses a write that the host saw complete.
@@ -91,15 +93,15 @@ those tests and runs are in the README's target table and in runs/.
      - Each partition writes both macros of an entry in one cycle. A commit runs
        only while the unit is idle and is acknowledged after every partition's
        ``tbl_done``.
-     - Top bench ``test=midtraffic`` and ``test=resets`` (a core reset in each
-       cycle of a commit).
+     - Top bench ``test=midtraffic`` and ``test=sweep`` (a core reset in each
+       cycle of a commit). Both pass.
    * - R10
      - With ``scan_en`` held at 1, OpenSTA passes no clock through the ICGs, so
        the flow repairs no hold on gated scan flops that sign-off then times.
      - medium
      - The flow's SDC leaves ``scan_en`` free. Only the sign-off modes hold it.
      - Sign-off hold in ``shift`` at the fast corner, and the scan shift
-       simulation through every chain.
+       simulation through every chain. Neither is run yet (no clock tree).
    * - R11
      - The locked cell ceilings (56,000 and 36,000) are twice the estimates and
        would pass a partition three times the estimate.
@@ -108,7 +110,8 @@ those tests and runs are in the README's target table and in runs/.
        The size is held by ``LANES`` and by the 52% utilization of the floorplan,
        and every synthesis count is reported.
      - First synthesis of each level, with its count in the runs table and the
-       README.
+       README. The counts came out at 2.5 times the estimates at both levels,
+       which this row foresaw, and stay open in the README.
    * - S1
      - In sign-off ``shift`` the ICGs pass no clock, so scan paths to and from
        gated registers are timed in no sign-off mode. A 20 ps hold miss between
@@ -130,6 +133,7 @@ those tests and runs are in the README's target table and in runs/.
        already runs its kind. When the oldest term has no such partition, one
        partition stops taking terms and changes kind once empty.
      - Top bench ``test=directed`` (dihedral then angles after an angle batch).
+       Passes.
    * - S3
      - A pause in the term stream empties the streamer, ``pos_ready`` rises, and
        the next step's positions are written in mid-batch.
@@ -137,6 +141,7 @@ those tests and runs are in the README's target table and in runs/.
      - ``pos_ready`` is low from the first accepted term until the following
        drain completes.
      - Top bench ``test=directed`` (30-cycle pause with ``pos_valid`` held).
+       Passes.
    * - S4
      - A register-port reset alone leaves a table commit waiting behind a stalled
        drain. A later status read raises the request again and receives the old
@@ -145,7 +150,7 @@ those tests and runs are in the README's target table and in runs/.
      - The core copies address and data on arrival from held registers, cancels
        a waiting request when its synchronized request falls, and the front end
        raises no request until the old acknowledge has fallen.
-     - Top bench ``test=directed``.
+     - Top bench ``test=directed``. Passes.
    * - S5
      - A core reset between the four words of a table entry clears the staged
        words, and the last word commits a corrupt entry.
@@ -153,4 +158,4 @@ those tests and runs are in the README's target table and in runs/.
      - The four words are held in the register domain and acknowledged there.
        ``TBL_COMMIT`` sends the whole entry as one request, repeated in full
        after a core reset.
-     - Top bench ``test=directed``.
+     - Top bench ``test=directed``. Passes.

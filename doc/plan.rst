@@ -173,6 +173,34 @@ wrong ports, so we keep our own simulation models of both macros with the LEF's
 pins. For static IR drop each instance is taken at 1.6 mW (256x64) and 2.0 mW
 (128x64), as the limits state.
 
+Size
+----
+
+``LANES`` was set at the first synthesis to the count nearest 28,000 cells per
+partition. That was 4: the engine alone came to about 47,400 cells at 4 lanes and
+52,500 at 6. At 4 lanes an angle starts every 9 cycles and a dihedral every 12, so
+the unit sustains 0.44 angles or 0.33 dihedrals per cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Estimate
+     - Synthesized (flow, 4 lanes)
+     - Locked ceiling
+   * - partition
+     - 28,000
+     - 71,414
+     - 56,000 (the size check allows 1.5 times)
+   * - top, its own cells
+     - 18,000
+     - 45,879
+     - 36,000 (the size check allows 1.5 times)
+
+Both levels are about 2.5 times their estimates, mostly in registers and the
+inverters that the QN-only scan flops bring with them. The records in runs/ give
+the breakdown.
+
 Floorplan
 ---------
 
