@@ -4,7 +4,7 @@ export TMPDIR := /tmp
 SIGNOFF_CORES ?= 4
 SIGNOFF := signoff run -j $(SIGNOFF_CORES)
 
-.PHONY: all test model-check lookup bench bench-part bench-top mutants early memory-check check-vt-part check-vt-top figures clean
+.PHONY: all test model-check lookup bench bench-part bench-top mutants early memory-check four-state check-vt-part check-vt-top figures clean
 
 all: test
 
@@ -13,7 +13,7 @@ include flow/flow.mk
 # CI
 # The README's test command. It runs the benches, mutants, the lookup unit bench, the partition's flow through
 # global placement, the early constraint runs and the floorplan and scan check.
-test: model-check bench mutants lookup part-place top-synth memory-check early check-floorplan-part check-vt-part
+test: model-check bench mutants lookup part-place top-synth memory-check early check-floorplan-part check-vt-part four-state
 
 # MODEL
 model-check:
@@ -34,6 +34,9 @@ mutants:
 
 lookup:
 	scripts/lookup_tb.sh
+
+four-state:
+	scripts/four_state.sh
 
 # OWN CHECKS
 memory-check: part-synth top-synth

@@ -38,6 +38,7 @@ build of commit `ba74da2`; each names the record in `runs/` or the bench that ga
 | Placed setup slack, slow corner | no worse than -50 ps at placement | partition -17.5 ps, top +43.2 ps | runs/part_timing.rst, runs/top_place_flat_part.rst |
 | Setup and hold at SS and FF, every mode | met | not run (no clock tree) | |
 | Port budgets, slew, capacitance, fanout | as the limits | `--early` passes; full check not run | `signoff run --early` |
+| No unknown control output after each reset (Icarus, four-state) | none | none in four reset sequences | `scripts/four_state.sh` |
 | Static IR drop | partition 1.0%, top 2.0% | not run | |
 | DRC, LVS, antennas | clean | not run | |
 | Sign-off | SIGNOFF PASS at both levels | not run | |
@@ -75,8 +76,7 @@ Open:
   waits for all four partitions' `tbl_done`; the top bench cannot see it at the ports.
 - Review row S1 (scan paths through gated registers in sign-off) is not built yet.
 - Not run: clock trees, routing, GDS, flat timing, power, IR drop, DRC, LVS, the scan
-  shift simulation, the four-state simulation of the whole unit and the full
-  `signoff run` at both levels. `make signoff` does not exist yet.
+  shift simulation and the full `signoff run` at both levels. `make signoff` does not exist yet.
 
 ## Building
 
@@ -87,7 +87,7 @@ ImageMagick (`convert`). Nothing else is fetched.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI run (about 50 minutes): model check, both levels' benches, mutants, the lookup unit bench, the partition through global placement, the top's synthesis, the memory-shape check, `signoff run --early` on each level, and the floorplan and scan check |
+| `make test` | the CI run (about 50 minutes): model check, both levels' benches, mutants, the lookup unit bench, the four-state reset simulation, the partition through placement, the top's synthesis, the memory-shape check, `signoff run --early` on each level, and the floorplan and scan check |
 | `make part-place`, `make top-place` | one level through placement, each stage redone when its inputs' content changes |
 | `python3 tests/cases/gen_top_vectors.py` | regenerates the top bench's vectors from the model |
 
