@@ -127,7 +127,7 @@ Floorplan
 The partition's core is sized so that standard cells, taps and macros fill 52% of it once placed. Synthesis
 alone underestimates that area, because the scan swap and the taps add to it and the floorplan's repair takes
 out ABC's buffers, so we size from a first placement and place again. The first sizing, with the hierarchical
-netlist at ``LANES`` = 6, went as follows (runs/part_place.rst):
+netlist at ``LANES`` = 6, went as follows (run record "Partition floorplan and placement"):
 
 .. list-table::
    :header-rows: 1

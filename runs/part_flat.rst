@@ -8,7 +8,7 @@ so ``LANES`` was set to 4. Both benches pass at 4 lanes with the intervals of th
 plan (9 cycles an angle, 12 a dihedral).
 
 The flow's hierarchical synthesis, with every module kept, gave 113,413 cells at
-6 lanes (runs/part_synth.rst). That is over the size check's allowance of
+6 lanes (run record "Partition synthesis at full size"). That is over the size check's allowance of
 1.5 x 56,000 logic cells. Two syntheses at 4 lanes, with the flow's other settings
 unchanged, show where the cells go:
 

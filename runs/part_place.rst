@@ -1,7 +1,7 @@
 Partition floorplan and placement
 =================================
 
-The partition was floorplanned and placed twice from the third synthesis (runs/part_synth.rst), through
+The partition was floorplanned and placed twice from the third synthesis (run record "Partition synthesis at full size"), through
 detailed placement, with four threads. The first outline was sized from the synthesized area with an estimate
 for scan, taps and repair, and came out too sparse. The second was sized from the first run's placed area.
 

@@ -1,7 +1,7 @@
 Partition long paths
 ====================
 
-The flat 4-lane partition placed at -66.6 ps (runs/part_flat.rst). Every failing
+The flat 4-lane partition placed at -66.6 ps (run record "Partition at 4 lanes, flat synthesis"). Every failing
 path was logic depth inside one engine stage, so the stages were split in the RTL.
 Results stay bit-exact, and the intervals stay at 9 cycles an angle and 12 a
 dihedral.

@@ -2,7 +2,7 @@ Top placement on the flat 4-lane partition
 ==========================================
 
 The top was synthesized, floorplanned and placed again on the timing views and the
-abstract of the flat 4-lane partition (runs/part_timing.rst), whose outline is
+abstract of the flat 4-lane partition (run record "Partition long paths"), whose outline is
 194.40 x 177.12 um. The top's outline follows from it: 473.04 x 365.04 um, 1.30:1,
 with the 79.92 um spine and 6.48 um channels.
 
@@ -10,7 +10,7 @@ with the 79.92 um spine and 6.48 um channels.
    :header-rows: 1
 
    * - Figure
-     - Earlier run (runs/top_place.rst)
+     - Earlier run (run record "Top synthesis, floorplan and placement")
      - This run
    * - partition outline (um)
      - 220.32 x 190.08

@@ -23,7 +23,7 @@ export CORNER = WC
 export SYNTH_HDL_FRONTEND = slang
 export SYNTH_SLANG_ARGS = --no-implicit-memories
 # The partition is flattened. Keeping the modules of 2,000 gates and more gave 15% more cells at 4 lanes
-# (84,252 against 73,506), because constants and unused bits do not cross a module boundary (runs/part_flat.rst).
+# (84,252 against 73,506), because constants and unused bits do not cross a module boundary (run record "Partition at 4 lanes, flat synthesis").
 export SYNTH_HIERARCHICAL = 0
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc

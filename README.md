@@ -29,13 +29,13 @@ build of commit `ba74da2`; each names the record in `runs/` or the bench that ga
 | Coverage, lines and branches | 90% | top 99.6% and 98.9%, partition 98.7% and 100% | `signoff run --only coverage` |
 | Mutants, all and control | 26 of 30, 14 of 20 | top 28 and 19, partition 26 and 18 | `signoff run --only mutants` |
 | Memory shapes of the release | every instance | 8 per partition, 12 at the top, all listed shapes | `scripts/check_memories.py` |
-| Partition cells | estimate 28,000 | 71,414 synthesized, 70,789 placed | runs/part_timing.rst |
-| Top cells of its own | estimate 18,000 | 45,879 synthesized, 48,454 placed | runs/top_place_flat_part.rst |
+| Partition cells | estimate 28,000 | 71,414 synthesized, 70,789 placed | run "Partition long paths" |
+| Top cells of its own | estimate 18,000 | 45,879 synthesized, 48,454 placed | run "Top placement on the flat 4-lane partition" |
 | Placed cells, whole block | about 130,000 | 331,610 (4 x 70,789 + 48,454) | the two above |
-| Partition utilization | 52% | 50.8% | runs/part_timing.rst |
-| Channels between partitions | at most 12 um | 6.48 um | runs/top_place_flat_part.rst |
+| Partition utilization | 52% | 50.8% | run "Partition long paths" |
+| Channels between partitions | at most 12 um | 6.48 um | run "Top placement on the flat 4-lane partition" |
 | SLVT share | at most 35% | partition 5.7%, top 17.2% (placed) | `scripts/check_vt_share.tcl` |
-| Placed setup slack, slow corner | no worse than -50 ps at placement | partition -17.5 ps, top +43.2 ps | runs/part_timing.rst, runs/top_place_flat_part.rst |
+| Placed setup slack, slow corner | no worse than -50 ps at placement | partition -17.5 ps, top +43.2 ps | run "Partition long paths", run "Top placement on the flat 4-lane partition" |
 | Setup and hold at SS and FF, every mode | met | not run (no clock tree) | |
 | Port budgets, slew, capacitance, fanout | as the limits | `--early` passes; full check not run | `signoff run --early` |
 | No unknown control output after each reset (Icarus, four-state) | none | none in four reset sequences | `scripts/four_state.sh` |
@@ -47,9 +47,8 @@ build of commit `ba74da2`; each names the record in `runs/` or the bench that ga
 
 Closed:
 
-- Specification (`doc/plan.rst`, `doc/interface.rst`, `doc/arithmetic.rst`,
-  `doc/schedule.rst`) and the review table (`doc/design_review.rst`), with the
-  second review's cases S1 to S5.
+- The specification, interface, arithmetic and multiply schedule notes, and the
+  design review table, with the second review's cases S1 to S5.
 - Bit-accurate models of one term and of the unit, and the full RTL at full size.
 - The top bench, the partition bench and the lookup unit bench, all passing, with
   coverage and mutants above their bars at both levels.
@@ -95,10 +94,12 @@ ImageMagick (`convert`). Nothing else is fetched.
 
 ## Documents
 
-- `doc/plan.rst`: the specification (levels, clocks, data flow, memories, floorplan, timing)
-- `doc/interface.rst`: ports, registers, formats and resets, as seen from outside
-- `doc/arithmetic.rst` and `doc/schedule.rst`: one term's arithmetic and the multiply schedule
-- `doc/constraints.rst`: constraints by mode and the derived budgets and floorplan
-- `doc/design_review.rst`: the plan's review, with the test or run for each finding
-- `doc/integration.rst`: notes for chip integration
-- `runs/`: the runs table and a record of each run that decided something
+The notes are in `doc/` as reStructuredText:
+
+- "Bonded-term unit: specification": levels, clocks, data flow, memories, size, floorplan, timing
+- "Bonded-term unit: interface": ports, registers, formats and resets, as seen from outside
+- "Bonded-term unit: arithmetic" and "Bonded-term unit: multiply schedule": one term's arithmetic and the lanes' schedule
+- "Bonded-term unit: constraints": constraints by mode and the derived budgets and floorplan
+- "Design review": the plan's review, with the test or run for each finding and its result
+- "Bonded-term unit: integration notes": notes for chip integration
+- `runs/`: the runs table (`runs.csv`) and a record of each run that decided something
