@@ -86,7 +86,7 @@ ImageMagick (`convert`). Nothing else is fetched.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI run (about 50 minutes): model check, both levels' benches, mutants, the lookup unit bench, the four-state reset simulation, the partition through placement, the top's synthesis, the memory-shape check, `signoff run --early` on each level, and the floorplan and scan check |
+| `make test` | the CI run (39 minutes in a clean clone with other jobs running): model check, both levels' benches, mutants, the lookup unit bench, the four-state reset simulation, the partition through placement, the top's synthesis, the memory-shape check, `signoff run --early` on each level, and the floorplan and scan check |
 | `make part-place`, `make top-place` | one level through placement, each stage redone when its inputs' content changes |
 | `python3 tests/cases/gen_top_vectors.py` | regenerates the top bench's vectors from the model |
 
