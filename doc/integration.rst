@@ -8,9 +8,10 @@ The ports and registers are in the interface note.
 Hand-off views
 --------------
 
-``make handoff`` builds, for each level, the GDS, the abstract LEF, Liberty at the
-slow and fast corners, the final netlist, SPEF and the SDC of each mode, under
-``build/handoff/``. None of these are kept in the repository.
+The hand-off views of each level (GDS, abstract LEF, Liberty at the slow and fast
+corners, final netlist, SPEF and the SDC of each mode) come from the routed
+levels. The flow does not route yet, so none is delivered. None of these files is
+kept in the repository.
 
 Clocks and resets
 -----------------

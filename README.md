@@ -26,8 +26,8 @@ build of commit `ba74da2`; each names the record in `runs/` or the bench that ga
 | Mixed batch (A A A D D) | reported | 208.3/kcycle | top bench `mixed` |
 | Ring latency | exactly 2 cycles | 2 | top bench, every run |
 | Table lookup | at most 3 cycles | 3 | lookup unit bench |
-| Coverage, lines and branches | 90% | top 99.6% and 98.9%, partition 98.7% and 100% | `signoff run --only coverage` |
-| Mutants, all and control | 26 of 30, 14 of 20 | top 28 and 19, partition 26 and 18 | `signoff run --only mutants` |
+| Coverage, lines and branches | 90% | top 99.6% and 98.9%, partition 100% and 100% | `signoff run --only coverage` |
+| Mutants, all and control | 26 of 30, 14 of 20 | top 28 and 19, partition 27 and 18 | `signoff run --only mutants` |
 | Memory shapes of the release | every instance | 8 per partition, 12 at the top, all listed shapes | `scripts/check_memories.py` |
 | Partition cells | estimate 28,000 | 71,414 synthesized, 70,789 placed | run "Partition long paths" |
 | Top cells of its own | estimate 18,000 | 45,879 synthesized, 48,454 placed | run "Top placement on the flat 4-lane partition" |
@@ -70,7 +70,9 @@ Open:
 - Mutant survivors that the bars allow but that still want better tests: at the top
   `btu_stream_dispatch.sv:91` (`keep_closing`), an arctangent carry bit, and
   `btu_part.sv:129` (`advance` stuck at 1, which needs a full result buffer); in
-  the partition bench two output-scaling bits and two that change nothing visible.
+  the partition bench a dihedral sum bit (`btu_core_dihedral.sv:272`), a sine bit
+  (`btu_core_dihedral.sv:497`), a table bank enable held on during reads, and two
+  clock-gate enables whose only effect is power.
 - The register handler's own unit checks did not show that the commit acknowledge
   waits for all four partitions' `tbl_done`; the top bench cannot see it at the ports.
 - Review row S1 (scan paths through gated registers in sign-off) is not built yet.
