@@ -1442,6 +1442,38 @@ module btu_tb;
     wait_sent(2000);
     drain();
     check_energies();
+
+    // Probes queued behind a commit fill every partition's input slots as soon as term_ready rises
+    begin
+      int probe = int'(parameter_value[2]);
+      int waited = 0;
+      stage_entry(entry_data(3, probe));
+      fork
+        reg_write(REG_TBL_COMMIT, 32'(probe));
+        begin
+          while (term_ready && waited < 2000) begin
+            @(posedge clk_core);
+            waited++;
+          end
+          send_group(8);
+        end
+      join
+      if (waited >= 2000)
+        fail("term_ready did not fall for a table commit");
+      wait_sent(2000);
+      drain();
+      check_energies();
+
+      // A core reset right after the acknowledge keeps the entry that the acknowledge reported
+      stage_entry(entry_data(4, probe));
+      reg_write(REG_TBL_COMMIT, 32'(probe));
+      core_reset(0.3, core_reset_min());
+      wait_ready(1000);
+      send_group(9);
+      wait_sent(2000);
+      drain();
+      check_energies();
+    end
   endtask
 
   initial begin

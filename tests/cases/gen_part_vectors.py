@@ -146,6 +146,23 @@ def right_angle_terms(rng, count):
     return terms
 
 
+def square_bend_terms(rng, count):
+    # Dihedrals with a short middle bond and a long first bond nearly perpendicular to it. b1.b2 is then
+    # small, while p = b1.b2 / |b2|^2 stays large enough for the low bits of b1.b2 to reach the middle-bead
+    # forces.
+    terms = []
+    for _ in range(count):
+        j = random_point(rng)
+        middle = bond(rng, 1, 1 << 6)
+        side = bond(rng, 1 << 15, 1 << 19)
+        square = sum(v * v for v in middle)
+        along = sum(a * b for a, b in zip(side, middle))
+        side = tuple(round(a - along * b / square) for a, b in zip(side, middle))
+        k = add(j, middle)
+        terms.append([add(j, tuple(-v for v in side)), j, k, add(k, bond(rng, 1 << 15, 1 << 19))])
+    return terms
+
+
 def degenerate_terms(rng):
     terms = []
     for _ in range(2):
@@ -264,6 +281,10 @@ def test_table(rng, table):
         other[btu_term.lookup_index(kind, type_, beads)] = (extremes[number % 2],) * 4
     stream.section(other, dihedrals)
     stream.section(other, angles)
+
+    # Full-range derivatives make the middle-bead forces of near-square bends large enough to show the low
+    # bits of b1.b2.
+    stream.section(other, [(1, rng.randrange(16), beads) for beads in square_bend_terms(rng, 16)])
     return stream
 
 

@@ -404,6 +404,22 @@ def directed(v):
     v.entry(index, other_fields(v, index), version=2)
     v.terms(words * 4, 7)
 
+    # A commit with sixteen copies of a probe waiting behind it, one for each input slot of the four
+    # partitions, so every partition must hold the new entry when term_ready rises. A second commit is
+    # followed at once by a core reset, which must not undo the write that the acknowledge reported.
+    words, bead = entry_terms(v, 6, bead, 1)
+    index = v.unit.lookup(words[0])
+    v.need(words)
+    v.parameter(2, index)
+    results = [v.unit.result(words[0])]
+    v.entry(index, other_fields(v, index), version=3)
+    results.append(v.unit.result(words[0]))
+    v.terms(words * 16, 8)
+    v.entry(index, other_fields(v, index), version=4)
+    results.append(v.unit.result(words[0]))
+    v.terms(words * 16, 9)
+    assert len({str(result) for result in results}) == 3, "the probe reads the same result from two contents"
+
 
 RUNS = {
     "workload": (workload, 11),
