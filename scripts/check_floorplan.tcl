@@ -90,6 +90,10 @@ set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
+  # Fillers close the rows of a routed level and are no part of its utilization.
+  if {[$master getType] eq "CORE_SPACER"} {
+    continue
+  }
   set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
   if {[$master isBlock]} {
     lappend macros $inst

@@ -10,12 +10,12 @@ if {[info exists ::env(CHECK_LIMIT_PCT)]} {
 read_db $::env(CHECK_ODB)
 
 # CELL COUNT
-# Macros and tap cells are left out: the share is of standard cells.
+# Macros, taps, fillers and decaps are left out: the share is of standard cells with logic.
 set total 0
 set slvt 0
 foreach inst [[ord::get_db_block] getInsts] {
   set master [$inst getMaster]
-  if {[$master isBlock] || [string match "TAPCELL*" [$master getName]]} {
+  if {[$master isBlock] || [regexp {^(TAPCELL|FILLER|DECAP)} [$master getName]]} {
     continue
   }
   incr total
