@@ -235,9 +235,12 @@ core.
   end holds the register port, its synchronizers and the ring stages.
 - The ring runs on M6 in a band over P0 and P1 about 40 um below the north edge.
 - Inside a partition the eight table macros form four pairs. The two macros of a
-  pair face each other across an 8.64 um channel that holds the bank's address and
-  coefficient registers, since ``fakeram`` pins all lie on one edge. The pairs sit
-  in the partition's outer corners, away from the spine.
+  pair face each other across an 8.64 um channel, since ``fakeram`` pins all lie on
+  one edge. The pairs sit in the partition's outer corners, away from the spine.
+  The channels and the gaps between pairs carry only the macros' wires and the
+  buffers that repair puts there. Logic placed in them sent the nets between
+  channels across the macros, where only M5 is free, and global routing overflowed
+  (run record "Partition routing").
 - Partitions route on M1 to M5 and the top on M1 to M7. M8 and M9 carry power
   only. The IR budget is 1.0% in the partition and 2.0% at the top.
 

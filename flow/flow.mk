@@ -8,7 +8,6 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 PART_WORK := $(abspath build/flow_part)
 PART_RESULTS := $(PART_WORK)/results/asap7/btu_part/base
 PART_STAMPS := $(PART_WORK)/stamps
-PART_VIEWS := $(PART_WORK)/views
 PART_NETLIST := $(PART_RESULTS)/1_2_yosys.v
 PART_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/btu_part/config.mk) WORK_HOME=$(PART_WORK) \
 	NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
@@ -29,7 +28,7 @@ PART_RTL_FILES := rtl/btu_pkg.sv $(sort $(wildcard rtl/btu_part*.sv rtl/btu_core
 # A stamp is rewritten only when the digest of its inputs changes, so a stage reruns on a change of content and
 # not on a touch or a fresh checkout. The synthesis stamps read only the settings that synthesis uses, so that a
 # new outline does not synthesize again.
-SYNTH_SETTINGS := ^export (REPO_DIR|PART_VIEWS|VERILOG_FILES|SDC_FILE|ADDITIONAL_L|MACRO_LIBS|SYNTH_|ASAP7_USE_VT|CORNER |ADDER_MAP_FILE|ABC_)
+SYNTH_SETTINGS := ^export (REPO_DIR|VERILOG_FILES|SDC_FILE|ADDITIONAL_L|MACRO_LIBS|SYNTH_|ASAP7_USE_VT|CORNER |ADDER_MAP_FILE|ABC_)
 
 define write_stamp
 	@mkdir -p $(dir $@)
@@ -76,46 +75,110 @@ $(PART_STAMPS)/place.done: $(PART_STAMPS)/place.inputs
 	$(PART_FLOW) do-place
 	sha256sum $(PART_RESULTS)/3_place.odb > $@
 
-# The top reads the partition through an abstract LEF and Liberty written from the placed partition, one
-# corner a session (write_views.tcl).
-PART_VIEW_FILES := $(PART_VIEWS)/btu_part.lef $(foreach corner,slow fast typical,$(PART_VIEWS)/btu_part_$(corner).lib)
+$(PART_STAMPS)/cts.inputs: $(PART_STAMPS)/place.done flow/btu_part/config.mk flow/scripts/cts_pre.tcl \
+		flow/scripts/cts_post.tcl sdc/btu_part_flow.sdc FORCE
+	$(write_stamp)
 
-$(PART_VIEW_FILES) &: $(PART_STAMPS)/place.done flow/scripts/write_views.tcl sdc/btu_part_flow.sdc
-	@mkdir -p $(PART_VIEWS)
-	$(PART_FLOW) vars
-	for corner in slow fast typical; do \
-		FLOW_HOME=$(FLOW_HOME) VIEW_VARS=$(PART_WORK)/objects/asap7/btu_part/base/vars.tcl VIEW_CORNER=$$corner \
-		VIEW_ODB=$(PART_RESULTS)/3_place.odb VIEW_SDC=$(abspath sdc/btu_part_flow.sdc) VIEW_DIR=$(PART_VIEWS) \
-		openroad -exit -no_splash -threads $(FLOW_CORES) $(abspath flow/scripts/write_views.tcl) \
-		> $(PART_VIEWS)/write_views_$$corner.log 2>&1 || exit 1; \
-	done
+$(PART_STAMPS)/grt.inputs: $(PART_STAMPS)/cts.done flow/btu_part/config.mk FORCE
+	$(write_stamp)
 
-.PHONY: part-synth part-floorplan part-place part-views
+$(PART_STAMPS)/cts.done: $(PART_STAMPS)/cts.inputs
+	$(PART_FLOW) clean_cts
+	$(PART_FLOW) do-cts
+	sha256sum $(PART_RESULTS)/4_cts.odb > $@
+
+# Global and detailed routing are stamped apart, so that a global route can be judged before the long run.
+$(PART_STAMPS)/grt.done: $(PART_STAMPS)/grt.inputs
+	$(PART_FLOW) clean_route
+	$(PART_FLOW) do-grt
+	sha256sum $(PART_RESULTS)/5_1_grt.odb > $@
+
+$(PART_STAMPS)/route.done: $(PART_STAMPS)/grt.done
+	$(PART_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	sha256sum $(PART_RESULTS)/5_route.odb > $@
+
+$(PART_STAMPS)/final.done: $(PART_STAMPS)/route.done
+	$(PART_FLOW) clean_finish
+	$(PART_FLOW) do-finish
+	$(PART_FLOW) do-gds
+	sha256sum $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds > $@
+
+.PHONY: part-synth part-floorplan part-place part-cts part-grt part-route part-final
 part-synth: $(PART_STAMPS)/synth.done
 part-floorplan: $(PART_STAMPS)/floorplan.done
 part-place: $(PART_STAMPS)/place.done
+part-cts: $(PART_STAMPS)/cts.done
+part-grt: $(PART_STAMPS)/grt.done
+part-route: $(PART_STAMPS)/route.done
+part-final: $(PART_STAMPS)/final.done
+
+# PARTITION VIEWS
+# The top reads the partition through an abstract LEF and a Liberty view of each corner, written one corner a
+# session (write_views.tcl). The views of the routed partition serve the top from its floorplan on. Synthesis
+# of the top needs only the partition's ports, so it reads views of the placed partition, and CI never waits
+# for the partition to be routed.
+PART_VIEWS := $(PART_WORK)/views
+PART_PLACE_VIEWS := $(PART_WORK)/views_place
+VIEW_NAMES := btu_part.lef $(foreach corner,slow fast typical,btu_part_$(corner).lib)
+PART_VIEW_FILES := $(addprefix $(PART_VIEWS)/,$(VIEW_NAMES))
+PART_PLACE_VIEW_FILES := $(addprefix $(PART_PLACE_VIEWS)/,$(VIEW_NAMES))
+
+# write_views ODB SPEF CLOCK_TREE FOLDER [LEVEL]
+define write_views
+	@mkdir -p $(4)
+	$(if $(5),$(TOP_FLOW),$(PART_FLOW)) vars
+	for corner in slow fast typical; do \
+		FLOW_HOME=$(FLOW_HOME) VIEW_CORNER=$$corner VIEW_CELL=$(or $(5),btu_part) \
+		VIEW_VARS=$(if $(5),$(TOP_WORK)/objects/asap7/btu/base,$(PART_WORK)/objects/asap7/btu_part/base)/vars.tcl \
+		VIEW_ODB=$(1) VIEW_SPEF=$(2) VIEW_CLOCK_TREE=$(3) VIEW_DIR=$(4) \
+		VIEW_SDC=$(abspath $(if $(5),sdc/btu_flow.sdc,sdc/btu_part_flow.sdc)) \
+		openroad -exit -no_splash -threads $(FLOW_CORES) $(abspath flow/scripts/write_views.tcl) \
+		> $(4)/write_views_$$corner.log 2>&1 || exit 1; \
+	done
+endef
+
+$(PART_PLACE_VIEW_FILES) &: $(PART_STAMPS)/place.done flow/scripts/write_views.tcl sdc/btu_part_flow.sdc
+	$(call write_views,$(PART_RESULTS)/3_place.odb,,0,$(PART_PLACE_VIEWS))
+
+$(PART_VIEW_FILES) &: $(PART_STAMPS)/final.done flow/scripts/write_views.tcl sdc/btu_part_flow.sdc
+	$(call write_views,$(PART_RESULTS)/6_final.odb,$(PART_RESULTS)/6_final.spef,1,$(PART_VIEWS))
+
+.PHONY: part-views part-place-views
 part-views: $(PART_VIEW_FILES)
+part-place-views: $(PART_PLACE_VIEW_FILES)
 
 # TOP
-$(TOP_STAMPS)/synth.inputs: $(TOP_RTL_FILES) $(PART_VIEW_FILES) flow/btu/config.mk sdc/btu_flow.sdc FORCE
+# Synthesis writes only the netlist, against the placed views. The database is made from it with the routed
+# views' LEF at the floorplan stage.
+$(TOP_STAMPS)/synth.inputs: $(TOP_RTL_FILES) flow/btu/config.mk sdc/btu_flow.sdc FORCE
 	$(write_synth_stamp)
 
 # The top's outline is computed from the partition's settings.
-$(TOP_STAMPS)/floorplan.inputs: $(TOP_STAMPS)/synth.done flow/btu/config.mk flow/btu_part/config.mk \
-		flow/scripts/scan_swap.tcl flow/scripts/top_macros.tcl flow/scripts/top_pdn.tcl FORCE
+$(TOP_STAMPS)/floorplan.inputs: $(TOP_STAMPS)/synth.done $(PART_VIEW_FILES) flow/btu/config.mk \
+		flow/btu_part/config.mk flow/scripts/scan_swap.tcl flow/scripts/top_macros.tcl flow/scripts/top_pdn.tcl FORCE
 	$(write_stamp)
 
 $(TOP_STAMPS)/place.inputs: $(TOP_STAMPS)/floorplan.done flow/btu/config.mk flow/scripts/top_pins.tcl \
 		flow/scripts/scan_stitch.tcl FORCE
 	$(write_stamp)
 
-$(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.inputs
-	$(TOP_FLOW) clean_synth
-	$(TOP_FLOW) synth
-	sha256sum $(TOP_RESULTS)/1_synth.odb > $@
+$(TOP_STAMPS)/cts.inputs: $(TOP_STAMPS)/place.done flow/btu/config.mk flow/scripts/cts_pre.tcl \
+		flow/scripts/cts_post.tcl sdc/btu_flow.sdc FORCE
+	$(write_stamp)
+
+$(TOP_STAMPS)/grt.inputs: $(TOP_STAMPS)/cts.done flow/btu/config.mk flow/scripts/top_grt_pre.tcl FORCE
+	$(write_stamp)
+
+$(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.inputs | $(PART_PLACE_VIEW_FILES)
+	$(TOP_FLOW) PART_VIEWS=$(PART_PLACE_VIEWS) clean_synth
+	$(TOP_FLOW) PART_VIEWS=$(PART_PLACE_VIEWS) do-yosys-canonicalize
+	$(TOP_FLOW) PART_VIEWS=$(PART_PLACE_VIEWS) do-yosys
+	sha256sum $(TOP_NETLIST) > $@
 
 $(TOP_STAMPS)/floorplan.done: $(TOP_STAMPS)/floorplan.inputs
 	$(TOP_FLOW) clean_floorplan
+	rm -f $(TOP_RESULTS)/1_synth.odb $(TOP_RESULTS)/1_synth.sdc
+	$(TOP_FLOW) do-1_synth
 	$(TOP_FLOW) do-floorplan
 	sha256sum $(TOP_RESULTS)/2_floorplan.odb > $@
 
@@ -124,10 +187,34 @@ $(TOP_STAMPS)/place.done: $(TOP_STAMPS)/place.inputs
 	$(TOP_FLOW) do-place
 	sha256sum $(TOP_RESULTS)/3_place.odb > $@
 
-.PHONY: top-synth top-floorplan top-place
+$(TOP_STAMPS)/cts.done: $(TOP_STAMPS)/cts.inputs
+	$(TOP_FLOW) clean_cts
+	$(TOP_FLOW) do-cts
+	sha256sum $(TOP_RESULTS)/4_cts.odb > $@
+
+$(TOP_STAMPS)/grt.done: $(TOP_STAMPS)/grt.inputs
+	$(TOP_FLOW) clean_route
+	$(TOP_FLOW) do-grt
+	sha256sum $(TOP_RESULTS)/5_1_grt.odb > $@
+
+$(TOP_STAMPS)/route.done: $(TOP_STAMPS)/grt.done
+	$(TOP_FLOW) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	sha256sum $(TOP_RESULTS)/5_route.odb > $@
+
+$(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done
+	$(TOP_FLOW) clean_finish
+	$(TOP_FLOW) do-finish
+	$(TOP_FLOW) do-gds
+	sha256sum $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds > $@
+
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
 top-synth: $(TOP_STAMPS)/synth.done
 top-floorplan: $(TOP_STAMPS)/floorplan.done
 top-place: $(TOP_STAMPS)/place.done
+top-cts: $(TOP_STAMPS)/cts.done
+top-grt: $(TOP_STAMPS)/grt.done
+top-route: $(TOP_STAMPS)/route.done
+top-final: $(TOP_STAMPS)/final.done
 
 # FLOORPLAN AND SCAN TARGETS
 .PHONY: check-floorplan check-floorplan-part check-floorplan-top

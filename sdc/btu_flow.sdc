@@ -17,7 +17,11 @@ set_timing_derate -early 0.90 -cell_delay [get_lib_cells {*/fakeram_256x64 */fak
 set_timing_derate -late 1.10 -cell_delay [get_lib_cells {*/fakeram_256x64 */fakeregfile_128x64}]
 
 # DRIVERS AND LOADS
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The session that writes the hand-off timing views sets btu_view_session, because write_timing_model would
+# fold the driving cell into every arc.
+if {![info exists ::btu_view_session]} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 4 [all_outputs]
 
 source /opt/signoff/sdc.tcl

@@ -1,5 +1,5 @@
 export REPO_DIR := $(abspath $(dir $(DESIGN_CONFIG))/../..)
-export PART_VIEWS = $(REPO_DIR)/build/flow_part/views
+export PART_VIEWS ?= $(REPO_DIR)/build/flow_part/views
 
 export PLATFORM = asap7
 export DESIGN_NAME = btu
@@ -33,6 +33,8 @@ export ABC_CLOCK_PERIOD_IN_PS = 1000
 export CORNERS = slow fast
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PART_VIEWS)/btu_part_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PART_VIEWS)/btu_part_fast.lib
+# The typical corner serves only the hand-off view.
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(PART_VIEWS)/btu_part_typical.lib
 
 # FLOORPLAN
 # The outline follows from the partition's (constraints note, Floorplan): two partitions and the channel high,
@@ -67,10 +69,29 @@ export POST_GLOBAL_PLACE_TCL = $(REPO_DIR)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS = clk_core:5 clk_ring:2 clk_reg:1
 export SCAN_PORT_FIRST = 16
 
+# CLOCK TREE
+# As in the partition: the SRAM clock pins go onto the register tree after it is built, and repair waits for
+# the SDC to be read with the tree in place. The partitions stay sinks of the tree, which balances them by the
+# clock-tree path arcs of their Liberty views.
+export PRE_CTS_TCL = $(REPO_DIR)/flow/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(REPO_DIR)/flow/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export BTU_FLOW_SDC = $(REPO_DIR)/sdc/btu_flow.sdc
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
+# ROUTING
+export PRE_GLOBAL_ROUTE_TCL = $(REPO_DIR)/flow/scripts/top_grt_pre.tcl
+
 # REPAIR
-export HOLD_SLACK_MARGIN = 20
+# The scan hops between neighbouring flops set the hold margin, as in the partition. The top's gated branches
+# arrive over 120 ps (707 to 830 ps at the slow corner in the first tree), and hold repair after the tree ran
+# out of buffers at 11,774 (RSZ-0060), so the budget is raised to 40% of the instances.
+export HOLD_SLACK_MARGIN = 5
+export BTU_MAX_BUFFER_PERCENT = 40
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
 # FINISHING
+# The partitions' layout is merged from the routed partition's GDS.
+export ADDITIONAL_GDS = $(REPO_DIR)/build/flow_part/results/asap7/btu_part/base/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*

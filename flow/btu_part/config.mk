@@ -64,8 +64,20 @@ export POST_GLOBAL_PLACE_TCL = $(REPO_DIR)/flow/scripts/scan_stitch.tcl
 export SCAN_CHAINS = clk_core:4
 export SCAN_PORT_FIRST = 0
 
+# CLOCK TREE
+# The tree is built with the SRAM clock pins taken off, which go back onto the register tree's leaves before
+# timing repair (cts_pre.tcl, cts_post.tcl). Repair waits for the SDC to be read again with the tree built, so
+# that the port budgets count from the tree's mean register arrival.
+export PRE_CTS_TCL = $(REPO_DIR)/flow/scripts/cts_pre.tcl
+export POST_CTS_TCL = $(REPO_DIR)/flow/scripts/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export BTU_FLOW_SDC = $(REPO_DIR)/sdc/btu_part_flow.sdc
+export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+
 # REPAIR
-export HOLD_SLACK_MARGIN = 20
+# Scan stitching by place puts 14,000 short Q-to-SI hops across leaves of the tree. At a 20 ps margin they asked
+# for over 15,800 hold buffers and stopped repair (RSZ-0060); 5 ps covers the offset that flat timing shows.
+export HOLD_SLACK_MARGIN = 5
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 export SKIP_REPORT_METRICS = 0

@@ -1,5 +1,5 @@
 # The eight table macros form four pairs, one per bank. The two macros of a pair face each other across a
-# channel that holds their address, data and select logic. Banks 0 and 1 run along the north edge and banks 2
+# channel that carries their wires. Banks 0 and 1 run along the north edge and banks 2
 # and 3 along the south edge, from the west edge, so that the east edge stays free for the pin window that faces
 # the spine. fakeram pins are all on the macro's west edge, so the low macro of each pair is mirrored (MY).
 
@@ -55,3 +55,15 @@ foreach bank {0 1 2 3} {
   $high setPlacementStatus FIRM
 }
 utl::info FLW 923 "Placed four table pairs with [format %.2f $channel] um channels."
+
+# KEEP-OUT OVER THE MACRO ROWS
+# The channels and the gaps between pairs are for the macros' wires. With logic placed there (1,950 engine
+# flops and 870 gates in the first trial), the nets between channels ran across the macros, where only M5 is
+# free, and global routing overflowed 4,106 times, all of it within the rows. A soft blockage keeps global
+# placement out of each row, while hold and repair buffers may still be legalized into it.
+set row_east [expr {round(($west + 2 * $pair_width + $gap) * $dbu)}]
+foreach y [list $north $south] {
+  set blockage [odb::dbBlockage_create $block [$core xMin] [expr {round($y * $dbu)}] $row_east \
+    [expr {round(($y + $height) * $dbu)}]]
+  $blockage setSoft
+}
