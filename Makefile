@@ -60,7 +60,7 @@ clean:
 # SIGN-OFF
 # make signoff rebuilds both levels to GDS, runs the command at each level, the project's own checks and the
 # hand-off views. It goes on past a failing step (-k), so that one run reports every miss.
-.PHONY: signoff signoff-part signoff-top own-checks final-checks-part final-checks-top scan-shift flat-timing handoff
+.PHONY: signoff signoff-part signoff-top own-checks final-checks-part final-checks-top scan-shift flat-timing scan-timing handoff
 
 signoff:
 	$(MAKE) -k signoff-part signoff-top own-checks handoff
@@ -71,7 +71,7 @@ signoff-part: part-final
 signoff-top: top-final
 	$(SIGNOFF) signoff/btu.toml --out build/signoff/btu
 
-own-checks: memory-check four-state final-checks-part final-checks-top scan-shift flat-timing
+own-checks: memory-check four-state final-checks-part final-checks-top scan-shift flat-timing scan-timing
 
 # Scan chains flushed on the routed netlists, the top's through the partitions.
 scan-shift: part-final top-final
@@ -82,6 +82,12 @@ scan-shift: part-final top-final
 # The whole block in sta: both levels' routed netlists and SPEF, func and shift, slow and fast.
 flat-timing: part-final top-final
 	FLAT_OUT=build/flat_timing/final scripts/flat_timing.sh
+	! grep "NOT MET" build/flat_timing/final/summary.txt
+
+# Review row S1: scan paths through gated registers, with the shift clocks and scan_en free.
+scan-timing: part-final top-final
+	FLAT_OUT=build/flat_timing/scan FLAT_MODES=scan scripts/flat_timing.sh
+	! grep "NOT MET" build/flat_timing/scan/summary.txt
 
 final-checks-part: part-final
 	CHECK_LEVEL=btu_part CHECK_ODB=$(PART_RESULTS)/6_final.odb CHECK_CONFIG=flow/btu_part/config.mk \

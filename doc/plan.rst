@@ -201,6 +201,30 @@ Both levels are about 2.5 times their estimates, mostly in registers and the
 inverters that the QN-only scan flops bring with them. The records in runs/ give
 the breakdown.
 
+RTL freeze
+----------
+
+The RTL is frozen at commit ``0164538``, the last change under ``rtl/``. The first
+runs through the clock tree, routing and sign-off called for no change to it: every
+fix so far was in the flow, the floorplan or the tests. A later RTL change needs a
+reason from a report, a review row or a failing test, and its commit names it.
+
+The outlines that the 52% utilization gives are these. The core of each level is
+inset by 2.16 um on every side.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Die (um)
+     - Core (um)
+   * - partition
+     - 194.40 x 177.12
+     - 190.08 x 172.80, from (2.16, 2.16)
+   * - top
+     - 473.04 x 365.04
+     - 468.72 x 360.72, from (2.16, 2.16)
+
 Floorplan
 ---------
 

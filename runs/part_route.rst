@@ -44,3 +44,40 @@ repair buffers into the channels beside the pins. Nothing else changed.
      - met with the 5 ps margin (725 more buffers)
 
 Detailed routing started from this database.
+
+Detailed routing and finishing
+------------------------------
+
+Detailed routing took 56 minutes on 8 threads (29 GB at its peak). The router went from 26,699 violations
+after its first pass to 3,418, 2,475 and 0 in its last iteration. The flow's final report, which reads one
+SPEF for both corners, gave::
+
+    wns max -4.01
+    tns max -10.72
+    setup violation count 5
+    hold violation count 204
+    max slew violation count 0
+
+The worst hold path (-9.0 ps at the fast corner) ends at ``tbl_data_q[8]``, an input link register. Those
+figures are the flow's. Sign-off's, with its own extraction one corner at a time, are in run record
+"Partition sign-off".
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Placement
+     - Routed
+   * - standard cells, fillers left out
+     - 70,712
+     - 85,993
+   * - cell area (um2)
+     - 11,079
+     - 12,549
+   * - utilization of the core, macros included
+     - 50.8%
+     - 55.3%
+
+The routed utilization misses the 52% target by more than the two points that our floorplan check allows:
+the 11,909 hold buffers and the tree account for most of the 1,470 um2. The miss is listed under
+``part_utilization`` in signoff/pending.

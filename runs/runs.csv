@@ -11,3 +11,9 @@ part-synth-5,btu_part,synthesis (4 lanes; flat),,73506,10024,,,,,,,part_flat.rst
 part-place-3,btu_part,detailed placement (4 lanes; flat),187.92 x 172.80,75215,11313,55.0,-66.6,-4061,,,not run,part_flat.rst
 part-place-4,btu_part,detailed placement (4 lanes; flat; long paths split),194.40 x 177.12,70789,11079,50.8,-17.5,-23.6,,,not run,part_timing.rst
 top-place-2,btu,detailed placement (flat 4-lane partition),473.04 x 365.04,48454,,,+43.2,0,-14.7 (ideal clocks),,not run,top_place_flat_part.rst
+part-cts-1,btu_part,clock tree (repair stopped: RSZ-0060),194.40 x 177.12,,,,,,-57.0,,not run,part_cts.rst
+part-cts-2,btu_part,clock tree (trim; macro clock buffers; 5 ps hold margin),194.40 x 177.12,85238,,,-0.2,-0.2,-11.5,,not run,part_cts.rst
+part-grt-1,btu_part,global route (failed: GRT-0116),194.40 x 177.12,,,,,,,4106,not run,part_route.rst
+part-grt-2,btu_part,global route (macro rows kept clear),194.40 x 177.12,,,,-7.8,-7.8,+5.0 (with margin),0,not run,part_route.rst
+part-route-1,btu_part,GDS (flow's final report; one SPEF read),194.40 x 177.12,85993,12549,55.3,-4.0,-10.7,-9.0 (fast; 204 endpoints),0,0 (router),part_route.rst
+top-trial-1,btu,global route (on the partition's clock-tree views),473.04 x 365.04,,,,-11.7,,-114.5 after tree,0,not run,top_trial.rst

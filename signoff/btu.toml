@@ -1,10 +1,14 @@
 include = "signoff/btu.limits.toml"
 design = "design.json"
 
+# The flow's work folder; a trial build elsewhere is judged with -D top_work=FOLDER.
+[vars]
+top_work = "build/flow_top"
+
 [files]
-synth = "build/flow_top/results/asap7/btu/base/1_2_yosys.v"
-odb = "build/flow_top/results/asap7/btu/base/6_final.odb"
-gds = "build/flow_top/results/asap7/btu/base/6_final.gds"
+synth = "$top_work/results/asap7/btu/base/1_2_yosys.v"
+odb = "$top_work/results/asap7/btu/base/6_final.odb"
+gds = "$top_work/results/asap7/btu/base/6_final.gds"
 
 [[mode]]
 name = "func"

@@ -41,3 +41,15 @@ hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop after synthesis and stitches the four chains after global placement; the RTL ties scan_out low"
+
+# Bit 63 of each 64-bit position and force word is a padding zero at both ends of the link (interface note,
+# position and force formats), so the partition never reads the position's and always drives the force's.
+[[allow]]
+what = "unread_input"
+names = ["plink_pos[63]", "plink_pos[127]", "plink_pos[191]", "plink_pos[255]"]
+reason = "bit 63 of each position word is padding, ignored by the interface"
+
+[[allow]]
+what = "constant_output"
+names = ["flink_frc[63]", "flink_frc[127]", "flink_frc[191]", "flink_frc[255]"]
+reason = "bit 63 of each force word is a padding zero by the interface"

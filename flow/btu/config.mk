@@ -80,7 +80,11 @@ export BTU_FLOW_SDC = $(REPO_DIR)/sdc/btu_flow.sdc
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # ROUTING
+# Repair after global routing is skipped. Hold repair there took about a minute for each 60 of its 5,656
+# endpoints (about 90 minutes), so the top goes to detailed routing with the hold left after the tree, and
+# its last violations wait for an ECO on the routed database.
 export PRE_GLOBAL_ROUTE_TCL = $(REPO_DIR)/flow/scripts/top_grt_pre.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
 
 # REPAIR
 # The scan hops between neighbouring flops set the hold margin, as in the partition. The top's gated branches
