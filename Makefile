@@ -117,8 +117,10 @@ handoff: $(PART_VIEW_FILES) $(TOP_VIEWS)/btu.lef
 	cp sdc/btu_func.sdc sdc/btu_shift.sdc $(HANDOFF)/btu/
 
 # FIGURES
-# The README's pictures are the flow's placement pictures, scaled down.
-figures: pictures
+# The README's pictures are the flow's placement and final pictures, scaled down.
+figures: pictures route-pictures
 	mkdir -p doc/figures
 	convert $(PART_WORK)/btu_part_place.png -resize 480x -colors 64 doc/figures/btu_part_place.png
 	convert $(TOP_WORK)/btu_place.png -resize 640x -colors 64 doc/figures/btu_place.png
+	convert $(PART_WORK)/btu_part_route.png -resize 640x -colors 64 doc/figures/btu_part_route.png
+	convert $(TOP_WORK)/btu_route.png -resize 640x -colors 64 doc/figures/btu_route.png

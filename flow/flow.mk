@@ -237,5 +237,12 @@ $(PART_WORK)/btu_part_place.png: $(PART_STAMPS)/place.done flow/scripts/save_pic
 $(TOP_WORK)/btu_place.png: $(TOP_STAMPS)/place.done flow/scripts/save_picture.tcl
 	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=$@ $(PICTURE) > $(TOP_WORK)/picture.log 2>&1
 
-.PHONY: pictures
+$(PART_WORK)/btu_part_route.png: $(PART_STAMPS)/final.done flow/scripts/save_picture.tcl
+	PICTURE_ODB=$(PART_RESULTS)/6_final.odb PICTURE_PNG=$@ $(PICTURE) > $(PART_WORK)/picture_route.log 2>&1
+
+$(TOP_WORK)/btu_route.png: $(TOP_STAMPS)/final.done flow/scripts/save_picture.tcl
+	PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_PNG=$@ $(PICTURE) > $(TOP_WORK)/picture_route.log 2>&1
+
+.PHONY: pictures route-pictures
 pictures: $(PART_WORK)/btu_part_place.png $(TOP_WORK)/btu_place.png
+route-pictures: $(PART_WORK)/btu_part_route.png $(TOP_WORK)/btu_route.png

@@ -68,4 +68,5 @@ registers that synthesis renamed or merged (the CORDIC step registers and three 
 equiv, which proves the final netlist against the synthesized one, and gatesim both pass. We have not
 proved that this is the whole cause.
 
-The timing, slew and port-buffer misses are the work of the partition ECO (run record "Partition ECO").
+The timing, slew and port-buffer misses remain for an ECO on the routed database. The first attempt is
+in run record "Partition ECO attempt".

@@ -17,3 +17,5 @@ part-grt-1,btu_part,global route (failed: GRT-0116),194.40 x 177.12,,,,,,,4106,n
 part-grt-2,btu_part,global route (macro rows kept clear),194.40 x 177.12,,,,-7.8,-7.8,+5.0 (with margin),0,not run,part_route.rst
 part-route-1,btu_part,GDS (flow's final report; one SPEF read),194.40 x 177.12,85993,12549,55.3,-4.0,-10.7,-9.0 (fast; 204 endpoints),0,0 (router),part_route.rst
 top-trial-1,btu,global route (on the partition's clock-tree views),473.04 x 365.04,,,,-11.7,,-114.5 after tree,0,not run,top_trial.rst
+part-signoff-1,btu_part,sign-off run (FAIL),194.40 x 177.12,85993,12404,55.3,-4.0,-10.7,-6.7 (FF; 127 endpoints),,0 (DRC deck),part_signoff.rst
+part-eco-1,btu_part,ECO (killed in detailed route: out of memory),194.40 x 177.12,,,,+1.1 (before routing),,-9.1 (before routing),,not reached,part_eco.rst
