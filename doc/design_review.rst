@@ -100,8 +100,10 @@ on the commit that the README names.
        the flow repairs no hold on gated scan flops that sign-off then times.
      - medium
      - The flow's SDC leaves ``scan_en`` free. Only the sign-off modes hold it.
-     - Sign-off hold in ``shift`` at the fast corner, and the scan shift
-       simulation through every chain. Neither is run yet (no clock tree).
+     - Partition sign-off run: hold in ``shift`` at the fast corner is -6.7 ps
+       on 127 endpoints, most of them SI pins, which is a miss and stays listed.
+       The scan shift simulation passes all four partition chains on the routed
+       netlist.
    * - R11
      - The locked cell ceilings (56,000 and 36,000) are twice the estimates and
        would pass a partition three times the estimate.
@@ -120,10 +122,11 @@ on the commit that the README names.
      - A timing run on the final layout with the shift clocks and ``scan_en``
        free, at both corners and levels, failing on any scan-path violation and
        any unclocked scan flop.
-     - Not built yet. The scan timing SDCs (``sdc/btu_scan.sdc``,
-       ``sdc/btu_part_scan.sdc``) are in place, and the run joins
-       ``make signoff`` with the first routed layout. A trial on the placed top
-       found no unclocked scan flop and a worst shift hold of +12.7 ps.
+     - Partition sign-off run: its ``shift`` mode timed 28,535 endpoints, as
+       many as ``func``, so sign-off does time the gated scan flops (only
+       OpenSTA on its own drops them). The flat scan timing run on the final
+       layout (``make scan-timing``) is not run yet, because it needs the routed
+       top.
    * - S2
      - All partitions last ran angles. The window holds a dihedral, then an
        angle. The dihedral is gathered with no partition of its kind free, the

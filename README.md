@@ -8,76 +8,86 @@ and energies per type. A 288-bit ring segment passes through on its own clock. T
 targets ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with OpenROAD-flow-scripts and our own Tcl
 hooks, with 44 SRAM macros.
 
-![placed top: four hardened partitions and the spine](doc/figures/btu_place.png)
+![routed partition](doc/figures/btu_part_route.png)
 
-The picture is the placed top (`make figures`, from the flow's placement picture).
+The picture is the routed partition (`make figures`, from the flow's picture of the final database). The
+eight table macros stand in pairs along the north and south edges, west of the logic, and the pins face
+the spine on the east edge.
 
-The design is **not signed off**. Both levels are placed on their designed floorplans,
-with no clock tree, routing or sign-off run yet. The figures below were measured on the
-build of commit `ba74da2`; each names the record in `runs/` or the bench that gave it.
+The design is **not signed off**. The partition is routed to GDS and has had a whole `signoff run`, which
+fails on a few misses listed below and in `signoff/pending`. The top is placed, has its clock tree and global route, and was in detailed routing at this landing, so it has no GDS and no sign-off run yet. The RTL is frozen at commit
+`0164538` (specification, RTL freeze). Partition figures come from the build of the flow in commit
+`dbbf821` (later commits change nothing that the partition's stages read); top figures come from the build of commit `901d47b` up to global routing. Each figure names the
+run record in `runs/` or the check that gave it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Function, top bench (11 runs) | all pass | all pass | `signoff run --only design,bench`, top |
-| Function, partition bench (8 runs) | all pass | all pass | the same, partition |
+| Function, partition bench (8 runs) | all pass | all pass | partition sign-off run |
 | Lanes | 4 to 8 | 4 | top bench `workload` |
 | Angle rate | angles/kcycle x 9 / lanes >= 990 | 444.4/kcycle, 1000 | top bench `workload` |
 | Dihedral rate | dihedrals/kcycle x 12 / lanes >= 990 | 333.3/kcycle, 1000 | top bench `workload` |
 | Mixed batch (A A A D D) | reported | 208.3/kcycle | top bench `mixed` |
 | Ring latency | exactly 2 cycles | 2 | top bench, every run |
 | Table lookup | at most 3 cycles | 3 | lookup unit bench |
-| Coverage, lines and branches | 90% | top 99.6% and 98.9%, partition 100% and 100% | `signoff run --only coverage` |
-| Mutants, all and control | 26 of 30, 14 of 20 | top 28 and 19, partition 27 and 18 | `signoff run --only mutants` |
+| Coverage, lines and branches | 90% | top 99.6% and 98.9%, partition 100% and 100% | `signoff run` (coverage) |
+| Mutants, all and control | 26 of 30, 14 of 20 | top 28 and 19, partition 28 and 18 | `signoff run` (mutants) |
+| Gate-level simulation, synthesized and routed netlists | all pass | partition: all pass | partition sign-off run |
 | Memory shapes of the release | every instance | 8 per partition, 12 at the top, all listed shapes | `scripts/check_memories.py` |
-| Partition cells | estimate 28,000 | 71,414 synthesized, 70,789 placed | run "Partition long paths" |
-| Top cells of its own | estimate 18,000 | 45,879 synthesized, 48,454 placed | run "Top placement on the flat 4-lane partition" |
-| Placed cells, whole block | about 130,000 | 331,610 (4 x 70,789 + 48,454) | the two above |
-| Partition utilization | 52% | 50.8% | run "Partition long paths" |
-| Channels between partitions | at most 12 um | 6.48 um | run "Top placement on the flat 4-lane partition" |
-| SLVT share | at most 35% | partition 5.7%, top 17.2% (placed) | `scripts/check_vt_share.tcl` |
-| Placed setup slack, slow corner | no worse than -50 ps at placement | partition -17.5 ps, top +43.2 ps | run "Partition long paths", run "Top placement on the flat 4-lane partition" |
-| Setup and hold at SS and FF, every mode | met | not run (no clock tree) | |
-| Port budgets, slew, capacitance, fanout | as the limits | `--early` passes; full check not run | `signoff run --early` |
+| Partition cells | estimate 28,000 | 71,406 synthesized, 85,993 routed | run "Partition sign-off" |
+| Top cells of its own | estimate 18,000 | 45,863 synthesized | `signoff run --only size`, top |
+| Partition utilization | 52% | 50.8% placed, 55.3% routed (miss) | run "Partition routing" |
+| Channels between partitions, and between the partition's macro pairs | at most 12 um | 6.48 um and 8.64 um | floorplan check |
+| SLVT share | at most 35% | partition 5.3% routed, top not measured on this build | `scripts/check_vt_share.tcl` |
+| Setup at SS, every mode | met | partition -4.0 ps (5 endpoints), top not judged (no routed top) | sign-off runs |
+| Hold at FF, every mode | met | partition -6.7 ps (127 endpoints), top not judged; -107 ps after its clock tree (run "Top trial on the partition's clock-tree views" shows the cause) | sign-off runs |
+| Clock-pin slew at TT | at most 60 ps | partition 83 ps at one pin, top not judged | sign-off runs (clocks) |
+| Ports buffered | every port | partition: 3 scan ports miss, top not judged | sign-off runs (electrical) |
+| Static IR drop | partition 1.0%, top 2.0% | partition 0.48%, top not run | sign-off runs (ir) |
+| DRC, LVS, antennas | clean | partition clean, top not run | sign-off runs |
+| Scan shift through every chain | every chain passes | partition 4 of 4 on the routed netlist, top 24 of 24 on the placed netlists of an earlier build | `scripts/scan_shift.py` |
+| Flat timing, both levels, func and shift, SS and FF | met | not run: it needs the routed top | `scripts/flat_timing.sh` |
 | No unknown control output after each reset (Icarus, four-state) | none | none in four reset sequences | `scripts/four_state.sh` |
-| Static IR drop | partition 1.0%, top 2.0% | not run | |
-| DRC, LVS, antennas | clean | not run | |
-| Sign-off | SIGNOFF PASS at both levels | not run | |
+| Sign-off | SIGNOFF PASS at both levels | partition FAIL, top not run | `make signoff` |
 
 ## What is closed and what is open
 
 Closed:
 
-- The specification, interface, arithmetic and multiply schedule notes, and the
-  design review table, with the second review's cases S1 to S5.
-- Bit-accurate models of one term and of the unit, and the full RTL at full size.
-- The top bench, the partition bench and the lookup unit bench, all passing, with
-  coverage and mutants above their bars at both levels.
-- Constraints by mode at both levels, and both levels placed on designed floorplans
-  within the -50 ps placement target.
+- The specification, interface, arithmetic and multiply schedule notes, and the design review table.
+- Bit-accurate models of one term and of the unit, and the full RTL at full size, frozen at `0164538`.
+- The top bench, the partition bench and the lookup unit bench, all passing, with coverage and mutants
+  above their bars at both levels. The table acknowledge across all four partitions is now checked.
+- The partition from placement to GDS with our own clock-tree hooks (macro clocks on the register tree,
+  delay-chain trim), a placement keep-out over its macro rows, and a whole sign-off run that passes DRC,
+  LVS, IR drop, equivalence, gate-level simulation, crossings, routing and the SDC checks.
+- `make signoff`: both levels to GDS, the command at each level, our own checks (memory shapes, floorplan
+  and utilization, SLVT share, four-state reset, scan shift, flat timing, the scan timing run of review row
+  S1) and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC).
 
-Open:
+Open (each with its figure in `signoff/pending`):
 
-- Size. Both levels are far over the estimates: the partition synthesizes to 71,414
-  cells against 28,000, and the top to 45,879 against 18,000. The partition is below
-  the size check's allowance (1.5 x 56,000) and the top below its own (1.5 x 36,000),
-  but the whole block places about 332,000 cells against about 130,000. Most of the
-  excess is registers: the engine's operand hold stages, the 18-stage arctangent,
-  and at the top the 4-entry result buffers and 16-entry record FIFOs that the plan
-  fixes. Every flop also costs an inverter, because the scan flop has only QN.
-- The mixed batch runs at 208.3 terms per 1,000 cycles against about 390 if kind
-  changes cost nothing at 4 lanes. Dispatch settles at three partitions of one kind
-  and one of the other, and the plan's kind-change rules never rebalance them.
-- Mutant survivors that the bars allow but that still want better tests: at the top
-  `btu_stream_dispatch.sv:91` (`keep_closing`), an arctangent carry bit, and
-  `btu_part.sv:129` (`advance` stuck at 1, which needs a full result buffer); in
-  the partition bench a dihedral sum bit (`btu_core_dihedral.sv:272`), a sine bit
-  (`btu_core_dihedral.sv:497`), a table bank enable held on during reads, and two
-  clock-gate enables whose only effect is power.
-- The register handler's own unit checks did not show that the commit acknowledge
-  waits for all four partitions' `tbl_done`; the top bench cannot see it at the ports.
-- Review row S1 (scan paths through gated registers in sign-off) is not built yet.
-- Not run: clock trees, routing, GDS, flat timing, power, IR drop, DRC, LVS, the scan
-  shift simulation and the full `signoff run` at both levels. `make signoff` does not exist yet.
+- Partition timing: setup -4.0 ps on 5 endpoints, hold -6.7 ps on 127 (most of them scan SI pins), one clock
+  pin at 83 ps of slew, and three scan ports without a buffer. An ECO on the routed database met setup
+  and placed 827 hold buffers but was killed for memory in its detailed route (run "Partition ECO attempt").
+- Partition utilization is 55.3% routed against 52%: hold buffers and the tree added 1,470 um2.
+- The partition's `rtl` check: 63 registers differ in random runs behind registers that synthesis renamed
+  or merged. Equivalence with the synthesized netlist and gate-level simulation pass; the cause is not proved.
+- The top: detailed routing, GDS, the whole `signoff run`, flat timing, the scan timing run (review row S1)
+  and the hand-off views. After its tree and the repair that follows it, the top's hold stood at -107 ps (14,063 endpoints had
+  failed before that repair): the tree
+  builder delays the top's registers by about 450 ps to meet the partitions' insertion delay, and its gated
+  branches arrive up to 120 ps apart. Repair after global routing is skipped at the top, because its hold
+  repair took about 90 minutes; the remaining hold waits for an ECO.
+- The ring nets cross the upper partitions unbuffered on M6 (no rows there), so their slew is left to
+  sign-off's electrical check.
+- Size. The partition synthesizes to 71,406 cells against 28,000 and the top to 45,863 against 18,000, so
+  the block holds well over twice the 130,000 cells of the estimate.
+- The mixed batch runs at 208.3 terms per 1,000 cycles: dispatch settles at three partitions of one kind.
+- Mutant survivors: at the partition a sine bit and three enables shown equivalent, at the top a CORDIC
+  carry bit shown equivalent, `btu_part.sv:129` (never reached from the top's ports; the partition bench
+  catches it) and `btu_stream_dispatch.sv:91`, which changes only timing. The plan does not say whether a
+  closing partition reopens when another takes its kind first.
 
 ## Building
 
@@ -90,6 +100,8 @@ ImageMagick (`convert`). Nothing else is fetched.
 |---|---|
 | `make test` | the CI run (39 minutes in a clean clone with other jobs running): model check, both levels' benches, mutants, the lookup unit bench, the four-state reset simulation, the partition through placement, the top's synthesis, the memory-shape check, `signoff run --early` on each level, and the floorplan and scan check |
 | `make part-place`, `make top-place` | one level through placement, each stage redone when its inputs' content changes |
+| `make part-final`, `make top-final` | one level to GDS (clock tree, global and detailed route, fill, final report, GDS) |
+| `make signoff` | both levels to GDS, `signoff run` at each level, our own checks and the hand-off views in `build/handoff` (hours; run with `FLOW_CORES=8`) |
 | `python3 tests/cases/gen_top_vectors.py` | regenerates the top bench's vectors from the model |
 
 `build/` holds every result and is never committed.
