@@ -21,15 +21,17 @@ foreach row [$block getRows] {
 
 # RING
 # Two M6 tracks a bit. place_pin takes the pin's centre, which is set half a pin inside the die. The pins are
-# placed here and fixed, so place_pins leaves them.
+# placed here and fixed, so place_pins leaves them. M6 takes rectangles only (RECTONLY in the technology LEF):
+# a pin as wide as the wire, centred on its track, joins the wire as one rectangle. Square pins of 0.064 um
+# made three violations at each ring port that detailed routing could not remove.
 set ring_pins [get_ports ring_in*]
 set pitch [expr {2 * 0.064}]
 set band [expr {[llength $ring_pins] * $pitch}]
 set band_top [expr {floor(($die_north - 40 + $band / 2) / 0.064) * 0.064 + 0.016}]
 for {set bit 0} {$bit < [llength $ring_pins]} {incr bit} {
   set y [expr {$band_top - $bit * $pitch}]
-  place_pin -pin_name "ring_in\[$bit\]" -layer M6 -location [list [expr {$die_west + 0.032}] $y] -pin_size {0.064 0.064}
-  place_pin -pin_name "ring_out\[$bit\]" -layer M6 -location [list [expr {$die_east - 0.032}] $y] -pin_size {0.064 0.064}
+  place_pin -pin_name "ring_in\[$bit\]" -layer M6 -location [list [expr {$die_west + 0.032}] $y] -pin_size {0.064 0.032}
+  place_pin -pin_name "ring_out\[$bit\]" -layer M6 -location [list [expr {$die_east - 0.032}] $y] -pin_size {0.064 0.032}
 }
 
 # SOUTH AND NORTH EDGES
