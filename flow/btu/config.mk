@@ -77,6 +77,9 @@ export PRE_CTS_TCL = $(REPO_DIR)/flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(REPO_DIR)/flow/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BTU_FLOW_SDC = $(REPO_DIR)/sdc/btu_flow.sdc
+# The tree builder hangs the top's clock gates on delay chains of 12 to 21 buffers: the trim reaches through
+# the gates (cts_post.tcl, LATENCY TRIM).
+export BTU_TRIM_GATED = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # ROUTING
@@ -92,6 +95,8 @@ export SKIP_INCREMENTAL_REPAIR = 1
 # out of buffers at 11,774 (RSZ-0060), so the budget is raised to 40% of the instances.
 export HOLD_SLACK_MARGIN = 5
 export BTU_MAX_BUFFER_PERCENT = 40
+# One hold repair after the tree left 71 ns of hold TNS over its 14,063 endpoints: two more passes.
+export BTU_HOLD_PASSES = 3
 export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 

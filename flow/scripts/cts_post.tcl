@@ -30,11 +30,19 @@ proc btu_clock_root {net} {
   return ""
 }
 
+# The delay buffers above a leaf net, root first. With BTU_TRIM_GATED set, the walk goes on through a clock
+# gate's CLK pin, so that a gated branch also counts the buffers above its gate.
 proc btu_delay_chain {net} {
   set chain {}
+  set through_gates [expr {[info exists ::env(BTU_TRIM_GATED)] && $::env(BTU_TRIM_GATED)}]
   while {$net ne "NULL"} {
     set driver [$net getFirstOutput]
-    if {$driver eq "NULL" || ![btu_is_tree_cell [[$driver getInst] getMaster]]} break
+    if {$driver eq "NULL"} break
+    if {$through_gates && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+      set net [[[$driver getInst] findITerm CLK] getNet]
+      continue
+    }
+    if {![btu_is_tree_cell [[$driver getInst] getMaster]]} break
     set inst [$driver getInst]
     if {[string match delaybuf_* [$inst getName]]} {
       set chain [linsert $chain 0 [$inst getName]]
@@ -44,21 +52,31 @@ proc btu_delay_chain {net} {
   return $chain
 }
 
-# Register clock pins by leaf net: {net {latency ...}}, with the mean over all registers in ::btu_mean.
+# Register clock pins by leaf net: {net {latency ...}}. The mean over each clock's registers goes to
+# ::btu_clock_mean and each leaf net's clock to ::btu_net_clock: at the top, the ring and register-port
+# registers arrive 600 ps before the core's, and one mean over all clocks sat 36 ps below the core's.
 proc btu_leaf_latencies {} {
   set leaves {}
-  set total 0.0
-  set count 0
+  set ::btu_clock_mean {}
+  set ::btu_net_clock {}
   dict for {clock pins} [::clock_arrival::latencies] {
+    set total 0.0
+    set count 0
     dict for {pin corners} $pins {
       set latency [tcl::mathfunc::max {*}[dict values $corners]]
-      dict lappend leaves [[sta::sta_to_db_pin $pin] getNet] $latency
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      dict lappend leaves $net $latency
+      dict set ::btu_net_clock $net $clock
       set total [expr {$total + $latency}]
       incr count
     }
+    dict set ::btu_clock_mean $clock [expr {$total / $count}]
   }
-  set ::btu_mean [expr {$total / $count}]
   return $leaves
+}
+
+proc btu_mean_of_net {net} {
+  return [dict get $::btu_clock_mean [dict get $::btu_net_clock $net]]
 }
 
 proc btu_average {values} {
@@ -76,10 +94,16 @@ estimate_parasitics -placement
 # LATENCY TRIM
 # The tree builder balances the gated branches against the free ones with chains of delay buffers, and it
 # overshoots. A chain whose registers arrive on average more than 15 ps after the mean of all registers loses
-# its own buffers, one for each 25 ps of excess.
+# its own buffers, one for each 25 ps of excess. At the top the tree builder puts the delay buffers above the
+# clock gates: there BTU_TRIM_GATED lets a gated branch's chain reach through its gate. Without it, the top's
+# gated registers arrived from 715 to 839 ps at the slow corner, and scan hops between them left hold at
+# -108 ps after repair.
 set chains {}
+set chain_mean {}
 dict for {net latencies} [btu_leaf_latencies] {
-  dict lappend chains [btu_delay_chain $net] {*}$latencies
+  set chain [btu_delay_chain $net]
+  dict lappend chains $chain {*}$latencies
+  dict set chain_mean $chain [btu_mean_of_net $net]
 }
 set owners {}
 dict for {chain latencies} $chains {
@@ -90,7 +114,7 @@ dict for {chain latencies} $chains {
 set trimmed {}
 dict for {chain latencies} $chains {
   if {$chain eq ""} continue
-  set excess [expr {([btu_average $latencies] - $::btu_mean) * 1e12}]
+  set excess [expr {([btu_average $latencies] - [dict get $chain_mean $chain]) * 1e12}]
   puts [format "cts_post: %d registers below %d delay buffers, %+.1f ps from the mean" [llength $latencies] \
     [llength $chain] $excess]
   if {$excess <= 15.0} continue
@@ -115,7 +139,7 @@ if {[llength $trimmed] > 0} {
 if {[info exists ::btu_detached_clock_pins] && [llength $::btu_detached_clock_pins] > 0} {
   set candidates {}
   dict for {net latencies} [btu_leaf_latencies] {
-    if {abs([btu_average $latencies] - $::btu_mean) > 25e-12} continue
+    if {abs([btu_average $latencies] - [btu_mean_of_net $net]) > 25e-12} continue
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![btu_is_tree_cell [[$driver getInst] getMaster]]} continue
     lassign [[$driver getInst] getLocation] x y
@@ -173,6 +197,22 @@ if {[info exists ::env(BTU_MAX_BUFFER_PERCENT)]} {
 set result [catch {detailed_placement} message]
 if {$result != 0} {
   error "cts_post: detailed placement after repair failed: $message"
+}
+
+# A single hold repair visits each endpoint once and gives it about one buffer. BTU_HOLD_PASSES asks for more
+# passes of hold repair alone, each after a legal placement, while hold is still missed.
+if {[info exists ::env(BTU_HOLD_PASSES)]} {
+  for {set pass 2} {$pass <= $::env(BTU_HOLD_PASSES)} {incr pass} {
+    estimate_parasitics -placement
+    if {[sta::worst_slack_cmd min] >= 0} break
+    puts "cts_post: hold repair pass $pass"
+    log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
+      -max_buffer_percent $::env(BTU_MAX_BUFFER_PERCENT) -verbose
+    set result [catch {detailed_placement} message]
+    if {$result != 0} {
+      error "cts_post: detailed placement after hold pass $pass failed: $message"
+    }
+  }
 }
 check_placement -verbose
 estimate_parasitics -placement
