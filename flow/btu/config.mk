@@ -101,6 +101,7 @@ export SETUP_SLACK_MARGIN = 0
 export TNS_END_PERCENT = 100
 
 # FINISHING
+export PRE_FINAL_REPORT_TCL = $(REPO_DIR)/flow/scripts/final_pre.tcl
 # The partitions' layout is merged from the routed partition's GDS.
 export ADDITIONAL_GDS = $(REPO_DIR)/build/flow_part/results/asap7/btu_part/base/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
