@@ -57,6 +57,19 @@ scheme = "qualified"
 from = ["u_host*xack_rdata*"]
 reason = "held while the acknowledge is high; the front end copies it on the edge that sees the synchronized acknowledge"
 
+[[allow]]
+what = "unread_input"
+names = ["term_data[45]", "term_data[46]", "term_data[47]", "term_data[48]", "term_data[49]", "term_data[50]",
+  "term_data[51]", "term_data[52]", "term_data[53]", "term_data[54]", "term_data[55]", "term_data[56]",
+  "term_data[57]", "term_data[58]", "term_data[59]", "term_data[60]", "term_data[61]", "term_data[62]",
+  "term_data[63]", "pos_data[63]"]
+reason = "bits 63 to 45 of a term descriptor are reserved and bit 63 of a position word is padding, both ignored by the interface"
+
+[[allow]]
+what = "constant_output"
+names = ["frc_data[63]"]
+reason = "bit 63 of a force word is a padding zero by the interface"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]
