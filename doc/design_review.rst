@@ -125,8 +125,9 @@ on the commit that the README names.
      - Partition sign-off run: its ``shift`` mode timed 28,535 endpoints, as
        many as ``func``, so sign-off does time the gated scan flops (only
        OpenSTA on its own drops them). The flat scan timing run on the final
-       layout (``make scan-timing``) is not run yet, because it needs the routed
-       top.
+       layout of both levels fails: setup -1,774.5 ps and hold -132.3 ps, both
+       on ``scan_en``'s own unrepaired paths, which hide the gated scan paths.
+       A miss, still open (run "Top routing").
    * - S2
      - All partitions last ran angles. The window holds a dihedral, then an
        angle. The dihedral is gathered with no partition of its kind free, the

@@ -19,3 +19,6 @@ part-route-1,btu_part,GDS (flow's final report; one SPEF read),194.40 x 177.12,8
 top-trial-1,btu,global route (on the partition's clock-tree views),473.04 x 365.04,,,,-11.7,,-114.5 after tree,0,not run,top_trial.rst
 part-signoff-1,btu_part,sign-off run (FAIL),194.40 x 177.12,85993,12404,55.3,-4.0,-10.7,-6.7 (FF; 127 endpoints),,0 (DRC deck),part_signoff.rst
 part-eco-1,btu_part,ECO (killed in detailed route: out of memory),194.40 x 177.12,,,,+1.1 (before routing),,-9.1 (before routing),,not reached,part_eco.rst
+top-grt-2,btu,global route (gated-branch trim; 3 hold passes),473.04 x 365.04,,,,-170.3,-5447,-30.9 (1255 endpoints),0,not run,top_route.rst
+top-grt-ring,btu,global route (variant: ring drivers; repair after global route),473.04 x 365.04,,,,-102.2,-335,met,0,not run,top_route.rst
+top-route-1,btu,GDS; sign-off run (FAIL),473.04 x 365.04,73851,10698,,-183.3,,-25.8 (FF; 725 endpoints),0,0 (router); DRC deck passes,top_route.rst

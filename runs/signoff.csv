@@ -1,4 +1,26 @@
 name,figure,value
+btu,angle_rate_per_plan,999.9
+btu,bench_angles_per_kcycle,444.4
+btu,bench_dihedrals_per_kcycle,333.3
+btu,bench_lanes,4
+btu,bench_mixed_per_kcycle,208.3
+btu,bench_ring_latency_cycles,2
+btu,bench_traffic_end_ns,11216
+btu,bench_traffic_start_ns,4256
+btu,cell_area_um2,10697.5
+btu,core_area_um2,169077
+btu,die_area_um2,172679
+btu,dihedral_rate_per_plan,999.9
+btu,excepted_endpoints,724
+btu,exceptions,18
+btu,hold_slack_ns,-0.02584
+btu,max_delays_ns,11
+btu,period_ns,1
+btu,power_mw,363.804
+btu,setup_slack_ns,-0.183335
+btu,synth_cells,45863
+btu,timed_endpoints,64444
+btu,wire_length_um,805715
 btu_part,bench_part_angle_interval,9
 btu_part,bench_part_dihedral_interval,12
 btu_part,cell_area_um2,12403.6

@@ -14,11 +14,17 @@ The picture is the routed partition (`make figures`, from the flow's picture of 
 eight table macros stand in pairs along the north and south edges, west of the logic, and the pins face
 the spine on the east edge.
 
-The design is **not signed off**. The partition is routed to GDS and has had a whole `signoff run`, which
-fails on a few misses listed below and in `signoff/pending`. The top is placed, has its clock tree and global route, and was in detailed routing at this landing, so it has no GDS and no sign-off run yet. The RTL is frozen at commit
+![routed top](doc/figures/btu_route.png)
+
+The routed top: the four partitions around the spine, which holds the top's logic, the position cache
+(upper four macros) and the accumulator banks (lower eight).
+
+The design is **not signed off**. Both levels are routed to GDS and have had a whole `signoff run`. Both
+runs end in FAIL on the misses listed below and in `signoff/pending`. The RTL is frozen at commit
 `0164538` (specification, RTL freeze). Partition figures come from the build of the flow in commit
-`dbbf821` (later commits change nothing that the partition's stages read); top figures come from the build of commit `901d47b` up to global routing. Each figure names the
-run record in `runs/` or the check that gave it.
+`dbbf821` (later commits change nothing that the partition's stages read). Top figures come from the build
+of commit `a9aade9`, and flat timing from the script of this commit. Each figure names the run record in
+`runs/` or the check that gave it.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -32,23 +38,25 @@ run record in `runs/` or the check that gave it.
 | Table lookup | at most 3 cycles | 3 | lookup unit bench |
 | Coverage, lines and branches | 90% | top 99.6% and 98.9%, partition 100% and 100% | `signoff run` (coverage) |
 | Mutants, all and control | 26 of 30, 14 of 20 | top 28 and 19, partition 28 and 18 | `signoff run` (mutants) |
-| Gate-level simulation, synthesized and routed netlists | all pass | partition: all pass | partition sign-off run |
+| Gate-level simulation, synthesized and routed netlists | all pass | partition: all pass; top: every run stops on a partition assertion at 1 ns | sign-off runs |
 | Memory shapes of the release | every instance | 8 per partition, 12 at the top, all listed shapes | `scripts/check_memories.py` |
 | Partition cells | estimate 28,000 | 71,406 synthesized, 85,993 routed | run "Partition sign-off" |
-| Top cells of its own | estimate 18,000 | 45,863 synthesized | `signoff run --only size`, top |
+| Top cells of its own | estimate 18,000 | 45,863 synthesized, 73,851 routed | top sign-off run, `scripts/check_vt_share.tcl` |
 | Partition utilization | 52% | 50.8% placed, 55.3% routed (miss) | run "Partition routing" |
 | Channels between partitions, and between the partition's macro pairs | at most 12 um | 6.48 um and 8.64 um | floorplan check |
-| SLVT share | at most 35% | partition 5.3% routed, top not measured on this build | `scripts/check_vt_share.tcl` |
-| Setup at SS, every mode | met | partition -4.0 ps (5 endpoints), top not judged (no routed top) | sign-off runs |
-| Hold at FF, every mode | met | partition -6.7 ps (127 endpoints), top not judged; -107 ps after its clock tree (run "Top trial on the partition's clock-tree views" shows the cause) | sign-off runs |
-| Clock-pin slew at TT | at most 60 ps | partition 83 ps at one pin, top not judged | sign-off runs (clocks) |
-| Ports buffered | every port | partition: 3 scan ports miss, top not judged | sign-off runs (electrical) |
-| Static IR drop | partition 1.0%, top 2.0% | partition 0.48%, top not run | sign-off runs (ir) |
-| DRC, LVS, antennas | clean | partition clean, top not run | sign-off runs |
-| Scan shift through every chain | every chain passes | partition 4 of 4 on the routed netlist, top 24 of 24 on the placed netlists of an earlier build | `scripts/scan_shift.py` |
-| Flat timing, both levels, func and shift, SS and FF | met | not run: it needs the routed top | `scripts/flat_timing.sh` |
+| SLVT share | at most 35% | partition 5.3%, top 11.8%, both routed | `scripts/check_vt_share.tcl` |
+| Setup at SS, every mode | met | partition -4.0 ps (5 endpoints), top -183.3 ps (182 endpoints, ring_in) | sign-off runs |
+| Hold at FF, every mode | met | partition -6.7 ps (127 endpoints), top -25.8 ps (725 endpoints) | sign-off runs |
+| Clock-pin slew at TT | at most 60 ps | partition 83 ps at one pin, top met | sign-off runs (clocks) |
+| Ports buffered | every port | partition: 3 scan ports miss, top: scan_out[16] and scan_out[17] miss | sign-off runs (electrical) |
+| Slew at SS | at most 320 ps | partition met, top 917 ps (350 pins, 273 on ring nets) | sign-off runs (electrical) |
+| Static IR drop | partition 1.0%, top 2.0% | partition 0.48%, top 4.30% (miss) | sign-off runs (ir) |
+| DRC, LVS, antennas | clean | clean at both levels (top DRC on 356 of 1,776 windows) | sign-off runs |
+| Scan shift through every chain | every chain passes | partition 4 of 4, top 24 of 24, on the routed netlists | `scripts/scan_shift.py` |
+| Flat timing, both levels, func and shift, SS and FF | met | func: setup -183.3 ps, hold -93.4 ps (SS); shift: setup met, hold -97.7 ps (SS) | run "Top routing" |
+| Scan timing of review row S1 | met | setup -1,774.5 ps, hold -132.3 ps, on scan_en's own paths | run "Top routing" |
 | No unknown control output after each reset (Icarus, four-state) | none | none in four reset sequences | `scripts/four_state.sh` |
-| Sign-off | SIGNOFF PASS at both levels | partition FAIL, top not run | `make signoff` |
+| Sign-off | SIGNOFF PASS at both levels | FAIL at both levels | `make signoff` |
 
 ## What is closed and what is open
 
@@ -58,9 +66,12 @@ Closed:
 - Bit-accurate models of one term and of the unit, and the full RTL at full size, frozen at `0164538`.
 - The top bench, the partition bench and the lookup unit bench, all passing, with coverage and mutants
   above their bars at both levels. The table acknowledge across all four partitions is now checked.
-- The partition from placement to GDS with our own clock-tree hooks (macro clocks on the register tree,
-  delay-chain trim), a placement keep-out over its macro rows, and a whole sign-off run that passes DRC,
-  LVS, IR drop, equivalence, gate-level simulation, crossings, routing and the SDC checks.
+- Both levels from placement to GDS from committed scripts, with our own clock-tree hooks (macro clocks on
+  the register tree, delay-chain trim that reaches through the clock gates at the top), a placement
+  keep-out over the partition's macro rows, and ring pins that M6's rectangle rule accepts.
+- A whole sign-off run at each level. Both pass DRC, LVS, antennas, equivalence, the crossings, routing
+  and SDC checks. The top also passes the clock checks, the partition gate-level simulation. Scan shift passes every chain
+  (4 in the partition, 24 at the top through the partitions), and flat timing of the whole block has run.
 - `make signoff`: both levels to GDS, the command at each level, our own checks (memory shapes, floorplan
   and utilization, SLVT share, four-state reset, scan shift, flat timing, the scan timing run of review row
   S1) and the hand-off views (GDS, LEF, Liberty, netlist, SPEF, SDC).
@@ -73,14 +84,19 @@ Open (each with its figure in `signoff/pending`):
 - Partition utilization is 55.3% routed against 52%: hold buffers and the tree added 1,470 um2.
 - The partition's `rtl` check: 63 registers differ in random runs behind registers that synthesis renamed
   or merged. Equivalence with the synthesized netlist and gate-level simulation pass; the cause is not proved.
-- The top: detailed routing, GDS, the whole `signoff run`, flat timing, the scan timing run (review row S1)
-  and the hand-off views. After its tree and the repair that follows it, the top's hold stood at -107 ps (14,063 endpoints had
-  failed before that repair): the tree
-  builder delays the top's registers by about 450 ps to meet the partitions' insertion delay, and its gated
-  branches arrive up to 120 ps apart. Repair after global routing is skipped at the top, because its hold
-  repair took about 90 minutes; the remaining hold waits for an ECO.
-- The ring nets cross the upper partitions unbuffered on M6 (no rows there), so their slew is left to
-  sign-off's electrical check.
+- The ring. Its nets cross the upper partitions unbuffered for 200 um (the plan expected about 140 um), so
+  the top misses setup by 183 ps into the first ring stage and 108 ps out of the second, and 273 ring pins
+  break the 320 ps slew limit. A variant with strong ring_out drivers and repair after global routing
+  reached -102 ps with hold met at global route (flow/scripts/top_resize_pre.tcl, not yet in the flow);
+  the ring_in side needs a floorplan answer.
+- Top hold: -25.8 ps at FF on 725 endpoints, from the partitions' outputs. Flat timing shows why: the
+  partitions' registers arrive 122 ps before the top's at SS, because the top's tree met the partition's
+  latest register and not its mean. Flat hold is -93.4 ps at SS.
+- Top IR drop: 4.30% against 2.0%.
+- Top gate-level simulation: every run stops at 1 ns on the partition's output-buffer assertion. Our reading
+  is that the assertion checks before the synchronized reset has arrived; not proved.
+- Review row S1: the scan timing run fails on scan_en's own paths, which no flow step repairs, because
+  scan_en is a false path in both flow SDCs.
 - Size. The partition synthesizes to 71,406 cells against 28,000 and the top to 45,863 against 18,000, so
   the block holds well over twice the 130,000 cells of the estimate.
 - The mixed batch runs at 208.3 terms per 1,000 cycles: dispatch settles at three partitions of one kind.
