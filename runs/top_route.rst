@@ -126,7 +126,9 @@ rows that this run made stale (no routed database). The real misses are open ite
 DRC (356 of 1,776 windows), LVS, equivalence, the rtl comparison, crossings, clocks, antennas, coverage
 (3 of 3) and mutants (2 of 2) pass. Figures written by the run: 805,720 um of wire, 10,698 um2 of the top's
 own cell area, 363.8 mW, 64,444 timed endpoints. Our own checks on the routed top: scan shift passes all
-24 chains through the partitions' netlists, SLVT is 11.8% of 73,851 cells, and the floorplan check passes.
+24 chains through the partitions' netlists, SLVT is 11.8% of 73,851 cells, and the floorplan check passes. ``make handoff``
+then wrote the top's views (abstract LEF and Liberty of three corners, each corner in a session of its
+own) beside its GDS, netlist, SPEF and SDC.
 
 The gatesim stop is read from the logs as a bench artifact and is not proved: the assertion
 (btu_part_outbuf.sv line 94) checks whenever its reset input is high, and at the top that input comes
