@@ -119,7 +119,7 @@ rows that this run made stale (no routed database). The real misses are open ite
        start states
    * - structure
      - 20 unread reserved or padding input bits and one padding output bit; listed under [[allow]]
-       afterwards, and a run of this check alone then passed
+       afterwards, and a run of this check alone then failed only on its stale pending row
    * - levels
      - the partition's run ends in FAIL
 
