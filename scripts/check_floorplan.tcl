@@ -201,7 +201,7 @@ if {$level eq "btu_part"} {
 }
 
 proc is_buffer {inst} {
-  return [regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]
+  return [regexp {^(BUF|HB|INV|CKINV)} [[$inst getMaster] getName]]
 }
 
 # Loads of a net, and the driver behind it, through plain buffers (INST/PIN).

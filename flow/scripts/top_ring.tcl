@@ -1,10 +1,3 @@
-# The ring's two stages are placed at the band's ends before global placement and held there (FIRM): the west
-# stage beside the ring_in pins, the east stage beside the ring_out pins. Each bit's flop and inverter share the
-# row nearest to its pins. The ring's port nets are kept from port buffering, so that each port wire is only
-# the few microns to its flop. The stage-to-stage nets are kept likewise from the buffers that timing-driven
-# placement keeps, which it would place outside the band; top_resize_pre.tcl releases all of them and buffers
-# the stage-to-stage nets in the band.
-
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
@@ -100,6 +93,10 @@ foreach bterm [$block getBTerms] {
   # The inverter after the west flop drives the first third of the stage-to-stage wire.
   [lindex $hop 0] swapMaster $driver
   lappend bits [list $bit [pin_y $bterm] [concat $west [lrange $hop 0 end-1]] [concat [list $east_flop] $east]]
+
+  # The port nets are kept from port buffering, so that each port wire is only the few microns to its stage, and
+  # the stage-to-stage net from the buffers that timing-driven placement keeps, which it would place outside the
+  # band. top_resize_pre.tcl releases them and buffers the stage-to-stage nets in the band.
   [$bterm getNet] setDoNotTouch 1
   [$out_bterm getNet] setDoNotTouch 1
   [[[lindex $hop 0] findITerm Y] getNet] setDoNotTouch 1
@@ -157,6 +154,8 @@ proc pack {row cells eastwards taken} {
 }
 
 # STAGES
+# The west stage goes beside the ring_in pins and the east stage beside the ring_out pins, each bit in the row
+# nearest to its pins, and both are held there (FIRM) through global placement.
 set count [llength $bits]
 set index 0
 set west_cells {}
