@@ -98,10 +98,11 @@ export BTU_TRIM_GATED = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 
 # ROUTING
-# Repair after global routing is skipped. Hold repair there took about a minute for each 60 of its 5,656
-# endpoints (about 90 minutes), so the top goes to detailed routing with the hold left after the tree, and
-# its last violations wait for an ECO on the routed database.
+# The flow's repair after global routing is skipped: its setup repair chases scan_en's at-speed budget, and
+# hold repair there took about a minute for each 60 of the first tree's 5,656 endpoints. Hold alone is
+# repaired in the POST hook on global-route parasitics, now that the balanced tree leaves far fewer misses.
 export PRE_GLOBAL_ROUTE_TCL = $(REPO_DIR)/flow/scripts/top_grt_pre.tcl
+export POST_GLOBAL_ROUTE_TCL = $(REPO_DIR)/flow/scripts/top_grt_post.tcl
 export SKIP_INCREMENTAL_REPAIR = 1
 
 # REPAIR
@@ -118,5 +119,5 @@ export TNS_END_PERCENT = 100
 # FINISHING
 export PRE_FINAL_REPORT_TCL = $(REPO_DIR)/flow/scripts/final_pre.tcl
 # The partitions' layout is merged from the routed partition's GDS.
-export ADDITIONAL_GDS = $(REPO_DIR)/build/flow_part/results/asap7/btu_part/base/6_final.gds
+export ADDITIONAL_GDS = $(REPO_DIR)/build/flow_part/results/asap7/btu_part/eco/6_final.gds
 export GDS_ALLOW_EMPTY = fake.*
