@@ -59,9 +59,9 @@ memory-check: part-synth top-synth memory-check-case
 	python3 scripts/check_memories.py $(PART_NETLIST) --expect 8
 	python3 scripts/check_memories.py $(TOP_NETLIST) --expect 12
 
-memory-check-final: part-final top-final memory-check-case
+memory-check-final: part-eco top-eco memory-check-case
 	python3 scripts/check_memories.py $(PART_FINAL)/6_final.v --expect 8
-	python3 scripts/check_memories.py $(TOP_RESULTS)/6_final.v --expect 12
+	python3 scripts/check_memories.py $(TOP_FINAL)/6_final.v --expect 12
 
 # The check must refuse each test netlist, both of which hold the withdrawn fakeram_256x128, and say why.
 memory-check-case:
@@ -96,39 +96,39 @@ clean:
 signoff:
 	$(MAKE) -k signoff-part signoff-top own-checks handoff
 
-signoff-part: part-final
+signoff-part: part-eco
 	$(SIGNOFF) signoff/btu_part.toml --out build/signoff/btu_part
 
-signoff-top: top-final
+signoff-top: top-eco
 	$(SIGNOFF) signoff/btu.toml --out build/signoff/btu
 
 own-checks: memory-check memory-check-final four-state final-checks-part final-checks-top scan-shift flat-timing scan-timing
 
 # Scan chains flushed on the routed netlists, the top's through the partitions.
-scan-shift: part-final top-final
+scan-shift: part-eco top-eco
 	scripts/scan_shift.py btu_part $(PART_FINAL)/6_final.odb $(PART_FINAL)/scan_chains.txt
-	scripts/scan_shift.py btu $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/scan_chains.txt \
+	scripts/scan_shift.py btu $(TOP_FINAL)/6_final.odb $(TOP_FINAL)/scan_chains.txt \
 		--part-odb $(PART_FINAL)/6_final.odb --part-chains $(PART_FINAL)/scan_chains.txt
 
 # The whole block in sta: both levels' routed netlists and SPEF, func and shift, slow and fast.
-flat-timing: part-final top-final
+flat-timing: part-eco top-eco
 	FLAT_OUT=build/flat_timing/final scripts/flat_timing.sh
 	! grep "NOT MET" build/flat_timing/final/summary.txt
 
 # Review row S1: scan paths through gated registers, with the shift clocks and scan_en free.
-scan-timing: part-final top-final
+scan-timing: part-eco top-eco
 	FLAT_OUT=build/flat_timing/scan FLAT_MODES=scan scripts/flat_timing.sh
 	! grep "NOT MET" build/flat_timing/scan/summary.txt
 
-final-checks-part: part-final
+final-checks-part: part-eco
 	CHECK_LEVEL=btu_part CHECK_ODB=$(PART_FINAL)/6_final.odb CHECK_CONFIG=flow/btu_part/config.mk \
 		openroad -exit -no_splash scripts/check_floorplan.tcl
 	CHECK_ODB=$(PART_FINAL)/6_final.odb openroad -exit -no_splash scripts/check_vt_share.tcl
 
-final-checks-top: top-final
-	CHECK_LEVEL=btu CHECK_ODB=$(TOP_RESULTS)/6_final.odb CHECK_CONFIG=flow/btu/config.mk \
+final-checks-top: top-eco
+	CHECK_LEVEL=btu CHECK_ODB=$(TOP_FINAL)/6_final.odb CHECK_CONFIG=flow/btu/config.mk \
 		openroad -exit -no_splash scripts/check_floorplan.tcl
-	CHECK_ODB=$(TOP_RESULTS)/6_final.odb openroad -exit -no_splash scripts/check_vt_share.tcl
+	CHECK_ODB=$(TOP_FINAL)/6_final.odb openroad -exit -no_splash scripts/check_vt_share.tcl
 
 # HAND-OFF VIEWS
 # GDS, abstract LEF, Liberty of three corners, netlist, SPEF and the SDC of each mode and corner of each level. The
@@ -145,8 +145,8 @@ PART_HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS
 TOP_HANDOFF_SDC := $(foreach mode,func shift,$(foreach corner,$(HANDOFF_CORNERS),\
 	$(HANDOFF_CHECKS)/btu/btu_$(mode)_$(corner).sdc))
 
-$(TOP_VIEWS)/btu.lef: $(TOP_STAMPS)/final.done flow/scripts/write_views.tcl sdc/btu_flow.sdc
-	$(call write_views,$(TOP_RESULTS)/6_final.odb,$(TOP_RESULTS)/6_final.spef,1,$(TOP_VIEWS),btu)
+$(TOP_VIEWS)/btu.lef: $(TOP_STAMPS)/eco.done flow/scripts/write_views.tcl sdc/btu_flow.sdc
+	$(call write_views,$(TOP_FINAL)/6_final.odb,$(TOP_FINAL)/6_final.spef,1,$(TOP_VIEWS),btu)
 
 # handoff_sdc LEVEL RESULTS VARS, for the target's stem MODE_CORNER
 define handoff_sdc
@@ -170,7 +170,7 @@ $(HANDOFF_CHECKS)/btu_part/btu_part_%.sdc: $(PART_VIEW_FILES) $(HANDOFF_SCRIPTS)
 	$(call handoff_sdc,btu_part,$(PART_FINAL),$(PART_WORK)/objects/asap7/btu_part/base/vars.tcl)
 
 $(HANDOFF_CHECKS)/btu/btu_%.sdc: $(TOP_VIEWS)/btu.lef $(HANDOFF_SCRIPTS) sdc/btu_func.sdc sdc/btu_shift.sdc
-	$(call handoff_sdc,btu,$(TOP_RESULTS),$(TOP_WORK)/objects/asap7/btu/base/vars.tcl)
+	$(call handoff_sdc,btu,$(TOP_FINAL),$(TOP_WORK)/objects/asap7/btu/base/vars.tcl)
 
 # The folder is written afresh, so that it holds exactly the views of the last build.
 handoff: $(PART_VIEW_FILES) $(TOP_VIEWS)/btu.lef $(PART_HANDOFF_SDC) $(TOP_HANDOFF_SDC)
@@ -180,9 +180,9 @@ handoff: $(PART_VIEW_FILES) $(TOP_VIEWS)/btu.lef $(PART_HANDOFF_SDC) $(TOP_HANDO
 	cp $(PART_FINAL)/6_final.v $(HANDOFF)/btu_part/btu_part.v
 	cp $(PART_FINAL)/6_final.spef $(HANDOFF)/btu_part/btu_part.spef
 	cp $(filter %.lef %.lib,$(PART_VIEW_FILES)) $(PART_HANDOFF_SDC) $(HANDOFF)/btu_part/
-	cp $(TOP_RESULTS)/6_final.gds $(HANDOFF)/btu/btu.gds
-	cp $(TOP_RESULTS)/6_final.v $(HANDOFF)/btu/btu.v
-	cp $(TOP_RESULTS)/6_final.spef $(HANDOFF)/btu/btu.spef
+	cp $(TOP_FINAL)/6_final.gds $(HANDOFF)/btu/btu.gds
+	cp $(TOP_FINAL)/6_final.v $(HANDOFF)/btu/btu.v
+	cp $(TOP_FINAL)/6_final.spef $(HANDOFF)/btu/btu.spef
 	cp $(TOP_VIEWS)/btu.lef $(TOP_VIEWS)/btu_slow.lib $(TOP_VIEWS)/btu_typical.lib $(TOP_VIEWS)/btu_fast.lib \
 		$(TOP_HANDOFF_SDC) $(HANDOFF)/btu/
 	ls -l $(HANDOFF)/btu_part $(HANDOFF)/btu

@@ -1,4 +1,5 @@
 FLOW_HOME ?= /opt/orfs/flow
+include flow/eco.mk
 FLOW_CORES ?= 4
 
 # The platform assigns DONT_USE_CELLS after the design's config, so the list goes on ORFS's command line.
@@ -9,8 +10,9 @@ PART_WORK := $(abspath build/flow_part)
 PART_RESULTS := $(PART_WORK)/results/asap7/btu_part/base
 PART_STAMPS := $(PART_WORK)/stamps
 PART_NETLIST := $(PART_RESULTS)/1_2_yosys.v
-# The partition's final database.
-PART_FINAL := $(PART_RESULTS)
+# The partition's final database: the routed one after its ECO, in ORFS's flow variant 'eco'.
+PART_ECO_RESULTS := $(PART_WORK)/results/asap7/btu_part/eco
+PART_FINAL := $(PART_ECO_RESULTS)
 PART_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/btu_part/config.mk) WORK_HOME=$(PART_WORK) \
 	NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
@@ -18,6 +20,9 @@ TOP_WORK := $(abspath build/flow_top)
 TOP_RESULTS := $(TOP_WORK)/results/asap7/btu/base
 TOP_STAMPS := $(TOP_WORK)/stamps
 TOP_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
+# The top's final database: the routed one after its ECO, in ORFS's flow variant 'eco'.
+TOP_ECO_RESULTS := $(TOP_WORK)/results/asap7/btu/eco
+TOP_FINAL := $(TOP_ECO_RESULTS)
 TOP_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/btu/config.mk) WORK_HOME=$(TOP_WORK) \
 	NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
@@ -79,7 +84,8 @@ $(PART_STAMPS)/place.done: $(PART_STAMPS)/place.inputs
 	sha256sum $(PART_RESULTS)/3_place.odb > $@
 
 $(PART_STAMPS)/cts.inputs: $(PART_STAMPS)/place.done flow/btu_part/config.mk flow/scripts/cts_pre.tcl \
-		flow/scripts/cts_post.tcl flow/scripts/scan_reorder.tcl flow/scripts/scan_lib.tcl sdc/btu_part_flow.sdc FORCE
+		flow/scripts/cts_post.tcl flow/scripts/clock_leaves.tcl flow/scripts/scan_reorder.tcl flow/scripts/scan_lib.tcl \
+		sdc/btu_part_flow.sdc FORCE
 	$(write_stamp)
 
 $(PART_STAMPS)/grt.inputs: $(PART_STAMPS)/cts.done flow/btu_part/config.mk FORCE
@@ -106,7 +112,27 @@ $(PART_STAMPS)/final.done: $(PART_STAMPS)/route.done
 	$(PART_FLOW) do-gds
 	sha256sum $(PART_RESULTS)/6_final.odb $(PART_RESULTS)/6_final.gds > $@
 
-.PHONY: part-synth part-floorplan part-place part-cts part-grt part-route part-final
+# ECO
+# The routed partition's last setup and hold misses are mended by threshold-voltage swaps (eco_vt.tcl), which
+# keep every cell's outline and wires, and the misses that no swap mends by new and resized cells, whose nets
+# are routed again (eco_route.tcl). The result goes into the flow variant 'eco', which gets its own final
+# report (extraction, netlist, SPEF) and GDS; sign-off and the top read that variant.
+$(PART_STAMPS)/eco.inputs: $(PART_STAMPS)/final.done flow/btu_part/config.mk flow/eco.mk \
+		flow/scripts/eco_vt.tcl flow/scripts/eco_route.tcl flow/scripts/clock_leaves.tcl sdc/btu_part_func.sdc FORCE
+	$(write_stamp)
+
+$(PART_STAMPS)/eco.done: $(PART_STAMPS)/eco.inputs
+	rm -rf $(PART_ECO_RESULTS)
+	$(PART_FLOW) FLOW_VARIANT=eco $(PART_ECO_ARGS) BTU_ECO_SOURCE=$(PART_RESULTS) \
+		BTU_ECO_SDC=$(abspath sdc/btu_part_func.sdc) RUN_SCRIPT=$(abspath flow/scripts/eco_vt.tcl) RUN_LOG_NAME_STEM=6_0_eco run
+	$(PART_FLOW) FLOW_VARIANT=eco $(PART_ECO_ARGS) BTU_ECO_SOURCE=$(PART_RESULTS) \
+		RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) RUN_LOG_NAME_STEM=6_0_eco_route run
+	cp $(PART_RESULTS)/scan_chains.txt $(PART_ECO_RESULTS)/
+	$(PART_FLOW) FLOW_VARIANT=eco do-6_report
+	$(PART_FLOW) FLOW_VARIANT=eco do-gds
+	sha256sum $(PART_ECO_RESULTS)/6_final.odb $(PART_ECO_RESULTS)/6_final.gds > $@
+
+.PHONY: part-synth part-floorplan part-place part-cts part-grt part-route part-final part-eco
 part-synth: $(PART_STAMPS)/synth.done
 part-floorplan: $(PART_STAMPS)/floorplan.done
 part-place: $(PART_STAMPS)/place.done
@@ -114,6 +140,7 @@ part-cts: $(PART_STAMPS)/cts.done
 part-grt: $(PART_STAMPS)/grt.done
 part-route: $(PART_STAMPS)/route.done
 part-final: $(PART_STAMPS)/final.done
+part-eco: $(PART_STAMPS)/eco.done
 
 # PARTITION VIEWS
 # The top reads the partition through an abstract LEF and a Liberty view of each corner, written one corner a
@@ -144,7 +171,7 @@ endef
 $(PART_PLACE_VIEW_FILES) &: $(PART_STAMPS)/place.done flow/scripts/write_views.tcl sdc/btu_part_flow.sdc
 	$(call write_views,$(PART_RESULTS)/3_place.odb,,0,$(PART_PLACE_VIEWS))
 
-$(PART_VIEW_FILES) &: $(PART_STAMPS)/final.done flow/scripts/write_views.tcl sdc/btu_part_flow.sdc
+$(PART_VIEW_FILES) &: $(PART_STAMPS)/eco.done flow/scripts/write_views.tcl sdc/btu_part_flow.sdc
 	$(call write_views,$(PART_FINAL)/6_final.odb,$(PART_FINAL)/6_final.spef,1,$(PART_VIEWS))
 
 .PHONY: part-views part-place-views
@@ -168,11 +195,12 @@ $(TOP_STAMPS)/place.inputs: $(TOP_STAMPS)/floorplan.done flow/btu/config.mk flow
 	$(write_stamp)
 
 $(TOP_STAMPS)/cts.inputs: $(TOP_STAMPS)/place.done flow/btu/config.mk flow/scripts/cts_pre.tcl \
-		flow/scripts/cts_post.tcl flow/scripts/scan_reorder.tcl flow/scripts/scan_lib.tcl sdc/btu_flow.sdc \
+		flow/scripts/cts_post.tcl flow/scripts/cts_post_top.tcl flow/scripts/clock_leaves.tcl flow/scripts/scan_reorder.tcl flow/scripts/scan_lib.tcl sdc/btu_flow.sdc \
 		$(PART_VIEWS)/btu_part_slow.latency FORCE
 	$(write_stamp)
 
-$(TOP_STAMPS)/grt.inputs: $(TOP_STAMPS)/cts.done flow/btu/config.mk flow/scripts/top_grt_pre.tcl FORCE
+$(TOP_STAMPS)/grt.inputs: $(TOP_STAMPS)/cts.done flow/btu/config.mk flow/scripts/top_grt_pre.tcl \
+		flow/scripts/top_grt_post.tcl FORCE
 	$(write_stamp)
 
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.inputs | $(PART_PLACE_VIEW_FILES)
@@ -213,7 +241,21 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done
 	$(TOP_FLOW) do-gds
 	sha256sum $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds > $@
 
-.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final
+# The top's ECO, as the partition's.
+$(TOP_STAMPS)/eco.inputs: $(TOP_STAMPS)/final.done flow/btu/config.mk flow/eco.mk flow/scripts/eco_vt.tcl \
+		sdc/btu_func.sdc FORCE
+	$(write_stamp)
+
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.inputs
+	rm -rf $(TOP_ECO_RESULTS)
+	$(TOP_FLOW) FLOW_VARIANT=eco $(TOP_ECO_ARGS) BTU_ECO_SOURCE=$(TOP_RESULTS) \
+		BTU_ECO_SDC=$(abspath sdc/btu_func.sdc) RUN_SCRIPT=$(abspath flow/scripts/eco_vt.tcl) RUN_LOG_NAME_STEM=6_0_eco run
+	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/
+	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report
+	$(TOP_FLOW) FLOW_VARIANT=eco do-gds
+	sha256sum $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds > $@
+
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco
 top-synth: $(TOP_STAMPS)/synth.done
 top-floorplan: $(TOP_STAMPS)/floorplan.done
 top-place: $(TOP_STAMPS)/place.done
@@ -221,6 +263,7 @@ top-cts: $(TOP_STAMPS)/cts.done
 top-grt: $(TOP_STAMPS)/grt.done
 top-route: $(TOP_STAMPS)/route.done
 top-final: $(TOP_STAMPS)/final.done
+top-eco: $(TOP_STAMPS)/eco.done
 
 # FLOORPLAN AND SCAN TARGETS
 .PHONY: check-floorplan check-floorplan-part check-floorplan-top
@@ -243,11 +286,11 @@ $(PART_WORK)/btu_part_place.png: $(PART_STAMPS)/place.done flow/scripts/save_pic
 $(TOP_WORK)/btu_place.png: $(TOP_STAMPS)/place.done flow/scripts/save_picture.tcl
 	PICTURE_ODB=$(TOP_RESULTS)/3_place.odb PICTURE_PNG=$@ $(PICTURE) > $(TOP_WORK)/picture.log 2>&1
 
-$(PART_WORK)/btu_part_route.png: $(PART_STAMPS)/final.done flow/scripts/save_picture.tcl
+$(PART_WORK)/btu_part_route.png: $(PART_STAMPS)/eco.done flow/scripts/save_picture.tcl
 	PICTURE_ODB=$(PART_FINAL)/6_final.odb PICTURE_PNG=$@ $(PICTURE) > $(PART_WORK)/picture_route.log 2>&1
 
-$(TOP_WORK)/btu_route.png: $(TOP_STAMPS)/final.done flow/scripts/save_picture.tcl
-	PICTURE_ODB=$(TOP_RESULTS)/6_final.odb PICTURE_PNG=$@ $(PICTURE) > $(TOP_WORK)/picture_route.log 2>&1
+$(TOP_WORK)/btu_route.png: $(TOP_STAMPS)/eco.done flow/scripts/save_picture.tcl
+	PICTURE_ODB=$(TOP_FINAL)/6_final.odb PICTURE_PNG=$@ $(PICTURE) > $(TOP_WORK)/picture_route.log 2>&1
 
 .PHONY: pictures route-pictures
 pictures: $(PART_WORK)/btu_part_place.png $(TOP_WORK)/btu_place.png

@@ -9,8 +9,8 @@ mkdir -p "$out"
 out=$(cd "$out" && pwd)
 
 # INPUTS
-top_results=$root/build/flow_top/results/asap7/btu/base
-part_results=$root/build/flow_part/results/asap7/btu_part/base
+top_results=$root/build/flow_top/results/asap7/btu/eco
+part_results=$root/build/flow_part/results/asap7/btu_part/eco
 export FLAT_TOP_NETLIST=$(realpath -m "${FLAT_TOP_NETLIST:-$top_results/6_final.v}")
 export FLAT_PART_NETLIST=$(realpath -m "${FLAT_PART_NETLIST:-$part_results/6_final.v}")
 export FLAT_TOP_SPEF=$(realpath -m "${FLAT_TOP_SPEF:-$top_results/6_final.spef}")

@@ -7,8 +7,8 @@ top_work = "build/flow_top"
 
 [files]
 synth = "$top_work/results/asap7/btu/base/1_2_yosys.v"
-odb = "$top_work/results/asap7/btu/base/6_final.odb"
-gds = "$top_work/results/asap7/btu/base/6_final.gds"
+odb = "$top_work/results/asap7/btu/eco/6_final.odb"
+gds = "$top_work/results/asap7/btu/eco/6_final.gds"
 
 [[mode]]
 name = "func"
@@ -29,7 +29,7 @@ model = ["tb/macros/fakeregfile_128x64.sv"]
 [[macro]]
 name = "btu_part"
 lef = "build/flow_part/views/btu_part.lef"
-gds = "build/flow_part/results/asap7/btu_part/base/6_final.gds"
+gds = "build/flow_part/results/asap7/btu_part/eco/6_final.gds"
 lib = { slow = "build/flow_part/views/btu_part_slow.lib", typical = "build/flow_part/views/btu_part_typical.lib", fast = "build/flow_part/views/btu_part_fast.lib" }
 
 [[crossing]]

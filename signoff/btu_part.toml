@@ -3,8 +3,8 @@ design = "designs/btu_part.json"
 
 [files]
 synth = "build/flow_part/results/asap7/btu_part/base/1_2_yosys.v"
-odb = "build/flow_part/results/asap7/btu_part/base/6_final.odb"
-gds = "build/flow_part/results/asap7/btu_part/base/6_final.gds"
+odb = "build/flow_part/results/asap7/btu_part/eco/6_final.odb"
+gds = "build/flow_part/results/asap7/btu_part/eco/6_final.gds"
 
 [[mode]]
 name = "func"

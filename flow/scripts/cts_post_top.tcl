@@ -1,0 +1,200 @@
+# Part of the top's POST_CTS_TCL hook, sourced by cts_post.tcl where cts_pre.tcl took partition clock pins
+# off the tree. It uses cts_post.tcl's procedures and variables, and lives apart so that the partition's
+# clock-tree stage does not depend on it.
+
+# PARTITION CLOCK PINS
+# Each partition's clock pin that cts_pre.tcl took off is fed by a chain of BUFx12 from the earliest net of the
+# ungated tree, and the pins are due at the top's mean register latency less the partition's own mean
+# (BTU_PART_LATENCY). Left to the tree builder, the pins were balanced to the view's clock-tree arcs, which
+# end at the partition's latest register, and flat timing showed its registers 122 ps ahead of the top's.
+if {[llength $::btu_detached_part_pins] > 0} {
+  set part_mean ""
+  set handle [open $::env(BTU_PART_LATENCY)]
+  while {[gets $handle line] >= 0} {
+    if {[lindex $line 0] eq "clk_core"} {
+      set part_mean [expr {[lindex $line 1] * 1e-12}]
+    }
+  }
+  close $handle
+  if {$part_mean eq ""} {
+    error "cts_post: no clk_core latency in $::env(BTU_PART_LATENCY)"
+  }
+  btu_leaf_latencies
+  set top_mean [dict get $::btu_clock_mean clk_core]
+  set target [expr {$top_mean - $part_mean}]
+  puts [format "cts_post: top registers at %.1f ps, partition registers %.1f ps below their pin: pins due at %.1f ps" \
+    [expr {$top_mean * 1e12}] [expr {$part_mean * 1e12}] [expr {$target * 1e12}]]
+
+  # Ungated tree cells under the clk_core port, with their output's arrival at the slow corner.
+  set sources {}
+  foreach inst [$block getInsts] {
+    if {![btu_is_tree_cell [$inst getMaster]]} continue
+    set output [$inst findITerm Y]
+    if {$output eq "NULL"} continue
+    set net [$output getNet]
+    if {$net eq "NULL" || [btu_clock_root $net] ne "clk_core"} continue
+    set pin [sta::find_pin [$inst getName]/Y]
+    if {$pin eq "NULL" || $pin eq ""} continue
+    set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $arrivals clk_core slow]} continue
+    lassign [$inst getLocation] x y
+    lappend sources [list $inst $net [dict get $arrivals clk_core slow] $x $y]
+  }
+  if {[llength $sources] == 0} {
+    error "cts_post: no tree net under clk_core to drive the partitions from"
+  }
+
+  # Each feed is a chain of BUFx12 from the source net to the pin, one at the source and one every 60 um of the
+  # straight line to the pin. A single BUFx12 at the source drove 150 to 250 um of wire, which took 210 ps at the
+  # slow corner, and the top's tree was then delayed at its root by 208 ps to meet the partitions. A stage of
+  # the chain, with its 60 um of wire, takes about 30 ps.
+  # Every feed starts at the earliest tree net: the target lies below what any chain can reach, and the rest of
+  # the tree is delayed below that net further on.
+  set earliest [lindex [lsort -real -index 2 $sources] 0]
+  set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set step [expr {60.0 * $dbu}]
+  set ::btu_part_feeds {}
+  foreach entry $::btu_detached_part_pins {
+    lassign $entry inst_name root
+    set inst [$block findInst $inst_name]
+    set iterm [$inst findITerm clk_core]
+    set box [$iterm getBBox]
+    set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+    lassign $earliest driver parent arrival x y
+    set stages [expr {max(1, int(ceil((abs($x - $pin_x) + abs($y - $pin_y)) / $step)))}]
+    set name [string map {. _ \\ "" [ _ ] _ / _} $inst_name]_clk_core
+    set input $parent
+    for {set stage 0} {$stage < $stages} {incr stage} {
+      # The last stage keeps the name that the balancing below and the reports look for.
+      if {$stage == $stages - 1} {
+        set buffer [odb::dbInst_create $block $buffer_master clkbuf_part_$name]
+        set net [odb::dbNet_create $block clknet_part_$name]
+      } else {
+        set buffer [odb::dbInst_create $block $buffer_master clkbuf_part_${name}_$stage]
+        set net [odb::dbNet_create $block clknet_part_${name}_$stage]
+      }
+      $net setSigType CLOCK
+      [$buffer findITerm A] connect $input
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation [expr {round($x + ($pin_x - $x) * double($stage) / $stages)}] \
+        [expr {round($y + ($pin_y - $y) * double($stage) / $stages)}]
+      $buffer setPlacementStatus PLACED
+      set input $net
+    }
+    $iterm connect $net
+    lappend ::btu_part_feeds [list $inst_name $parent $name]
+    puts [format "cts_post: %s clk_core on %s from %s (%.1f ps at the slow corner) over %d BUFx12" $inst_name \
+      [$net getName] [$parent getName] [expr {$arrival * 1e12}] $stages]
+  }
+  detailed_placement
+  estimate_parasitics -placement
+
+  # The feeds differ in length, so the earlier pins get delay buffers at the head of their chain until each is
+  # within 10 ps of the latest. The top's registers exchange data with all four partitions.
+  proc btu_part_pin_arrival {inst_name name} {
+    set vertex [lindex [[sta::find_pin $inst_name/clk_core] vertices] 0]
+    set arrivals [::clock_arrival::at_vertex $vertex rise]
+    if {![dict exists $arrivals clk_core slow]} {
+      set vertex [lindex [[sta::find_pin clkbuf_part_$name/Y] vertices] 0]
+      set arrivals [::clock_arrival::at_vertex $vertex rise]
+    }
+    if {![dict exists $arrivals clk_core slow]} {
+      error "cts_post: no clk_core arrival at $inst_name/clk_core"
+    }
+    return [dict get $arrivals clk_core slow]
+  }
+  for {set round 0} {$round < 8} {incr round} {
+    btu_leaf_latencies
+    set arrivals {}
+    foreach feed $::btu_part_feeds {
+      lassign $feed inst_name parent name
+      lappend arrivals [btu_part_pin_arrival $inst_name $name]
+    }
+    set latest [tcl::mathfunc::max {*}$arrivals]
+    puts "cts_post: partition pins at [join [lmap a $arrivals {format %.1f [expr {$a * 1e12}]}] {, }] ps"
+    set padded 0
+    foreach feed $::btu_part_feeds arrival $arrivals {
+      if {$arrival >= $latest - 10e-12} continue
+      lassign $feed inst_name parent name
+      set head_net $parent
+      set found 0
+      foreach iterm [$head_net getITerms] {
+        set head [$iterm getInst]
+        if {![$iterm isInputSignal]} continue
+        if {[string match clkbuf_part_${name}* [$head getName]] || \
+            [string match clkbuf_part_pad_${name}_* [$head getName]]} {
+          set found 1
+          break
+        }
+      }
+      if {!$found} {
+        error "cts_post: no head of the feed to $inst_name on [$parent getName]"
+      }
+      lassign [$head getLocation] x y
+      set buffer [odb::dbInst_create $block $buffer_master clkbuf_part_pad_${name}_$round]
+      set net [odb::dbNet_create $block clknet_part_pad_${name}_$round]
+      $net setSigType CLOCK
+      $iterm disconnect
+      $iterm connect $net
+      [$buffer findITerm A] connect $head_net
+      [$buffer findITerm Y] connect $net
+      $buffer setLocation $x $y
+      $buffer setPlacementStatus PLACED
+      incr padded
+    }
+    if {$padded == 0} break
+    detailed_placement
+    estimate_parasitics -placement
+  }
+
+  # The pins cannot arrive as early as the target, because the tree's root is already 75 ps in at the slow
+  # corner and the partitions' pins lie 150 to 250 um from it. The rest of the tree is then delayed at its root
+  # by a chain of BUFx12, one at a time, until the partitions' registers are within 10 ps of the top's.
+  set root $parent
+  set chain_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set added 0
+  while 1 {
+    # The latencies are read first, because they bring the timing graph up to date with the new buffers.
+    btu_leaf_latencies
+    set top_mean [dict get $::btu_clock_mean clk_core]
+    set latest 0.0
+    foreach entry $::btu_detached_part_pins {
+      # The arrival at the partition's pin, or else at the output of the buffer that drives it.
+      set vertex [lindex [[sta::find_pin [lindex $entry 0]/clk_core] vertices] 0]
+      set arrivals [::clock_arrival::at_vertex $vertex rise]
+      if {![dict exists $arrivals clk_core slow]} {
+        set name [string map {. _ \\ "" [ _ ] _ / _} [lindex $entry 0]]_clk_core
+        set vertex [lindex [[sta::find_pin clkbuf_part_$name/Y] vertices] 0]
+        set arrivals [::clock_arrival::at_vertex $vertex rise]
+      }
+      if {![dict exists $arrivals clk_core slow]} {
+        error "cts_post: no clk_core arrival at [lindex $entry 0]/clk_core"
+      }
+      set latest [expr {max($latest, [dict get $arrivals clk_core slow])}]
+    }
+    set excess [expr {$latest + $part_mean - $top_mean}]
+    puts [format "cts_post: partition registers at %.1f ps, top registers at %.1f ps" \
+      [expr {($latest + $part_mean) * 1e12}] [expr {$top_mean * 1e12}]]
+    if {$excess <= 10e-12 || $added >= 12} break
+    set driver [$root getFirstOutput]
+    lassign [[$driver getInst] getLocation] x y
+    set buffer [odb::dbInst_create $block $chain_master clkbuf_root_delay_$added]
+    set net [odb::dbNet_create $block clknet_root_delay_$added]
+    $net setSigType CLOCK
+    foreach iterm [$root getITerms] {
+      if {[$iterm isOutputSignal] || [string match clkbuf_part_* [[$iterm getInst] getName]]} continue
+      $iterm disconnect
+      $iterm connect $net
+    }
+    [$buffer findITerm A] connect $root
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set root $net
+    incr added
+    detailed_placement
+    estimate_parasitics -placement
+  }
+  puts "cts_post: $added delay buffers at the root of the top's tree"
+}

@@ -1,0 +1,132 @@
+# ECO with new and resized cells on a routed level, after eco_vt.tcl in the flow variant 'eco': the misses that
+# no threshold-voltage swap can mend. The partition's first build with the revised tree left four such classes
+# at sign-off: hold from scan_in[3] to its first flop (-25.7 ps at SS, through the port's buffer alone), slew
+# on the branches of scan_en's tree to the scan flops (up to 377 ps against 320), clock-pin slew on one wide
+# leaf (88 ps at TT against 60), and the static drop at the SRAM clock buffers in the table macros' channels
+# (0.81% against 0.8%). Repair runs with the routed database's parasitics and the functional sign-off SDC;
+# cells that repair leaves alone are locked while legalization places the new ones; every net on a new, moved
+# or resized cell loses its wires; the router then routes the design again from the kept guides, and the
+# fillers are placed again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+set ::clock_tree_built 1
+load_design 6_1_fill.odb eco_func.sdc
+set block [ord::get_db_block]
+
+# PARASITICS
+# The routed database's own extraction (the final report's SPEF), read for each corner apart. The swaps before
+# kept every wire. No extraction runs in this session, since it orders the database's wires anew and the GDS
+# streamed from such a database lost M2 shapes (eco_vt.tcl).
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(BTU_ECO_SOURCE)/6_final.spef
+}
+puts [format "eco_route: setup %.1f ps, hold %.1f ps before the ECO" [worst_slack -max] [worst_slack -min]]
+report_check_types -max_slew -violators
+
+# STARTING POINT
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+remove_fillers
+global_route -start_incremental
+if {[info exists ::env(DONT_USE_CELLS)]} {
+  set_dont_use $::env(DONT_USE_CELLS)
+}
+
+# CLOCK LEAVES
+# Leaves wider than 50 um are split, as cts_post.tcl now does; the first build's rule counted the tree's dummy
+# loads as sinks and left a leaf of 12 registers over 79 x 60 um, whose far clock pins had 88 ps of slew at TT.
+source [file join [file dirname [info script]] clock_leaves.tcl]
+set split [btu_split_wide_leaves 50 clkbuf_eco_split]
+puts "eco_route: split [llength $split] clock leaves wider than 50 um"
+
+# SRAM CLOCK BUFFERS
+# Each drives one macro pin beside it. As BUFx12 in the channels between the table macros, whose rails are fed
+# only at the channel's ends, they drew the partition's worst static drop (0.81% against 0.8%). They become
+# BUFx4f, as cts_post.tcl now places them.
+set small [[ord::get_db] findMaster BUFx4f_ASAP7_75t_L]
+set resized 0
+foreach inst [$block getInsts] {
+  if {![string match clkbuf_macro_* [$inst getName]]} continue
+  if {[[$inst getMaster] getName] eq [$small getName]} continue
+  $inst swapMaster $small
+  incr resized
+}
+puts "eco_route: $resized SRAM clock buffers resized to BUFx4f"
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(BTU_ECO_SOURCE)/6_final.spef
+}
+
+# REPAIR
+# Slew with a margin of 10%, since the extracted wires of scan_en's branches came out longer than global
+# routing had estimated; then hold alone, setup being met after the swaps.
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -hold -hold_margin $::env(BTU_ECO_HOLD_MARGIN) -verbose
+
+# LEGALIZATION
+# Only the new and resized cells move.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]
+      && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# ROUTING
+# Every net on a cell that is new, moved or resized loses its wires and is routed again.
+set touched {}
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]
+      && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [dict values $touched] {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco_route: $changed cells new, moved or resized, [dict size $touched] nets to route again"
+global_route -end_incremental
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1]
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} {
+  lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+}
+if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} {
+  lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+}
+detailed_route {*}$route_args
+if {![design_is_routed]} {
+  error "eco_route: the design has unrouted nets after the ECO"
+}
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -1,0 +1,234 @@
+# ECO on a routed level: threshold-voltage swaps only. The ASAP7 flavours of a cell share their outline and pin
+# shapes, so a swap keeps the placement and every wire, and the level needs no new routing, only a new final
+# report (extraction, netlist) and GDS. Setup misses take a faster flavour on their slowest cells, hold misses a
+# slower flavour on cells that have setup slack to give. The database is judged with the functional sign-off
+# SDC (BTU_ECO_SDC, copied beside the database as eco_func.sdc) and the extracted parasitics at each corner.
+#
+# Run by flow.mk through ORFS's 'run' target in the variant that receives the ECO (FLOW_VARIANT=eco), with
+# BTU_ECO_SOURCE set to the routed results (6_final.odb).
+
+source $::env(SCRIPTS_DIR)/load.tcl
+file copy -force $::env(BTU_ECO_SOURCE)/6_final.odb $::env(RESULTS_DIR)/6_1_fill_pre_eco.odb
+file copy -force $::env(BTU_ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+file copy -force $::env(BTU_ECO_SDC) $::env(RESULTS_DIR)/eco_func.sdc
+# The port budgets count from the mean register latency of the built tree (the SDC's at_mean_arrival).
+set ::clock_tree_built 1
+load_design 6_1_fill_pre_eco.odb eco_func.sdc
+set_propagated_clock [all_clocks]
+
+# PARASITICS
+# The routed database's own extraction (the final report's SPEF) is read for each corner apart: read once for
+# all corners, the fast corner's hold was off by 6 ps against sign-off's. A swap keeps every wire, so the SPEF
+# stays true. No extraction runs in this session: it orders the database's wires anew, and the GDS streamed
+# from a database written after it lost 14 M2 shapes that sign-off's LVS then missed (gds/wires).
+# A swap drops the parasitics of the nets on the cell's pins in the timer, so they are read again after each
+# round of swaps.
+set spef $::env(BTU_ECO_SOURCE)/6_final.spef
+proc read_parasitics {spef} {
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+read_parasitics $spef
+
+# Times are in the libraries' unit, ps.
+set setup_margin $::env(BTU_ECO_SETUP_MARGIN)
+set hold_margin $::env(BTU_ECO_HOLD_MARGIN)
+# A cell gives up speed for hold only where its worst setup slack stays above this.
+set setup_reserve $::env(BTU_ECO_SETUP_RESERVE)
+
+proc flavour {master} {
+  if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt]} {
+    return [list $stem $vt]
+  }
+  return {}
+}
+
+# The next flavour in a direction, or "" at the end of the range.
+proc next_flavour {master direction} {
+  set parts [flavour $master]
+  if {$parts eq ""} {
+    return ""
+  }
+  lassign $parts stem vt
+  set order {R L SL}
+  set index [expr {[lsearch $order $vt] + ($direction eq "faster" ? 1 : -1)}]
+  if {$index < 0 || $index >= [llength $order]} {
+    return ""
+  }
+  set name $stem[lindex $order $index]
+  set cell [get_lib_cells -quiet */$name]
+  if {[llength $cell] == 0} {
+    return ""
+  }
+  return [lindex $cell 0]
+}
+
+# Data-path cells, and for hold also the launching flops: clock gates, latches, macros and the clock tree keep
+# their cells. A flop is slowed only where its own inputs keep their setup and hold (flop_allows).
+proc swappable {inst {direction faster}} {
+  set master [[$inst getMaster] getName]
+  if {$direction eq "slower" && [regexp {^SDF} $master]} {
+    return [expr {[flavour $master] ne "" && [flop_allows $inst]}]
+  }
+  if {[regexp {^(SDF|DFF|ICG|DHL|DLL|fakeram|fakeregfile|btu_part)} $master]} {
+    return 0
+  }
+  if {[regexp {^(clkbuf|clkload|delaybuf|clknet)} [$inst getName]]} {
+    return 0
+  }
+  return [expr {[flavour $master] ne ""}]
+}
+
+proc worst_slack {kind} {
+  return [sta::worst_slack -$kind]
+}
+
+# A slower flop has a longer setup and another hold time at its D and SI pins.
+proc flop_allows {inst} {
+  foreach pin_name {D SI} {
+    set pin [sta::find_pin [$inst getName]/$pin_name]
+    if {$pin eq "" || $pin eq "NULL"} continue
+    set setup [get_property $pin slack_max]
+    set hold [get_property $pin slack_min]
+    if {$setup ne "" && $setup < $::setup_reserve} {
+      return 0
+    }
+    if {$hold ne "" && $hold < $::hold_margin + 10} {
+      return 0
+    }
+  }
+  return 1
+}
+
+proc pin_setup_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq "" || $pin eq "NULL"} continue
+    set slack [get_property $pin slack_max]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc pin_hold_slack {inst} {
+  set worst 1e9
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+    if {$pin eq "" || $pin eq "NULL"} continue
+    set slack [get_property $pin slack_min]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+set block [ord::get_db_block]
+set swapped_setup 0
+set swapped_hold 0
+set log [open $::env(REPORTS_DIR)/eco_vt.rpt w]
+puts $log "# Threshold-voltage swaps of the ECO (eco_vt.tcl): instance, old cell, new cell, reason."
+
+# SETUP
+puts [format "eco_vt: setup %.1f ps, hold %.1f ps before the ECO" [worst_slack max] \
+  [worst_slack min]]
+for {set round 0} {$round < 30} {incr round} {
+  set paths [find_timing_paths -path_delay max -group_path_count 500 -endpoint_path_count 1 \
+    -slack_max $setup_margin]
+  if {[llength $paths] == 0} break
+  # The paths are read in full before any swap, since a swap leaves the paths found before it stale.
+  set path_stages {}
+  foreach path $paths {
+    set stages {}
+    set previous ""
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set arrival [get_property $point arrival]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {[llength $cell] == 1 && $previous ne "" && [get_property $pin direction] eq "output"} {
+        lappend stages [list [get_full_name $cell] [expr {$arrival - $previous}]]
+      }
+      set previous $arrival
+    }
+    lappend path_stages $stages
+  }
+  set changed 0
+  set seen [dict create]
+  foreach stages $path_stages {
+    # The three slowest stages of the path that can still go faster, each with hold to spare.
+    set done 0
+    foreach stage [lsort -real -decreasing -index 1 $stages] {
+      if {$done >= 3} break
+      set inst_name [lindex $stage 0]
+      if {[dict exists $seen $inst_name]} continue
+      dict set seen $inst_name 1
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL" || ![swappable $inst]} continue
+      set faster [next_flavour [[$inst getMaster] getName] faster]
+      if {$faster eq ""} continue
+      if {[pin_hold_slack $inst] < $hold_margin + 10} continue
+      set old [[$inst getMaster] getName]
+      replace_cell [get_cells $inst_name] $faster
+      puts $log "$inst_name $old [get_name $faster] setup"
+      incr changed
+      incr swapped_setup
+      incr done
+    }
+  }
+  read_parasitics $spef
+  puts [format "eco_vt: setup round %d, %d endpoints within the margin, %d swaps, setup now %.1f ps" $round \
+    [llength $paths] $changed [worst_slack max]]
+  if {$changed == 0} break
+}
+
+# HOLD
+for {set round 0} {$round < 30} {incr round} {
+  set paths [find_timing_paths -path_delay min -group_path_count 500 -endpoint_path_count 1 \
+    -slack_max $hold_margin]
+  if {[llength $paths] == 0} break
+  set names {}
+  foreach path $paths {
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} continue
+      set cell [get_cells -quiet -of_objects $pin]
+      if {[llength $cell] != 1} continue
+      lappend names [get_full_name $cell]
+    }
+  }
+  set changed 0
+  set seen [dict create]
+  foreach inst_name $names {
+    if {[dict exists $seen $inst_name]} continue
+    dict set seen $inst_name 1
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL" || ![swappable $inst slower]} continue
+    set slower [next_flavour [[$inst getMaster] getName] slower]
+    if {$slower eq ""} continue
+    if {[pin_setup_slack $inst] < $setup_reserve} continue
+    set old [[$inst getMaster] getName]
+    replace_cell [get_cells $inst_name] $slower
+    puts $log "$inst_name $old [get_name $slower] hold"
+    incr changed
+    incr swapped_hold
+  }
+  read_parasitics $spef
+  puts [format "eco_vt: hold round %d, %d endpoints within the margin, %d swaps, hold now %.1f ps" $round \
+    [llength $paths] $changed [worst_slack min]]
+  if {$changed == 0} break
+}
+close $log
+
+set setup [worst_slack max]
+set hold [worst_slack min]
+puts [format "eco_vt: %d swaps for setup, %d for hold; setup %.1f ps, hold %.1f ps after the ECO" $swapped_setup \
+  $swapped_hold $setup $hold]
+report_checks -path_delay max -format full_clock_expanded -fields {slew cap fanout}
+report_checks -path_delay min -format full_clock_expanded -fields {slew cap fanout}
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
