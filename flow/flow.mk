@@ -129,6 +129,11 @@ $(PART_STAMPS)/eco.done: $(PART_STAMPS)/eco.inputs
 		RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) RUN_LOG_NAME_STEM=6_0_eco_route run
 	cp $(PART_RESULTS)/scan_chains.txt $(PART_ECO_RESULTS)/
 	$(PART_FLOW) FLOW_VARIANT=eco do-6_report
+	# A second round of swaps on the routed ECO, with its own extraction: the new cells' hold was repaired on
+	# estimated wires, and three endpoints came out up to 5.1 ps short at FF.
+	$(PART_FLOW) FLOW_VARIANT=eco $(PART_ECO_ARGS) BTU_ECO_SOURCE=$(PART_ECO_RESULTS) \
+		BTU_ECO_SDC=$(abspath sdc/btu_part_func.sdc) RUN_SCRIPT=$(abspath flow/scripts/eco_vt.tcl) RUN_LOG_NAME_STEM=6_0_eco_vt2 run
+	$(PART_FLOW) FLOW_VARIANT=eco do-6_report
 	$(PART_FLOW) FLOW_VARIANT=eco do-gds
 	sha256sum $(PART_ECO_RESULTS)/6_final.odb $(PART_ECO_RESULTS)/6_final.gds > $@
 

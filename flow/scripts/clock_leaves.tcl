@@ -72,3 +72,57 @@ proc btu_split_wide_leaves {limit_um prefix} {
   }
   return $added
 }
+
+# REGISTERS ON TRUNKS
+# A register whose clock pin hangs on a net that also drives the tree's buffers sits at the end of a trunk
+# wire: one such flop, 61 um from its trunk's driver, had 88 ps of clock slew at TT against 60. Each moves to
+# the output of the nearest leaf buffer on the same trunk whose net clocks registers. Returns the nets whose
+# pins changed.
+proc btu_move_trunk_registers {} {
+  set block [ord::get_db_block]
+  set touched {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set registers {}
+    set leaves {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} $master]} {
+        lappend registers $iterm
+      } elseif {[regexp {^BUF} $master]} {
+        set output_term [$inst findITerm Y]
+        if {$output_term eq "NULL" || [$output_term getNet] eq "NULL"} continue
+        set output [$output_term getNet]
+        foreach load [$output getITerms] {
+          if {[[$load getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} [[[$load getInst] getMaster] getName]]} {
+            lappend leaves [list $inst $output]
+            break
+          }
+        }
+      }
+    }
+    if {[llength $registers] == 0 || [llength $leaves] == 0} continue
+    foreach iterm $registers {
+      lassign [[$iterm getInst] getLocation] x y
+      set best ""
+      foreach leaf $leaves {
+        lassign [[lindex $leaf 0] getLocation] lx ly
+        set distance [expr {abs($lx - $x) + abs($ly - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $leaf
+          set best_distance $distance
+        }
+      }
+      set target [lindex $best 1]
+      $iterm disconnect
+      $iterm connect $target
+      dict set touched [$net getName] $net
+      dict set touched [$target getName] $target
+      puts [format "clock_leaves: %s moved from %s to %s, %.1f um from its buffer" [[$iterm getInst] getName] \
+        [$net getName] [$target getName] [expr {$best_distance / 1000.0}]]
+    }
+  }
+  return [dict values $touched]
+}

@@ -211,6 +211,14 @@ if {[info exists ::btu_detached_clock_pins] && [llength $::btu_detached_clock_pi
   estimate_parasitics -placement
 }
 
+# REGISTERS ON TRUNKS
+# Registers left on a net that also drives the tree's buffers move to the nearest leaf (clock_leaves.tcl).
+set moved [llength [btu_move_trunk_registers]]
+if {$moved > 0} {
+  puts "cts_post: $moved clock nets changed by registers moved off trunks"
+  estimate_parasitics -placement
+}
+
 # PARTITION CLOCK PINS
 # At the top, the partitions' clock pins are fed and balanced in cts_post_top.tcl.
 if {[llength $::btu_detached_part_pins] > 0} {

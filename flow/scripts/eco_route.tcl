@@ -35,11 +35,13 @@ if {[info exists ::env(DONT_USE_CELLS)]} {
 }
 
 # CLOCK LEAVES
-# Leaves wider than 50 um are split, as cts_post.tcl now does; the first build's rule counted the tree's dummy
-# loads as sinks and left a leaf of 12 registers over 79 x 60 um, whose far clock pins had 88 ps of slew at TT.
+# Leaves wider than 50 um are split, as cts_post.tcl now does, and registers hung on a trunk move to a leaf
+# (clock_leaves.tcl): five clock pins had up to 88 ps of slew at TT against 60.
 source [file join [file dirname [info script]] clock_leaves.tcl]
 set split [btu_split_wide_leaves 50 clkbuf_eco_split]
 puts "eco_route: split [llength $split] clock leaves wider than 50 um"
+set trunk_nets [btu_move_trunk_registers]
+puts "eco_route: [llength $trunk_nets] clock nets changed by registers moved off trunks"
 
 # SRAM CLOCK BUFFERS
 # Each drives one macro pin beside it. As BUFx12 in the channels between the table macros, whose rails are fed
@@ -62,7 +64,12 @@ foreach corner $::env(CORNERS) {
 # REPAIR
 # Slew with a margin of 10%, since the extracted wires of scan_en's branches came out longer than global
 # routing had estimated; then hold alone, setup being met after the swaps.
+# The functional SDC holds scan_en at 0, and repair_design leaves a constant net alone: with it held, the first
+# ECO left all 81 scan-enable pins at up to 377 ps. Sign-off measures their slew in every mode, so scan_en is
+# released for this repair and held again for the hold repair.
+unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
+set_case_analysis 0 [get_ports scan_en]
 repair_timing -hold -hold_margin $::env(BTU_ECO_HOLD_MARGIN) -verbose
 
 # LEGALIZATION
@@ -100,6 +107,9 @@ foreach inst [$block getInsts] {
       dict set touched [$net getName] $net
     }
   }
+}
+foreach net $trunk_nets {
+  dict set touched [$net getName] $net
 }
 foreach net [dict values $touched] {
   set wire [$net getWire]

@@ -9,7 +9,13 @@
 
 source $::env(SCRIPTS_DIR)/load.tcl
 file copy -force $::env(BTU_ECO_SOURCE)/6_final.odb $::env(RESULTS_DIR)/6_1_fill_pre_eco.odb
-file copy -force $::env(BTU_ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+# The flow's SDC goes along for the final report: the routed base has it as 6_final.sdc, the ECO variant
+# itself (a second round) as 6_1_fill.sdc.
+if {[file exists $::env(BTU_ECO_SOURCE)/6_final.sdc]} {
+  file copy -force $::env(BTU_ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+} elseif {![file exists $::env(RESULTS_DIR)/6_1_fill.sdc]} {
+  error "eco_vt: no SDC beside $::env(BTU_ECO_SOURCE)/6_final.odb"
+}
 file copy -force $::env(BTU_ECO_SDC) $::env(RESULTS_DIR)/eco_func.sdc
 # The port budgets count from the mean register latency of the built tree (the SDC's at_mean_arrival).
 set ::clock_tree_built 1
