@@ -181,9 +181,11 @@ that the README names.
        the ring nets), and our floorplan check on the ring cells and pins.
        At global route (run "Top ring band, first global route") the ring meets
        setup at SS with +233.7, +250.8 and +267.6 ps on its three paths, and ten
-       repeater inputs are up to 9.8 ps over the 320 ps slew limit. The floorplan
-       check passes and fails on a ring flop moved out of the band. Open on the
-       slew.
+       repeater inputs were up to 9.8 ps over the 320 ps slew limit. With the
+       band's M2 closed up to the die's edge (run "Top ring band, second global
+       route") setup is +229.7, +407.9 and +269.3 ps and every ring pin is within
+       208.0 ps. The floorplan check passes and fails on a ring flop moved out of
+       the band. Closed at global route; the routed top is still to confirm it.
    * - R13
      - With the ring band added, the revised outline came to 473.04 x 385.04 um,
        which is 1.23:1 against 1.3:1.
@@ -210,8 +212,10 @@ that the README names.
      - medium
      - The top's grid is redesigned around the partitions' supply pins and the
        accumulator macros.
-     - The sign-off ir check at both levels. The partition's 0.35% passes. The
-       top waits for its routed layout.
+     - The sign-off ir check at both levels. The partition's 0.35% passed; after
+       its second round the SRAM clock buffers in the table macros' channels drew
+       0.81%, and as BUFx4f 0.61%, which passes (part-eco-5). The top waits for
+       its routed layout.
    * - R16
      - The top's tree balanced each partition's clock pin to the partition's
        latest register. The partitions' registers then arrived 122 ps ahead of
@@ -225,6 +229,8 @@ that the README names.
        hold buffer counts. The partition's routed hold buffers fell from 11,909
        to 4,607. At the top's tree step both means meet at SS (645.8 and 652.4
        ps), after nine delay buffers at the root of the top's tree, and hold
-       repair placed 7,042 buffers against 12,414. Hold is still -48.7 ps at
-       global route on the partitions' outputs, and flat timing has not run on
-       this top. Open.
+       repair placed 7,042 buffers against 12,414. Hold was still -48.7 ps at
+       global route on the partitions' outputs. With the four partition pins
+       padded to one arrival (run "Top ring band, second global route") hold
+       repair after the tree placed 3,038 buffers and hold is +3.7 ps at global
+       route after the repair there. Flat timing has not run on this top. Open.

@@ -59,9 +59,15 @@ taken midway between its early and late arrival, as for the port budgets.
    * - ``btu_part``
      - ``clk_core``
      - registers
-     -
-     -
-     -
+     - 394.6
+     - 290.3
+     - 232.4
+   * - ``btu_part``
+     - ``clk_core``
+     - ``fakeram_256x64`` clock pins
+     - 438.0
+     - 323.1
+     - 260.0
    * - ``btu``
      - ``clk_core``
      - top registers
@@ -87,7 +93,11 @@ taken midway between its early and late arrival, as for the port budgets.
      -
      -
 
-A partition's registers see the latency at its clock pin plus the partition's own.
+A partition's registers see the latency at its clock pin plus the partition's own. The partition's rows
+come from its build after the ECO (run "Partition closure, second round and ECO", part-eco-5), measured with
+the functional sign-off SDC, whose clock port has the BUFx4 driving cell; the timing views' latency files,
+written without a driving cell, give 361.4, 271.8 and 220.7 ps, and the top's tree is balanced to those. The
+top's rows wait for its routed tree.
 
 Port timing
 -----------

@@ -27,3 +27,10 @@ part-route-2,btu_part,GDS (leaf-ordered scan; named array flops; scan_en timed),
 part-signoff-2,btu_part,sign-off run (FAIL: slack; clocks; electrical; record),200.88 x 170.64,82993,11738,53.5,-9.9,-46.4,-18.2 (FF; 119 endpoints),,0 (DRC deck),part_closure.rst
 part-eco-2,btu_part,ECO (stopped in detailed route: every net routed again),200.88 x 170.64,,,,-18.9 (before routing),,,,not reached,part_closure.rst
 top-grt-band-1,btu,global route (ring band; redesigned grid; tree balanced to the partition mean),486.00 x 373.68,66926,,85.4 (core with macros),-3611.9 (scan_en across clocks; ring paths +233.7),-49986200,-48.7,0,not run,top_band.rst
+part-route-3,btu_part,GDS (second-round tree: repair after restitch; leaf split; macro clock buffers halfway),200.88 x 170.64,82830,11727,53,-8.9 (flow SDC; global route),,+5.0 (flow; global route),0,0 (router),part_closure2.rst
+part-eco-3,btu_part,ECO by threshold-voltage swaps; sign-off run (FAIL: lvs; slack; electrical; clocks; ir),200.88 x 170.64,82830,,53,+1.0 (after swaps),,-25.7 (SS; scan_in[3]),,0 (router),part_closure2.rst
+part-eco-4,btu_part,ECO with routing (first try); partial sign-off (FAIL: slack; electrical; clocks),200.88 x 170.64,83489,11781,54,met,,-5.1 (FF; 3 endpoints),,0 (router),part_closure2.rst
+top-grt-band-2,btu,global route (partition feeds padded; band M2 closed; slew and hold repair after global route),486.00 x 373.68,,,,-393.4 (scan_en at-speed only),,+3.7,0,not run,top_band_grt2.rst
+top-route-t2,btu,detailed route (killed: out of memory beside a partition sign-off; then stopped to route the partition's ECO),486.00 x 373.68,,,,,,,,not reached,top_band_grt2.rst
+top-grt-band-3,btu,global route (clock leaves and SRAM clock buffers as in the partition's ECO),486.00 x 373.68,,,,-394.8 (scan_en at-speed only),,+2.2,0,not run,top_band_grt2.rst
+part-eco-5,btu_part,ECO with routing (second try) and a second round of swaps; sign-off run (FAIL: stale pending rows; slack; record),200.88 x 170.64,83489,11783,53.7,+1.1,,-9.7 (FF; 68 endpoints),,0 (DRC deck),part_closure2.rst

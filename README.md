@@ -14,14 +14,17 @@ The top on the revised floorplan, after placement: the ring band along the north
 stages at its ends and its repeaters along it, the four partitions below it, and the spine between them with
 the position cache (upper four macros) and the accumulator banks (lower eight).
 
-The design is **not signed off**. The partition was built again to GDS on its revised outline and had a
-whole `signoff run`: FAIL, with slack, clock-pin slew, signal slew and the record figures open. The top on
-the revised floorplan has reached global route; it has not been routed, so its sign-off figures are still
-those of the first full pass (run "Top routing"). The RTL is frozen at `0164538`, with one change since: the
-partition's assertions wait for a full reset (run "Top gate-level simulation"). Partition figures come from
-the build of the flow in commit `da87f24`, except that its clock-tree step ran without the three second-round
-changes to `cts_post.tcl` (run "Partition closure, first round"). Top figures at global route come from the
-flow in commit `56f2d5f` with the flow SDC before commit `8e5435f` (run "Top ring band, first global route").
+The design is **not signed off**. The partition was built again from its clock tree, routed, and mended by
+the new ECO stage on its routed database (threshold-voltage swaps, then new and resized cells with their nets
+routed again). Its whole `signoff run` now fails on one class: hold at FF, -9.7 ps on 68 endpoints; setup,
+clocks, slew, LVS and the other checks listed below pass (run "Partition closure, second round and ECO",
+part-eco-5). The top on the revised floorplan has reached global route with the ring, slew and hold met there;
+it has not been routed in detail, so its sign-off figures are still those of the first full pass (run "Top
+routing"). The RTL is frozen at `0164538`, with one change since: the partition's assertions wait for a full
+reset (run "Top gate-level simulation"). Partition figures come from the partition flow of commit `da87f24`
+through detailed routing and the ECO scripts of commit `192ddba`, run stage by stage through ORFS; top figures
+at global route from the flow of commit `192ddba` on the placed database of run "Top ring band, first global
+route" (run "Top ring band, second global route").
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -34,57 +37,59 @@ flow in commit `56f2d5f` with the flow SDC before commit `8e5435f` (run "Top rin
 | Ring latency | exactly 2 cycles | 2 | top bench, every run |
 | Table lookup | at most 3 cycles | 3 | lookup unit bench |
 | Mutants, all and control | 26 of 30, 14 of 20 | top 29 and 19, partition 28 and 18 | `signoff run --only mutants` |
-| RTL against netlist (rtl check) | every register | partition: all 14,977 proved | partition sign-off run |
+| RTL against netlist (rtl check) | every register | partition passes | part-eco-5 |
 | Gate-level simulation | all pass | partition: all pass; top: 22 of 22 on the first pass's routed top | sign-off runs, run "Top gate-level simulation" |
 | Memory shapes of the release | every instance | 8 per partition, 12 at the top; fails on a netlist with `fakeram_256x128` | `scripts/check_memories.py` |
-| Partition cells | estimate 28,000 | 72,789 synthesized, 82,993 routed | partition sign-off run |
+| Partition cells | estimate 28,000 | 72,789 synthesized, 78,650 placed after the ECO (fillers and taps aside) | part-eco-5 |
 | Top cells of its own | estimate 18,000 | 45,863 synthesized | top synthesis |
 | Partition outline | at most 36,000 um2 | 200.88 x 170.64 um, 34,278 um2 | partition sign-off run |
 | Top outline | at most 185,000 um2, about 1.3:1 | 486.00 x 373.68 um, 181,608 um2, 1.301:1 | floorplan check, placed top |
-| Partition utilization | 52% within 2 points | 53.5% routed | floorplan check |
+| Partition utilization | 52% within 2 points | 53.7% after the ECO | sign-off figure, part-eco-5 |
 | Channels | at most 12 um | 6.48 um | floorplan check |
 | SLVT share | at most 35% | partition passes in CI at placement; top 11.8% on the first pass | `scripts/check_vt_share.tcl` |
-| Partition hold buffers | explained, not a target | 4,607 routed (11,909 on the first pass) | run "Partition closure, first round" |
-| Setup at SS | met | partition -9.9 ps (10 endpoints); top ring +233.7 ps at global route | sign-off run; run "Top ring band" |
-| Hold at FF | met | partition -18.2 ps (119 endpoints); top -48.7 ps at global route | sign-off run; run "Top ring band" |
-| Clock-pin slew at TT | at most 60 ps | partition 86.8 ps at 5 pins | partition sign-off run |
+| Partition hold buffers | explained, not a target | 4,607 routed (11,909 on the first pass); the ECO added 435 | run "Partition closure, first round"; part-eco-5 |
+| Setup at SS | met | partition met (ECO); top ring +230.1 ps at global route, other misses only `scan_en`'s at-speed flow budget | part-eco-5; top-grt-band-3 |
+| Hold at FF | met | partition -9.7 ps (68 endpoints); top +2.2 ps at global route | part-eco-5; top-grt-band-3 |
+| Clock-pin slew at TT | at most 60 ps | partition met | part-eco-5 |
 | Ports buffered | every port | partition passes | partition sign-off run |
-| Slew at SS | at most 320 ps | partition 366 ps at 98 pins; top ring 329.8 ps at 10 pins at global route | sign-off run; run "Top ring band" |
-| Static IR drop | partition 0.8%, top 2.2% | partition 0.35%; top 4.30% on the first pass, grid redesigned (estimate 1.13%, not a sign-off figure) | partition sign-off run; run "Top routing" |
-| DRC, LVS | clean | partition clean (DRC 0 markers, LVS 7 of 7) | partition sign-off run |
+| Slew at SS | at most 320 ps | partition met; top: no pin over 320 ps at global route (ring 208.0 ps) | part-eco-5; top-grt-band-3 |
+| Static IR drop | partition 0.8%, top 2.2% | partition 0.61%; top 4.30% on the first pass, grid redesigned (estimate 1.13%, not a sign-off figure) | part-eco-5; run "Top routing" |
+| DRC, LVS | clean | partition clean (drc and lvs pass) | part-eco-5 |
 | Scan shift through every chain | every chain passes | first pass: partition 4 of 4, top 24 of 24 | `scripts/scan_shift.py`, run "Top routing" |
 | Flat timing and scan timing (review row S1) | met | not run on the revised top | |
 | No unknown control output after each reset | none | none in four reset sequences | `scripts/four_state.sh` |
-| Sign-off | SIGNOFF PASS at both levels | partition FAIL; top not yet routed | `signoff run` |
+| Sign-off | SIGNOFF PASS at both levels | partition FAIL (hold at FF open); top not yet routed | `signoff run` |
 
 ## What is closed and what is open
 
 Closed in this round:
 
-- The partition's `rtl` check: synthesis named the flops of each register array after another element,
-  and the check paired the wrong registers. A synthesis hook names them per element.
-- Hold buffers traced to scan hops between clock leaves; the chains are stitched again leaf by leaf after
-  the tree. The partition's routed utilization is 53.5%.
-- Scan ports buffered, the partition views' input transition limits, the timed and buffered `scan_en`, and
-  `clk_ring` asynchronous to the other clocks.
-- Top gate-level simulation: the partition's assertions now wait for a full reset.
-- The ring band: the ring meets setup at SS at global route.
-- Tests: reset assertions at every port, resets at minimum length, every rule for requests that meet, and
-  the dispatch reopen rule, which kills top mutant 24.
-- Hand-off SDCs stand alone and are checked endpoint by endpoint against the project's SDCs.
+- Partition setup, clock-pin slew, signal slew and static IR drop, by the ECO stage on the routed database
+  (`eco_vt.tcl` swaps flavours; `eco_route.tcl` splits wide clock leaves, moves registers off clock trunks,
+  sizes the SRAM clock buffers down, buffers slew and hold, and routes the changed nets again): setup +1.1 ps,
+  worst clock pin 56.7 ps at TT, no pin over 320 ps, 0.61% drop (run "Partition closure, second round and
+  ECO").
+- An ECO session that runs extract_parasitics orders the database's wires anew, and the GDS streamed from it
+  lost 14 M2 shapes (lvs gds/wires); the ECO now reads the final report's SPEF instead.
+- The ring band at global route: every ring pin within 208.0 ps and ring setup met at SS; top hold +2.2 ps
+  and no pin over 320 ps there, with slew and hold repaired after global routing and the four partition
+  clock pins padded to one arrival (3,104 hold buffers after the tree, against 12,414 on the first pass).
 
 Open (each with its figure in `signoff/pending`):
 
-- Partition: setup -9.9 ps, hold -18.2 ps, 5 clock pins over 60 ps at TT, 98 pins over 320 ps of slew
-  after the scan chains were stitched again, and the record figures. A second round (repair after the
-  restitch, wide clock leaves split, the table macros' clock buffer halfway) is in `cts_post.tcl` and
-  was started from the clock tree. An ECO on the routed database routed the whole partition again in its
-  detailed route and was stopped (run "Partition closure, first round").
-- Top: not routed on the revised floorplan. At global route hold is -48.7 ps on the partitions' outputs,
-  ten ring pins are up to 9.8 ps over the slew limit, and `scan_en` misses by up to 735.6 ps into the band and
-  461 ps into the partitions. Each partition's clock pin is fed by one buffer over about 210 ps of wire,
-  so the top's tree was delayed by 208 ps to meet it. The IR drop of the new grid, flat timing, scan
-  timing (S1) and scan shift wait for the routed top.
+- Partition hold at FF: -9.7 ps on 68 endpoints. The ECO's hold repair ran on estimated wires before the
+  trunk of one gated branch was routed again. Next: a hold repair with new cells on the routed ECO's SPEF.
+- Top: not routed in detail on the revised floorplan. Its first detailed route was killed by the kernel
+  for lack of memory beside a partition sign-off run, and the memory then went to the partition's ECO.
+  The IR drop of the new grid, flat timing, scan timing (S1), scan shift and gate-level simulation wait for
+  the routed top. The partitions' clock pins cannot arrive as early as the top's tree needs (repeater
+  chains reach them at 239 ps against 84 ps), so the top's tree still carries nine delay buffers at its root.
+- `scan_en` misses its at-speed flow budget by up to 394.8 ps into the band and 347 ps at the partitions'
+  pins at global route. The flow SDC gives it 40% of each period at the top's port and the partition's SDC
+  40% at its pin, which leaves the top's wire nothing. Sign-off holds `scan_en` by case analysis; the scan
+  timing run (S1) times it against the 10 ns shift clocks.
+- The ECO stage ran stage by stage through ORFS on the routed partition; `make` has not rebuilt it from a
+  clean checkout, and its stamps will rebuild the partition from the clock tree (the tree's scripts changed).
 - Size: the partition synthesizes to 72,789 cells against 28,000 and the top to 45,863 against 18,000.
 - The mixed batch runs at 208.3 terms per 1,000 cycles: dispatch settles at three partitions of one kind.
 - Mutant survivors, each shown equivalent or unreachable by lockstep runs (evidence, not proofs):
@@ -100,9 +105,10 @@ ImageMagick (`convert`). Nothing else is fetched.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI run (19.6 minutes in a clean clone of `e22ffd5` with other jobs running, four targets side by side): model check, both levels' benches, mutants, the lookup unit bench, the four-state reset simulation, the partition through placement, the top's synthesis, the memory-shape checks (and their failing case), `signoff run --early` on each level, and the floorplan and scan check |
+| `make test` | the CI run (26.0 minutes in a clean clone of `192ddba` with an empty HOME, beside an 8-core sign-off run; four targets side by side): model check, both levels' benches, mutants, the lookup unit bench, the four-state reset simulation, the partition through placement, the top's synthesis, the memory-shape checks (and their failing case), `signoff run --early` on each level, and the floorplan and scan check |
 | `make part-place`, `make top-place` | one level through placement, each stage redone when its inputs' content changes |
 | `make part-final`, `make top-final` | one level to GDS (clock tree, global and detailed route, fill, final report, GDS) |
+| `make part-eco`, `make top-eco` | the ECO stage on a level's routed database, in the ORFS variant `eco`, which sign-off, the views and the top read (the top runs the swaps only) |
 | `make signoff` | both levels to GDS, `signoff run` at each level, our own checks and the hand-off views in `build/handoff` (hours; run with `FLOW_CORES=8`) |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, and a stand-alone SDC per mode and corner that is admitted only if it times every endpoint as the project's SDC does |
 | `python3 tests/cases/gen_top_vectors.py` | regenerates the top bench's vectors from the model |
