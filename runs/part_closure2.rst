@@ -134,3 +134,10 @@ were then removed, with slack and record open. The remaining hold misses sit beh
 ``clkbuf_leaf_25`` now arrives 87 ps after the trunk driver at FF. The ECO's hold repair ran before that route,
 on estimated wires. The data paths (an INVx1 and an AND2x2, both already in the slowest flavour) leave the
 second round of swaps nothing. Next: a second hold repair with new cells on the routed ECO's own SPEF.
+
+Whole run with the figures recorded (``signoff run signoff/btu_part.toml -j 8 --record``, after the two stale
+pending rows and the record row were removed)::
+
+    SIGNOFF OPEN btu_part (not signed off): 27 passed; open: slack; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It wrote the figures above to ``runs/signoff.csv``.

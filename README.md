@@ -16,8 +16,8 @@ the position cache (upper four macros) and the accumulator banks (lower eight).
 
 The design is **not signed off**. The partition was built again from its clock tree, routed, and mended by
 the new ECO stage on its routed database (threshold-voltage swaps, then new and resized cells with their nets
-routed again). Its whole `signoff run` now fails on one class: hold at FF, -9.7 ps on 68 endpoints; setup,
-clocks, slew, LVS and the other checks listed below pass (run "Partition closure, second round and ECO",
+routed again). Its whole `signoff run --record` ends in SIGNOFF OPEN with one class open: hold at FF, -9.7 ps on 68
+endpoints; 27 checks pass, among them setup, clocks, electrical, IR, DRC, LVS, rtl, gatesim and mutants (run "Partition closure, second round and ECO",
 part-eco-5). The top on the revised floorplan has reached global route with the ring, slew and hold met there;
 it has not been routed in detail, so its sign-off figures are still those of the first full pass (run "Top
 routing"). The RTL is frozen at `0164538`, with one change since: the partition's assertions wait for a full
@@ -58,7 +58,7 @@ route" (run "Top ring band, second global route").
 | Scan shift through every chain | every chain passes | first pass: partition 4 of 4, top 24 of 24 | `scripts/scan_shift.py`, run "Top routing" |
 | Flat timing and scan timing (review row S1) | met | not run on the revised top | |
 | No unknown control output after each reset | none | none in four reset sequences | `scripts/four_state.sh` |
-| Sign-off | SIGNOFF PASS at both levels | partition FAIL (hold at FF open); top not yet routed | `signoff run` |
+| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN: 27 checks pass, slack open (hold at FF), figures recorded; top not yet routed | `signoff run --record`, part-eco-5 |
 
 ## What is closed and what is open
 
