@@ -103,10 +103,12 @@ that the README names.
      - The flow's SDCs leave ``scan_en`` free of case analysis. Only the sign-off
        modes hold it. The first pass also false-pathed the port in the flow. It is
        now timed against each clock it reaches and buffered as a tree (row R14).
-     - Partition sign-off run: hold in ``shift`` at the fast corner is -6.7 ps
-       on 127 endpoints, most of them SI pins, which is a miss and stays listed.
-       The scan shift simulation passes all four partition chains on the routed
-       netlist.
+     - Partition sign-off run: the first pass missed hold in ``shift`` at the
+       fast corner by 6.7 ps on 127 endpoints, most of them SI pins. After the
+       third closure round the whole run passes hold in both modes at every
+       corner (+5.0 ps worst, run "Partition closure, third round", part-eco-7).
+       The scan shift simulation passes all four partition chains (3,488 flops
+       each) on the routed netlist of part-eco-7.
    * - R11
      - The locked cell ceilings (56,000 and 36,000) are twice the estimates and
        would pass a partition three times the estimate.
@@ -214,8 +216,8 @@ that the README names.
        accumulator macros.
      - The sign-off ir check at both levels. The partition's 0.35% passed; after
        its second round the SRAM clock buffers in the table macros' channels drew
-       0.81%, and as BUFx4f 0.61%, which passes (part-eco-5). The top waits for
-       its routed layout.
+       0.81%, and as BUFx4f 0.61%, which passes (part-eco-5; 0.611% on the
+       signed-off part-eco-7). The top waits for its routed layout.
    * - R16
      - The top's tree balanced each partition's clock pin to the partition's
        latest register. The partitions' registers then arrived 122 ps ahead of

@@ -59,15 +59,15 @@ taken midway between its early and late arrival, as for the port budgets.
    * - ``btu_part``
      - ``clk_core``
      - registers
-     - 394.6
-     - 290.3
-     - 232.4
+     - 394.4
+     - 290.1
+     - 232.3
    * - ``btu_part``
      - ``clk_core``
      - ``fakeram_256x64`` clock pins
-     - 438.0
-     - 323.1
-     - 260.0
+     - 437.6
+     - 322.7
+     - 259.7
    * - ``btu``
      - ``clk_core``
      - top registers
@@ -94,9 +94,9 @@ taken midway between its early and late arrival, as for the port budgets.
      -
 
 A partition's registers see the latency at its clock pin plus the partition's own. The partition's rows
-come from its build after the ECO (run "Partition closure, second round and ECO", part-eco-5), measured with
-the functional sign-off SDC, whose clock port has the BUFx4 driving cell; the timing views' latency files,
-written without a driving cell, give 361.4, 271.8 and 220.7 ps, and the top's tree is balanced to those. The
+come from its signed-off build (run "Partition closure, third round", part-eco-7), measured with the
+functional sign-off SDC, whose clock port has the BUFx4 driving cell; the timing views' latency files, written
+without a driving cell, give 361.2, 271.6 and 220.6 ps, and the top's tree is balanced to those. The
 top's rows wait for its routed tree.
 
 Port timing

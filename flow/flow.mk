@@ -134,6 +134,17 @@ $(PART_STAMPS)/eco.done: $(PART_STAMPS)/eco.inputs
 	$(PART_FLOW) FLOW_VARIANT=eco $(PART_ECO_ARGS) BTU_ECO_SOURCE=$(PART_ECO_RESULTS) \
 		BTU_ECO_SDC=$(abspath sdc/btu_part_func.sdc) RUN_SCRIPT=$(abspath flow/scripts/eco_vt.tcl) RUN_LOG_NAME_STEM=6_0_eco_vt2 run
 	$(PART_FLOW) FLOW_VARIANT=eco do-6_report
+	# A second routed round on the ECO's own extraction. The first round moved registers off a gated branch's
+	# trunk, whose rerouted wire then delayed one leaf by 87 ps; hold repair had run on the estimated wires,
+	# and 68 endpoints came out up to 9.7 ps short at FF. The round's structural steps find nothing left to do.
+	$(PART_FLOW) FLOW_VARIANT=eco $(PART_ECO_ARGS) BTU_ECO_SOURCE=$(PART_ECO_RESULTS) \
+		RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) RUN_LOG_NAME_STEM=6_0_eco_route2 run
+	$(PART_FLOW) FLOW_VARIANT=eco do-6_report
+	# A last round of swaps on that extraction: the second route left one endpoint 0.1 ps short at FF, behind
+	# a hold buffer and an inverter already in the slowest flavour; its launching flop is slowed on trial.
+	$(PART_FLOW) FLOW_VARIANT=eco $(PART_ECO_ARGS) BTU_ECO_SOURCE=$(PART_ECO_RESULTS) \
+		BTU_ECO_SDC=$(abspath sdc/btu_part_func.sdc) RUN_SCRIPT=$(abspath flow/scripts/eco_vt.tcl) RUN_LOG_NAME_STEM=6_0_eco_vt3 run
+	$(PART_FLOW) FLOW_VARIANT=eco do-6_report
 	$(PART_FLOW) FLOW_VARIANT=eco do-gds
 	sha256sum $(PART_ECO_RESULTS)/6_final.odb $(PART_ECO_RESULTS)/6_final.gds > $@
 
@@ -246,15 +257,19 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done
 	$(TOP_FLOW) do-gds
 	sha256sum $(TOP_RESULTS)/6_final.odb $(TOP_RESULTS)/6_final.gds > $@
 
-# The top's ECO, as the partition's.
+# The top's ECO starts with new and resized cells: its flow repairs no setup after global routing (its flow SDC
+# times scan_en at speed), and the routed top missed setup in 'func' by up to 139 ps at SS on the streamer's
+# paths. Swapping alone, with a session on the top's SPEF for each round, was too slow to serve. The ECO route
+# repairs setup with the functional SDC, then hold, and routes the changed nets again.
 $(TOP_STAMPS)/eco.inputs: $(TOP_STAMPS)/final.done flow/btu/config.mk flow/eco.mk flow/scripts/eco_vt.tcl \
-		sdc/btu_func.sdc FORCE
+		flow/scripts/eco_route.tcl flow/scripts/clock_leaves.tcl sdc/btu_func.sdc FORCE
 	$(write_stamp)
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.inputs
 	rm -rf $(TOP_ECO_RESULTS)
-	$(TOP_FLOW) FLOW_VARIANT=eco $(TOP_ECO_ARGS) BTU_ECO_SOURCE=$(TOP_RESULTS) \
-		BTU_ECO_SDC=$(abspath sdc/btu_func.sdc) RUN_SCRIPT=$(abspath flow/scripts/eco_vt.tcl) RUN_LOG_NAME_STEM=6_0_eco run
+	mkdir -p $(TOP_ECO_RESULTS)
+	$(TOP_FLOW) FLOW_VARIANT=eco $(TOP_ECO_ARGS) BTU_ECO_FIRST=1 BTU_ECO_REPAIR_SETUP=1 BTU_ECO_SOURCE=$(TOP_RESULTS) \
+		BTU_ECO_SDC=$(abspath sdc/btu_func.sdc) RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) RUN_LOG_NAME_STEM=6_0_eco_route run
 	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/
 	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report
 	$(TOP_FLOW) FLOW_VARIANT=eco do-gds

@@ -34,3 +34,5 @@ top-grt-band-2,btu,global route (partition feeds padded; band M2 closed; slew an
 top-route-t2,btu,detailed route (killed: out of memory beside a partition sign-off; then stopped to route the partition's ECO),486.00 x 373.68,,,,,,,,not reached,top_band_grt2.rst
 top-grt-band-3,btu,global route (clock leaves and SRAM clock buffers as in the partition's ECO),486.00 x 373.68,,,,-394.8 (scan_en at-speed only),,+2.2,0,not run,top_band_grt2.rst
 part-eco-5,btu_part,ECO with routing (second try) and a second round of swaps; sign-off run (FAIL: stale pending rows; slack; record),200.88 x 170.64,83489,11783,53.7,+1.1,,-9.7 (FF; 68 endpoints),,0 (DRC deck),part_closure2.rst
+part-eco-6,btu_part,ECO route on the routed ECO's own extraction (53 hold buffers); slack check (FAIL: hold at FF on 1 endpoint),200.88 x 170.64,83643,,53.7,+0.9,,-0.1 (FF; 1 endpoint),,0 (router),part_closure3.rst
+part-eco-7,btu_part,third round of swaps (9 launching flops slowed on trial); sign-off run SIGNOFF PASS,200.88 x 170.64,83643,11794,53.7,+0.9,,+5.0,,0 (DRC deck),part_closure3.rst

@@ -9,6 +9,14 @@
 # fillers are placed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+# As the ECO's first step (BTU_ECO_FIRST = 1), the session starts from the routed level itself, as eco_vt.tcl
+# does: its database, its flow SDC for the final report, and the functional sign-off SDC (BTU_ECO_SDC).
+# Otherwise it continues the ECO variant's own database.
+if {[info exists ::env(BTU_ECO_FIRST)] && $::env(BTU_ECO_FIRST)} {
+  file copy -force $::env(BTU_ECO_SOURCE)/6_final.odb $::env(RESULTS_DIR)/6_1_fill.odb
+  file copy -force $::env(BTU_ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
+  file copy -force $::env(BTU_ECO_SDC) $::env(RESULTS_DIR)/eco_func.sdc
+}
 set ::clock_tree_built 1
 load_design 6_1_fill.odb eco_func.sdc
 set block [ord::get_db_block]
@@ -70,6 +78,13 @@ foreach corner $::env(CORNERS) {
 unset_case_analysis [get_ports scan_en]
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 set_case_analysis 0 [get_ports scan_en]
+# Setup, where the level asks for it (BTU_ECO_REPAIR_SETUP = 1): the top's flow repairs no setup after global
+# routing, since its flow SDC times scan_en at speed and the repair chased those paths. The functional SDC
+# holds scan_en at 0, so here setup repair sees only functional paths. It runs before hold repair, which then
+# mends what the new cells cost.
+if {[info exists ::env(BTU_ECO_REPAIR_SETUP)] && $::env(BTU_ECO_REPAIR_SETUP)} {
+  repair_timing -setup -setup_margin $::env(BTU_ECO_SETUP_MARGIN) -verbose
+}
 repair_timing -hold -hold_margin $::env(BTU_ECO_HOLD_MARGIN) -verbose
 
 # LEGALIZATION

@@ -71,11 +71,15 @@ proc next_flavour {master direction} {
 }
 
 # Data-path cells, and for hold also the launching flops: clock gates, latches, macros and the clock tree keep
-# their cells. A flop is slowed only where its own inputs keep their setup and hold (flop_allows).
+# their cells. A flop is slowed on trial only (hold_trial).
+# Cells are handled as the timer's objects: the database spells a name with escaped brackets
+# (u_core.result_frc\[240\]$_SDFF_PN0_), the timer without, so a lookup by the timer's name in the database
+# found no cell in a generate scope, and such cells were never swapped. A pin on a kept module's boundary has
+# no database instance, and is passed over.
 proc swappable {inst {direction faster}} {
   set master [[$inst getMaster] getName]
-  if {$direction eq "slower" && [regexp {^SDF} $master]} {
-    return [expr {[flavour $master] ne "" && [flop_allows $inst]}]
+  if {$direction eq "slower" && [is_flop $inst]} {
+    return [expr {[flavour $master] ne ""}]
   }
   if {[regexp {^(SDF|DFF|ICG|DHL|DLL|fakeram|fakeregfile|btu_part)} $master]} {
     return 0
@@ -86,53 +90,71 @@ proc swappable {inst {direction faster}} {
   return [expr {[flavour $master] ne ""}]
 }
 
+proc is_flop {inst} {
+  return [regexp {^SDF} [[$inst getMaster] getName]]
+}
+
 proc worst_slack {kind} {
   return [sta::worst_slack -$kind]
 }
 
-# A slower flop has a longer setup and another hold time at its D and SI pins.
-proc flop_allows {inst} {
-  foreach pin_name {D SI} {
-    set pin [sta::find_pin [$inst getName]/$pin_name]
-    if {$pin eq "" || $pin eq "NULL"} continue
-    set setup [get_property $pin slack_max]
-    set hold [get_property $pin slack_min]
-    if {$setup ne "" && $setup < $::setup_reserve} {
-      return 0
+# The worst slack over a cell's output pins.
+proc output_slack {cell kind} {
+  set worst 1e9
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    if {[get_property $pin direction] ne "output"} continue
+    set slack [get_property $pin slack_$kind]
+    if {$slack ne "" && $slack < $worst} {
+      set worst $slack
     }
-    if {$hold ne "" && $hold < $::hold_margin + 10} {
+  }
+  return $worst
+}
+
+proc pin_setup_slack {cell} {
+  return [output_slack $cell max]
+}
+
+proc pin_hold_slack {cell} {
+  return [output_slack $cell min]
+}
+
+# Setup and hold slack at a flop's D and SI pins.
+proc flop_input_slacks {cell} {
+  set slacks {}
+  foreach pin [get_pins -quiet -of_objects $cell] {
+    set name [get_property $pin lib_pin_name]
+    if {$name ni {D SI}} continue
+    foreach kind {max min} {
+      set slack [get_property $pin slack_$kind]
+      dict set slacks $name $kind [expr {$slack eq "" ? 1e9 : $slack}]
+    }
+  }
+  return $slacks
+}
+
+# A slower flop launches later, but it also has another setup and hold time at its own D and SI pins, which
+# differ between flavours by up to 25 ps across the tables. It is swapped on trial, with the parasitics read
+# again, and kept only if neither input falls below the setup reserve or the hold margin (or below its slack
+# before the swap, where that was already less).
+proc hold_trial {cell slower spef} {
+  set old [get_lib_cells -of_objects $cell]
+  set before [flop_input_slacks $cell]
+  replace_cell $cell $slower
+  read_parasitics $spef
+  set after [flop_input_slacks $cell]
+  dict for {pin kinds} $after {
+    set setup [dict get $kinds max]
+    set hold [dict get $kinds min]
+    set setup_floor [expr {min($::setup_reserve, [dict get $before $pin max])}]
+    set hold_floor [expr {min($::hold_margin, [dict get $before $pin min])}]
+    if {$setup < $setup_floor || $hold < $hold_floor} {
+      replace_cell $cell $old
+      read_parasitics $spef
       return 0
     }
   }
   return 1
-}
-
-proc pin_setup_slack {inst} {
-  set worst 1e9
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-    if {$pin eq "" || $pin eq "NULL"} continue
-    set slack [get_property $pin slack_max]
-    if {$slack ne "" && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
-proc pin_hold_slack {inst} {
-  set worst 1e9
-  foreach iterm [$inst getITerms] {
-    if {![$iterm isOutputSignal]} continue
-    set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
-    if {$pin eq "" || $pin eq "NULL"} continue
-    set slack [get_property $pin slack_min]
-    if {$slack ne "" && $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
 }
 
 set block [ord::get_db_block]
@@ -158,7 +180,7 @@ for {set round 0} {$round < 30} {incr round} {
       set arrival [get_property $point arrival]
       set cell [get_cells -quiet -of_objects $pin]
       if {[llength $cell] == 1 && $previous ne "" && [get_property $pin direction] eq "output"} {
-        lappend stages [list [get_full_name $cell] [expr {$arrival - $previous}]]
+        lappend stages [list $cell [expr {$arrival - $previous}]]
       }
       set previous $arrival
     }
@@ -171,16 +193,17 @@ for {set round 0} {$round < 30} {incr round} {
     set done 0
     foreach stage [lsort -real -decreasing -index 1 $stages] {
       if {$done >= 3} break
-      set inst_name [lindex $stage 0]
+      set cell [lindex $stage 0]
+      set inst_name [get_full_name $cell]
       if {[dict exists $seen $inst_name]} continue
       dict set seen $inst_name 1
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL" || ![swappable $inst]} continue
+      set inst [sta::sta_to_db_inst $cell]
+      if {$inst eq "" || $inst eq "NULL" || ![swappable $inst]} continue
       set faster [next_flavour [[$inst getMaster] getName] faster]
       if {$faster eq ""} continue
-      if {[pin_hold_slack $inst] < $hold_margin + 10} continue
+      if {[pin_hold_slack $cell] < $hold_margin + 10} continue
       set old [[$inst getMaster] getName]
-      replace_cell [get_cells $inst_name] $faster
+      replace_cell $cell $faster
       puts $log "$inst_name $old [get_name $faster] setup"
       incr changed
       incr swapped_setup
@@ -205,21 +228,29 @@ for {set round 0} {$round < 30} {incr round} {
       if {[get_property $pin direction] ne "output"} continue
       set cell [get_cells -quiet -of_objects $pin]
       if {[llength $cell] != 1} continue
-      lappend names [get_full_name $cell]
+      lappend names $cell
     }
   }
   set changed 0
   set seen [dict create]
-  foreach inst_name $names {
+  foreach cell $names {
+    set inst_name [get_full_name $cell]
     if {[dict exists $seen $inst_name]} continue
     dict set seen $inst_name 1
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL" || ![swappable $inst slower]} continue
+    set inst [sta::sta_to_db_inst $cell]
+    if {$inst eq "" || $inst eq "NULL" || ![swappable $inst slower]} continue
     set slower [next_flavour [[$inst getMaster] getName] slower]
     if {$slower eq ""} continue
-    if {[pin_setup_slack $inst] < $setup_reserve} continue
+    if {[pin_setup_slack $cell] < $setup_reserve} continue
     set old [[$inst getMaster] getName]
-    replace_cell [get_cells $inst_name] $slower
+    if {[is_flop $inst]} {
+      if {![hold_trial $cell $slower $spef]} {
+        puts $log "$inst_name $old [get_name $slower] hold, undone: the flop's own inputs lose their margin"
+        continue
+      }
+    } else {
+      replace_cell $cell $slower
+    }
     puts $log "$inst_name $old [get_name $slower] hold"
     incr changed
     incr swapped_hold

@@ -14,17 +14,16 @@ The top on the revised floorplan, after placement: the ring band along the north
 stages at its ends and its repeaters along it, the four partitions below it, and the spine between them with
 the position cache (upper four macros) and the accumulator banks (lower eight).
 
-The design is **not signed off**. The partition was built again from its clock tree, routed, and mended by
-the new ECO stage on its routed database (threshold-voltage swaps, then new and resized cells with their nets
-routed again). Its whole `signoff run --record` ends in SIGNOFF OPEN with one class open: hold at FF, -9.7 ps on 68
-endpoints; 27 checks pass, among them setup, clocks, electrical, IR, DRC, LVS, rtl, gatesim and mutants (run "Partition closure, second round and ECO",
-part-eco-5). The top on the revised floorplan has reached global route with the ring, slew and hold met there;
-it has not been routed in detail, so its sign-off figures are still those of the first full pass (run "Top
-routing"). The RTL is frozen at `0164538`, with one change since: the partition's assertions wait for a full
-reset (run "Top gate-level simulation"). Partition figures come from the partition flow of commit `da87f24`
-through detailed routing and the ECO scripts of commit `192ddba`, run stage by stage through ORFS; top figures
-at global route from the flow of commit `192ddba` on the placed database of run "Top ring band, first global
-route" (run "Top ring band, second global route").
+The design as a whole is **not signed off**. The partition `btu_part` is: its whole `signoff run --record`
+gives **SIGNOFF PASS** (28 checks pass; run "Partition closure, third round", part-eco-7), after the ECO stage
+on its routed database (threshold-voltage swaps, new and resized cells with their nets routed again, a second
+routed round on the ECO's own extraction, and a last round of swaps). The top on the revised floorplan is
+routed in detail and in its ECO; its sign-off figures are still those of the first full pass (run "Top
+routing") until its sign-off run. The RTL is frozen at `0164538`, with one change since: the partition's
+assertions wait for a full reset (run "Top gate-level simulation"). Partition figures come from the partition
+flow of commit `da87f24` through detailed routing and the ECO scripts of the commit that records run
+part-eco-7, run stage by stage through ORFS; top figures at global route from the flow of commit `192ddba` on
+the placed database of run "Top ring band, first global route" (run "Top ring band, second global route").
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -37,33 +36,40 @@ route" (run "Top ring band, second global route").
 | Ring latency | exactly 2 cycles | 2 | top bench, every run |
 | Table lookup | at most 3 cycles | 3 | lookup unit bench |
 | Mutants, all and control | 26 of 30, 14 of 20 | top 29 and 19, partition 28 and 18 | `signoff run --only mutants` |
-| RTL against netlist (rtl check) | every register | partition passes | part-eco-5 |
+| RTL against netlist (rtl check) | every register | partition passes | part-eco-7 |
 | Gate-level simulation | all pass | partition: all pass; top: 22 of 22 on the first pass's routed top | sign-off runs, run "Top gate-level simulation" |
 | Memory shapes of the release | every instance | 8 per partition, 12 at the top; fails on a netlist with `fakeram_256x128` | `scripts/check_memories.py` |
-| Partition cells | estimate 28,000 | 72,789 synthesized, 78,650 placed after the ECO (fillers and taps aside) | part-eco-5 |
+| Partition cells | estimate 28,000 | 72,789 synthesized, 78,796 placed after the ECO (fillers and taps aside) | part-eco-7 |
 | Top cells of its own | estimate 18,000 | 45,863 synthesized | top synthesis |
 | Partition outline | at most 36,000 um2 | 200.88 x 170.64 um, 34,278 um2 | partition sign-off run |
 | Top outline | at most 185,000 um2, about 1.3:1 | 486.00 x 373.68 um, 181,608 um2, 1.301:1 | floorplan check, placed top |
-| Partition utilization | 52% within 2 points | 53.7% after the ECO | sign-off figure, part-eco-5 |
+| Partition utilization | 52% within 2 points | 53.7% after the ECO | final report, part-eco-7 |
 | Channels | at most 12 um | 6.48 um | floorplan check |
 | SLVT share | at most 35% | partition passes in CI at placement; top 11.8% on the first pass | `scripts/check_vt_share.tcl` |
-| Partition hold buffers | explained, not a target | 4,607 routed (11,909 on the first pass); the ECO added 435 | run "Partition closure, first round"; part-eco-5 |
-| Setup at SS | met | partition met (ECO); top ring +230.1 ps at global route, other misses only `scan_en`'s at-speed flow budget | part-eco-5; top-grt-band-3 |
-| Hold at FF | met | partition -9.7 ps (68 endpoints); top +2.2 ps at global route | part-eco-5; top-grt-band-3 |
-| Clock-pin slew at TT | at most 60 ps | partition met | part-eco-5 |
-| Ports buffered | every port | partition passes | partition sign-off run |
-| Slew at SS | at most 320 ps | partition met; top: no pin over 320 ps at global route (ring 208.0 ps) | part-eco-5; top-grt-band-3 |
-| Static IR drop | partition 0.8%, top 2.2% | partition 0.61%; top 4.30% on the first pass, grid redesigned (estimate 1.13%, not a sign-off figure) | part-eco-5; run "Top routing" |
-| DRC, LVS | clean | partition clean (drc and lvs pass) | part-eco-5 |
+| Partition hold buffers | explained, not a target | 4,607 routed (11,909 on the first pass); the ECO added 435 and its second route 53 | run "Partition closure, first round"; part-eco-5, part-eco-6 |
+| Setup at SS | met | partition +0.9 ps; top ring +230.1 ps at global route, other misses only `scan_en`'s at-speed flow budget | part-eco-7; top-grt-band-3 |
+| Hold at FF | met | partition +5.0 ps (worst over modes and corners); top +2.2 ps at global route | part-eco-7; top-grt-band-3 |
+| Clock-pin slew at TT | at most 60 ps | partition 56.6 ps | part-eco-7 |
+| Ports buffered | every port | partition passes | part-eco-7 |
+| Slew at SS | at most 320 ps | partition met; top: no pin over 320 ps at global route (ring 208.0 ps) | part-eco-7; top-grt-band-3 |
+| Static IR drop | partition 0.8%, top 2.2% | partition 0.611%; top 4.30% on the first pass, grid redesigned (estimate 1.13%, not a sign-off figure) | part-eco-7; run "Top routing" |
+| DRC, LVS | clean | partition clean (drc and lvs pass) | part-eco-7 |
 | Scan shift through every chain | every chain passes | first pass: partition 4 of 4, top 24 of 24 | `scripts/scan_shift.py`, run "Top routing" |
 | Flat timing and scan timing (review row S1) | met | not run on the revised top | |
 | No unknown control output after each reset | none | none in four reset sequences | `scripts/four_state.sh` |
-| Sign-off | SIGNOFF PASS at both levels | partition SIGNOFF OPEN: 27 checks pass, slack open (hold at FF), figures recorded; top not yet routed | `signoff run --record`, part-eco-5 |
+| Sign-off | SIGNOFF PASS at both levels | partition **SIGNOFF PASS** (28 checks), figures recorded; top not yet judged on the revised floorplan | `signoff run --record`, part-eco-7 |
 
 ## What is closed and what is open
 
 Closed in this round:
 
+- The partition is signed off: `signoff run --record` gives SIGNOFF PASS with setup +0.9 ps and hold +5.0 ps
+  (run "Partition closure, third round", part-eco-7). The last hold misses went to a second ECO route on the
+  routed ECO's own extraction (53 hold buffers) and a last round of swaps, in which nine launching flops were
+  slowed on trial.
+- The swap script (`eco_vt.tcl`) had looked cells up in the database by the timer's name, which drops the
+  escapes of the brackets, and so never swapped a cell in a generate scope, nor any flop. It now keeps the
+  timer's objects, and slows a flop only on trial, with its own inputs judged after the swap.
 - Partition setup, clock-pin slew, signal slew and static IR drop, by the ECO stage on the routed database
   (`eco_vt.tcl` swaps flavours; `eco_route.tcl` splits wide clock leaves, moves registers off clock trunks,
   sizes the SRAM clock buffers down, buffers slew and hold, and routes the changed nets again): setup +1.1 ps,
@@ -77,8 +83,6 @@ Closed in this round:
 
 Open (each with its figure in `signoff/pending`):
 
-- Partition hold at FF: -9.7 ps on 68 endpoints. The ECO's hold repair ran on estimated wires before the
-  trunk of one gated branch was routed again. Next: a hold repair with new cells on the routed ECO's SPEF.
 - Top: not routed in detail on the revised floorplan. Its first detailed route was killed by the kernel
   for lack of memory beside a partition sign-off run, and the memory then went to the partition's ECO.
   The IR drop of the new grid, flat timing, scan timing (S1), scan shift and gate-level simulation wait for
@@ -108,7 +112,7 @@ ImageMagick (`convert`). Nothing else is fetched.
 | `make test` | the CI run (26.0 minutes in a clean clone of `192ddba` with an empty HOME, beside an 8-core sign-off run; four targets side by side): model check, both levels' benches, mutants, the lookup unit bench, the four-state reset simulation, the partition through placement, the top's synthesis, the memory-shape checks (and their failing case), `signoff run --early` on each level, and the floorplan and scan check |
 | `make part-place`, `make top-place` | one level through placement, each stage redone when its inputs' content changes |
 | `make part-final`, `make top-final` | one level to GDS (clock tree, global and detailed route, fill, final report, GDS) |
-| `make part-eco`, `make top-eco` | the ECO stage on a level's routed database, in the ORFS variant `eco`, which sign-off, the views and the top read (the top runs the swaps only) |
+| `make part-eco`, `make top-eco` | the ECO stage on a level's routed database, in the ORFS variant `eco`, which sign-off, the views and the top read (the top starts with an ECO route that repairs setup with the functional SDC) |
 | `make signoff` | both levels to GDS, `signoff run` at each level, our own checks and the hand-off views in `build/handoff` (hours; run with `FLOW_CORES=8`) |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, and a stand-alone SDC per mode and corner that is admitted only if it times every endpoint as the project's SDC does |
 | `python3 tests/cases/gen_top_vectors.py` | regenerates the top bench's vectors from the model |
