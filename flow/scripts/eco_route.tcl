@@ -81,9 +81,10 @@ set_case_analysis 0 [get_ports scan_en]
 # Setup, where the level asks for it (BTU_ECO_REPAIR_SETUP = 1): the top's flow repairs no setup after global
 # routing, since its flow SDC times scan_en at speed and the repair chased those paths. The functional SDC
 # holds scan_en at 0, so here setup repair sees only functional paths. It runs before hold repair, which then
-# mends what the new cells cost.
+# mends what the new cells cost. Buffer removal and pin swaps stay off: on the routed top, the first removal
+# stopped the incremental global route (GRT-0703, no segment connects to the pin position).
 if {[info exists ::env(BTU_ECO_REPAIR_SETUP)] && $::env(BTU_ECO_REPAIR_SETUP)} {
-  repair_timing -setup -setup_margin $::env(BTU_ECO_SETUP_MARGIN) -verbose
+  repair_timing -setup -setup_margin $::env(BTU_ECO_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -verbose
 }
 repair_timing -hold -hold_margin $::env(BTU_ECO_HOLD_MARGIN) -verbose
 
@@ -109,6 +110,7 @@ check_placement -verbose
 # Every net on a cell that is new, moved or resized loses its wires and is routed again.
 set touched {}
 set changed 0
+set changed_names {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[dict exists $before $name]
@@ -116,6 +118,7 @@ foreach inst [$block getInsts] {
     continue
   }
   incr changed
+  lappend changed_names $name
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
@@ -126,14 +129,66 @@ foreach inst [$block getInsts] {
 foreach net $trunk_nets {
   dict set touched [$net getName] $net
 }
-foreach net [dict values $touched] {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
+
+# NEIGHBOURS
+# The router found no access point for a pin of an untouched flop beside the new cells on the top
+# (DRT-1231, u_drain/g_buffer[4].entry[19] SE), 22 minutes in: a kept wire on a neighbour's pin can leave no
+# room. Every net on a cell whose outline comes within 1 um of a new, moved or resized cell is routed again.
+proc btu_add_inst_nets {touched_name inst} {
+  upvar $touched_name touched
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
   }
 }
+set bucket_dbu [expr {10 * [$block getDbUnitsPerMicron]}]
+set reach [expr {[$block getDbUnitsPerMicron]}]
+set buckets [dict create]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
+  set box [$inst getBBox]
+  for {set x [expr {[$box xMin] / $bucket_dbu}]} {$x <= [$box xMax] / $bucket_dbu} {incr x} {
+    for {set y [expr {[$box yMin] / $bucket_dbu}]} {$y <= [$box yMax] / $bucket_dbu} {incr y} {
+      dict lappend buckets "$x,$y" $inst
+    }
+  }
+}
+set neighbours 0
+foreach name $changed_names {
+  set inst [$block findInst $name]
+  if {$inst eq "NULL"} continue
+  set box [$inst getBBox]
+  set x0 [expr {[$box xMin] - $reach}]; set x1 [expr {[$box xMax] + $reach}]
+  set y0 [expr {[$box yMin] - $reach}]; set y1 [expr {[$box yMax] + $reach}]
+  for {set x [expr {$x0 / $bucket_dbu}]} {$x <= $x1 / $bucket_dbu} {incr x} {
+    for {set y [expr {$y0 / $bucket_dbu}]} {$y <= $y1 / $bucket_dbu} {incr y} {
+      if {![dict exists $buckets "$x,$y"]} continue
+      foreach other [dict get $buckets "$x,$y"] {
+        set obox [$other getBBox]
+        if {[$obox xMax] < $x0 || [$obox xMin] > $x1 || [$obox yMax] < $y0 || [$obox yMin] > $y1} continue
+        btu_add_inst_nets touched $other
+        incr neighbours
+      }
+    }
+  }
+}
+puts "eco_route: $neighbours neighbour cells within 1 um of the changed cells"
+
+proc btu_destroy_wires {nets} {
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+}
+btu_destroy_wires [dict values $touched]
 puts "eco_route: $changed cells new, moved or resized, [dict size $touched] nets to route again"
 global_route -end_incremental
+# The database before detailed routing, to restart from.
+write_db $::env(RESULTS_DIR)/6_1_eco_pre_route.odb
 
 set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
@@ -145,7 +200,35 @@ if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} {
 if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} {
   lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
 }
-detailed_route {*}$route_args
+# A pin that the router still finds without an access point (DRT-1231) stops it: the nets on that pin's cell
+# lose their wires too, and the router starts again, at most twice.
+proc btu_access_failures {} {
+  set pins {}
+  foreach path [glob -nocomplain $::env(LOG_DIR)/*.log] {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      lappend pins $pin
+    }
+  }
+  return [lsort -unique $pins]
+}
+set tries 0
+while {[catch {detailed_route {*}$route_args} message]} {
+  incr tries
+  if {![string match *DRT-1231* $message] || $tries > 2} {
+    error $message
+  }
+  set again {}
+  foreach pin [btu_access_failures] {
+    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+    if {$inst eq "NULL"} continue
+    btu_add_inst_nets again $inst
+  }
+  puts "eco_route: DRT-1231, [dict size $again] nets on cells without pin access routed again (try $tries)"
+  btu_destroy_wires [dict values $again]
+}
 if {![design_is_routed]} {
   error "eco_route: the design has unrouted nets after the ECO"
 }
