@@ -133,8 +133,7 @@ that the README names.
        layout of both levels fails: setup -1,774.5 ps and hold -132.3 ps, both
        on ``scan_en``'s own unrepaired paths, which hide the gated scan paths.
        The flow's SDCs then false-pathed ``scan_en``, so no repair saw its net.
-       It is now timed and buffered in the flow, and the run waits for the next
-       routed layouts. A miss, still open (run "Top routing").
+       It is now timed and buffered in the flow. SCAN_T3_RESULT
    * - S2
      - All partitions last ran angles. The window holds a dihedral, then an
        angle. The dihedral is gathered with no partition of its kind free, the
@@ -187,7 +186,10 @@ that the README names.
        band's M2 closed up to the die's edge (run "Top ring band, second global
        route") setup is +229.7, +407.9 and +269.3 ps and every ring pin is within
        208.0 ps. The floorplan check passes and fails on a ring flop moved out of
-       the band. Closed at global route; the routed top is still to confirm it.
+       the band. Routed in detail (run "Top on the revised floorplan: detailed
+       route and ECO", top-route-t3), the band routed without violations, but
+       two ring repeaters' inputs reach 436.5 and 427.7 ps at SS against 320:
+       the routed ring wires are slower than their global-route estimate. Open.
    * - R13
      - With the ring band added, the revised outline came to 473.04 x 385.04 um,
        which is 1.23:1 against 1.3:1.
@@ -217,7 +219,8 @@ that the README names.
      - The sign-off ir check at both levels. The partition's 0.35% passed; after
        its second round the SRAM clock buffers in the table macros' channels drew
        0.81%, and as BUFx4f 0.61%, which passes (part-eco-5; 0.611% on the
-       signed-off part-eco-7). The top waits for its routed layout.
+       signed-off part-eco-7). The routed top with the redesigned grid drops
+       1.42% on VDD and 1.50% on VSS, which passes (top-route-t3). Closed.
    * - R16
      - The top's tree balanced each partition's clock pin to the partition's
        latest register. The partitions' registers then arrived 122 ps ahead of
@@ -235,4 +238,7 @@ that the README names.
        global route on the partitions' outputs. With the four partition pins
        padded to one arrival (run "Top ring band, second global route") hold
        repair after the tree placed 3,038 buffers and hold is +3.7 ps at global
-       route after the repair there. Flat timing has not run on this top. Open.
+       route after the repair there. Flat timing of the routed top (top-route-t3)
+       gives the top's registers 645.6 ps at SS and the partitions 648.0, 660.5,
+       615.3 and 633.8 ps: three within 20 ps, ``u_part2`` 30.3 ps early (24.1
+       ps at FF). Hold misses by 8.0 ps at FF on 79 endpoints there. Open.

@@ -64,3 +64,80 @@ The ECO route's detailed routing then stopped 22 minutes in, at 3,234 violations
 ``eco_route.tcl`` now also routes again every net on a cell whose outline comes within 1 um of a changed
 cell, writes the database before detailed routing (``6_1_eco_pre_route.odb``) to restart from, and on
 DRT-1231 strips the nets on the named pins' cells and starts the router again, at most twice.
+
+The second start (with the neighbours' nets) stopped at the same pin after 17 minutes; the restart stripped
+the five nets on that flop, and its first pass then reported 25,925 violations at 40%, as many as a route from
+nothing (26,743), so that one pass would have taken the whole 98 minutes again. It was stopped. The flop
+(``u_drain/g_buffer[4].entry[19]``) was not moved: a probe session listed the same flop and the same 23 cells
+around it at the same places in the routed top and in the database before the ECO's detailed route. Its SE net is a branch of
+``scan_en``'s tree that the slew repair had buffered. Why its pin has no access point in the ECO and had one
+in the first route is not found. Open.
+
+The routed top before its ECO (top-route-t3)
+--------------------------------------------
+
+Since the ECO did not route, the routed top itself was judged: ``signoff run signoff/btu.toml -D
+top_work=build/flow_top_t3_base --only ir,electrical,clocks,slack,levels -j 3``, verdict SIGNOFF FAIL on the
+two stale rows, with slack and electrical open (a folder whose ``eco`` is a
+link to the routed top's ``base`` results), and flat timing of both levels (``scripts/flat_timing.sh`` with
+the routed top's netlist and SPEF and the signed-off partition's).
+
+- ir: **1.42% on VDD and 1.50% on VSS** (10.5 mV, at a ring flop in the band's west end), against 2.2%,
+  from 45 pin shapes on M9. The redesigned grid meets
+  the top's share of the budget (4.30% and 4.10% on the first pass). The pending row ``btu:ir`` failed as
+  stale and was removed.
+- clocks: **pass**, 22 of 22 items: clock-pin slew 35.0 ps at TT, ``clk_core`` port skew 29.9 ps at SS
+  (mean register arrival 645.6 ps), ``clk_ring`` 7.1 ps (243.0 ps), ``clk_reg`` 2.9 ps (122.3 ps).
+- levels: the partition's run says PASS on the same GDS and RTL; the pending row ``btu:levels`` failed as
+  stale and was removed.
+- electrical: 101 pins over 320 ps at SS (31 at TT, 56 at FF), worst 436.5 ps at ``ring_gate_11/A`` and
+  427.7 ps at ``ring_gate_13/A`` (two ring repeaters' inputs), then ``u_ring/stage_west[144]/SI`` (407 ps) and
+  ``u_scatter`` gate inputs up to 381 ps. At global route the ring's worst pin was 208 ps: the routed ring
+  wires came out slower than their global-route estimate.
+- slack: setup -139.0 ps at SS in ``func`` (70 endpoints, 2.94 ns in all), output setup -105.4 ps at
+  ``scan_out[21]`` (2 endpoints), hold -8.0 ps at FF in both modes (79 endpoints, worst
+  ``u_stream/u_gather/g_bead[2].value[12]`` to a partition result flop's SI pin).
+
+Flat timing (build/flat_timing/t3_base)::
+
+    mode   corner  setup WNS    setup TNS   hold WNS     setup      hold  unconstrained   result
+    func   slow       -139.0      -3103.8        6.1        72         0              2   NOT MET
+    func   fast        122.6          0.0       -8.0         0       109              2   NOT MET
+    shift  slow       4949.3          0.0        6.1         0         0            316   MET
+    shift  fast       5266.2          0.0       -8.0         0       108            316   NOT MET
+
+Mean register latency of ``clk_core`` (ps, the script's own table), against the top's registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - top
+     - u_part0
+     - u_part1
+     - u_part2
+     - u_part3
+   * - SS
+     - 645.6
+     - 648.0 (+2.5)
+     - 660.5 (+14.9)
+     - 615.3 (-30.3)
+     - 633.8 (-11.8)
+   * - FF
+     - 398.9
+     - 406.6 (+7.7)
+     - 415.5 (+16.6)
+     - 374.9 (-24.1)
+     - 386.9 (-12.0)
+
+Three partitions agree with the top within 20 ps at both corners; ``u_part2`` does not (-30.3 ps at SS,
+-24.1 ps at FF), although the tree step had padded the four clock pins to within 10 ps of each other.
+``clk_ring`` registers: 243.0 ps at SS; ``clk_reg``: 122.3 ps.
+
+What is left at the top, each with its cause:
+
+- the ECO's detailed route (DRT-1231 on a pin that routed in the first pass);
+- ``scan_out[21]`` and ``scan_out[22]``: ports on the south edge for chains that end in the north band, so
+  ``top_pins.tcl`` should put the ring chains' ports at the band's ends;
+- ``u_part2``'s clock pin 24 to 30 ps early against the top's mean;
+- the ring repeater inputs' routed slew.

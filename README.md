@@ -8,22 +8,26 @@ and energies per type. A 288-bit ring segment passes through on its own clock. T
 targets ASAP7 at 1.0 GHz (SS, 0.63 V, 100 C) with OpenROAD-flow-scripts and our own Tcl
 hooks, with 44 SRAM macros.
 
-![placed top](doc/figures/btu_place.png)
+![routed top](doc/figures/btu_route.png)
 
-The top on the revised floorplan, after placement: the ring band along the north edge with the ring's
-stages at its ends and its repeaters along it, the four partitions below it, and the spine between them with
-the position cache (upper four macros) and the accumulator banks (lower eight).
+The top on the revised floorplan, routed (run top-route-t3): the ring band along the north edge, the four
+partitions (abstracts, dark) below it, and the spine between them with the position cache (upper four
+macros) and the accumulator banks (lower eight). The placed top is in doc/figures/btu_place.png and the
+signed-off partition (part-eco-7) in doc/figures/btu_part_route.png: its eight table macros on the west
+edge, the logic to the east.
 
 The design as a whole is **not signed off**. The partition `btu_part` is: its whole `signoff run --record`
 gives **SIGNOFF PASS** (28 checks pass; run "Partition closure, third round", part-eco-7), after the ECO stage
 on its routed database (threshold-voltage swaps, new and resized cells with their nets routed again, a second
 routed round on the ECO's own extraction, and a last round of swaps). The top on the revised floorplan is
-routed in detail and in its ECO; its sign-off figures are still those of the first full pass (run "Top
-routing") until its sign-off run. The RTL is frozen at `0164538`, with one change since: the partition's
+routed in detail (0 violations) and judged before its ECO, whose detailed route stopped on a pin without
+access (run "Top on the revised floorplan: detailed route and ECO", top-route-t3 and top-eco-t3): its static
+drop passes at 1.50% (VSS, the worse rail), while setup in `func` (-139.0 ps at SS), hold at FF (-8.0 ps) and slew (101 pins at SS)
+stay open. The RTL is frozen at `0164538`, with one change since: the partition's
 assertions wait for a full reset (run "Top gate-level simulation"). Partition figures come from the partition
 flow of commit `da87f24` through detailed routing and the ECO scripts of the commit that records run
-part-eco-7, run stage by stage through ORFS; top figures at global route from the flow of commit `192ddba` on
-the placed database of run "Top ring band, first global route" (run "Top ring band, second global route").
+part-eco-7, run stage by stage through ORFS; top figures from the flow of commit `192ddba` on the placed
+database of run "Top ring band, first global route", routed in detail with ORFS at 8 threads (top-route-t3).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -45,19 +49,19 @@ the placed database of run "Top ring band, first global route" (run "Top ring ba
 | Top outline | at most 185,000 um2, about 1.3:1 | 486.00 x 373.68 um, 181,608 um2, 1.301:1 | floorplan check, placed top |
 | Partition utilization | 52% within 2 points | 53.7% after the ECO | final report, part-eco-7 |
 | Channels | at most 12 um | 6.48 um | floorplan check |
-| SLVT share | at most 35% | partition passes in CI at placement; top 11.8% on the first pass | `scripts/check_vt_share.tcl` |
+| SLVT share | at most 35% | partition 6.6% (part-eco-7); top 11.8% on the first pass | `scripts/check_vt_share.tcl` |
 | Partition hold buffers | explained, not a target | 4,607 routed (11,909 on the first pass); the ECO added 435 and its second route 53 | run "Partition closure, first round"; part-eco-5, part-eco-6 |
-| Setup at SS | met | partition +0.9 ps; top ring +230.1 ps at global route, other misses only `scan_en`'s at-speed flow budget | part-eco-7; top-grt-band-3 |
-| Hold at FF | met | partition +5.0 ps (worst over modes and corners); top +2.2 ps at global route | part-eco-7; top-grt-band-3 |
+| Setup at SS | met | partition +0.9 ps; top -139.0 ps in `func` (70 endpoints, the streamer), `scan_out[21]` -105.4 ps | part-eco-7; top-route-t3 |
+| Hold at FF | met | partition +5.0 ps (worst over modes and corners); top -8.0 ps (79 endpoints) | part-eco-7; top-route-t3 |
 | Clock-pin slew at TT | at most 60 ps | partition 56.6 ps | part-eco-7 |
 | Ports buffered | every port | partition passes | part-eco-7 |
-| Slew at SS | at most 320 ps | partition met; top: no pin over 320 ps at global route (ring 208.0 ps) | part-eco-7; top-grt-band-3 |
-| Static IR drop | partition 0.8%, top 2.2% | partition 0.611%; top 4.30% on the first pass, grid redesigned (estimate 1.13%, not a sign-off figure) | part-eco-7; run "Top routing" |
+| Slew at SS | at most 320 ps | partition met; top 101 pins over, worst 436.5 ps at a ring repeater (208.0 ps at global route) | part-eco-7; top-route-t3 |
+| Static IR drop | partition 0.8%, top 2.2% | partition 0.611%; top 1.42% (VDD), 1.50% (VSS, 10.5 mV) | part-eco-7; top-route-t3 |
 | DRC, LVS | clean | partition clean (drc and lvs pass) | part-eco-7 |
 | Scan shift through every chain | every chain passes | first pass: partition 4 of 4, top 24 of 24 | `scripts/scan_shift.py`, run "Top routing" |
-| Flat timing and scan timing (review row S1) | met | not run on the revised top | |
+| Flat timing and scan timing (review row S1) | met | flat: `func` SS setup -139.0 ps, FF hold -8.0 ps; `shift` SS met, FF hold -8.0 ps; scan timing not run on the revised top | `scripts/flat_timing.sh`, top-route-t3 |
 | No unknown control output after each reset | none | none in four reset sequences | `scripts/four_state.sh` |
-| Sign-off | SIGNOFF PASS at both levels | partition **SIGNOFF PASS** (28 checks), figures recorded; top not yet judged on the revised floorplan | `signoff run --record`, part-eco-7 |
+| Sign-off | SIGNOFF PASS at both levels | partition **SIGNOFF PASS** (28 checks), figures recorded; top: ir passes, electrical and slack open (partial run on the routed top before its ECO) | `signoff run --record`, part-eco-7 |
 
 ## What is closed and what is open
 
@@ -77,17 +81,33 @@ Closed in this round:
   ECO").
 - An ECO session that runs extract_parasitics orders the database's wires anew, and the GDS streamed from it
   lost 14 M2 shapes (lvs gds/wires); the ECO now reads the final report's SPEF instead.
+- The top's static drop: 1.42% on VDD and 1.50% on VSS on the routed top, against 2.2%, with the redesigned
+  grid (4.30% and 4.10% on the first pass). The top's clocks check passes too (clock-pin slew 35.0 ps at
+  TT, `clk_core` port skew 29.9 ps at SS), and its levels check now finds the partition's run PASS.
 - The ring band at global route: every ring pin within 208.0 ps and ring setup met at SS; top hold +2.2 ps
   and no pin over 320 ps there, with slew and hold repaired after global routing and the four partition
   clock pins padded to one arrival (3,104 hold buffers after the tree, against 12,414 on the first pass).
 
 Open (each with its figure in `signoff/pending`):
 
-- Top: not routed in detail on the revised floorplan. Its first detailed route was killed by the kernel
-  for lack of memory beside a partition sign-off run, and the memory then went to the partition's ECO.
-  The IR drop of the new grid, flat timing, scan timing (S1), scan shift and gate-level simulation wait for
-  the routed top. The partitions' clock pins cannot arrive as early as the top's tree needs (repeater
-  chains reach them at 239 ps against 84 ps), so the top's tree still carries nine delay buffers at its root.
+- Top, routed on the revised floorplan but not through its ECO (run "Top on the revised floorplan: detailed
+  route and ECO"). Setup in `func` misses by 139.0 ps at SS on the streamer's dispatch paths, which the
+  flow's setup repair never saw (its flow SDC times `scan_en` at speed, so only slew and hold are repaired
+  after global routing); hold misses by 8.0 ps at FF; 101 pins exceed 320 ps at SS, the worst at two ring
+  repeaters (436.5 ps, against 208 ps estimated at global route). The ECO route repaired setup to -72.0 ps
+  and hold to +5.0 ps in its session, but its detailed route stopped twice on DRT-1231 at an untouched
+  flop's SE pin, and its restart began the route from nothing, so it was stopped. Next: find why that pin
+  loses its access point in the ECO, or give the top's flow setup repair after global routing with the
+  functional SDC.
+- `scan_out[21]` and `scan_out[22]` miss their 40% output budget by 105.4 ps: the ring chains end in the
+  north band and their ports stand on the south edge. Next: put the ring chains' scan ports at the band's
+  ends (`top_pins.tcl`).
+- The top's tree: flat timing puts three partitions' mean register latency within 20 ps of the top's, and
+  `u_part2` 30.3 ps early at SS (24.1 at FF), although the four clock pins were padded to one arrival. The
+  partitions' clock pins cannot arrive as early as the top's tree needs (repeater chains reach them at
+  239 ps against 84 ps), so the top's tree carries nine delay buffers at its root.
+- Not yet run on the revised top: its whole sign-off run (drc, lvs, gatesim and the rest), scan timing
+  (S1), scan shift and the top's gate-level simulation.
 - `scan_en` misses its at-speed flow budget by up to 394.8 ps into the band and 347 ps at the partitions'
   pins at global route. The flow SDC gives it 40% of each period at the top's port and the partition's SDC
   40% at its pin, which leaves the top's wire nothing. Sign-off holds `scan_en` by case analysis; the scan
