@@ -133,7 +133,12 @@ that the README names.
        layout of both levels fails: setup -1,774.5 ps and hold -132.3 ps, both
        on ``scan_en``'s own unrepaired paths, which hide the gated scan paths.
        The flow's SDCs then false-pathed ``scan_en``, so no repair saw its net.
-       It is now timed and buffered in the flow. SCAN_T3_RESULT
+       It is now timed and buffered in the flow. On the routed top before its
+       ECO (top-route-t3) the flat scan timing run meets setup and hold at SS
+       (hold +4.5 ps) and misses hold at FF by 8.0 ps on 109 endpoints, the
+       same data paths that miss in ``func``; no scan flop is unclocked (0
+       unconstrained endpoints). Its report does not list the gated scan paths
+       apart from ``scan_en``'s own. Open.
    * - S2
      - All partitions last ran angles. The window holds a dihedral, then an
        angle. The dihedral is gathered with no partition of its kind free, the
@@ -207,8 +212,9 @@ that the README names.
      - ``clk_ring`` is declared asynchronous to ``clk_core`` and ``clk_reg``, and
        ``scan_en`` has an input delay against each clock whose flops it reaches.
      - Scan timing run (row S1) and the sign-off crossings check. Crossings
-       passes at the partition. The top's scan timing run waits for the routed
-       top.
+       passes at the partition. The top's scan timing run on the routed top
+       (top-route-t3) meets setup at both corners; its one miss is hold at FF
+       (row S1). Crossings has not run on the revised top.
    * - R15
      - The IR budget is split into 0.8% in the partition and 2.2% at the top. The
        first pass measured 0.48% and 4.30%, so the top alone used more than the

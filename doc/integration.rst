@@ -71,33 +71,36 @@ taken midway between its early and late arrival, as for the port budgets.
    * - ``btu``
      - ``clk_core``
      - top registers
-     -
-     -
-     -
+     - 645.6
+     - 486.9
+     - 398.9
    * - ``btu``
      - ``clk_core``
      - ``btu_part`` clock pins
-     -
-     -
-     -
+     - 266.2
+     - 203.1
+     - 169.4
    * - ``btu``
      - ``clk_ring``
      - registers
-     -
-     -
-     -
+     - 243.0
+     - 191.9
+     - 162.9
    * - ``btu``
      - ``clk_reg``
      - registers
-     -
-     -
-     -
+     - 122.3
+     - 89.2
+     - 70.9
 
 A partition's registers see the latency at its clock pin plus the partition's own. The partition's rows
 come from its signed-off build (run "Partition closure, third round", part-eco-7), measured with the
 functional sign-off SDC, whose clock port has the BUFx4 driving cell; the timing views' latency files, written
 without a driving cell, give 361.2, 271.6 and 220.6 ps, and the top's tree is balanced to those. The
-top's rows wait for its routed tree.
+top's rows come from the routed top before its ECO (run "Top on the revised floorplan: detailed route and
+ECO", top-route-t3), which is not the final build: its ECO did not route. There the four partition clock pins
+arrive from 247.1 to 281.7 ps at SS, and the top's ``fakeram_256x64`` and ``fakeregfile_128x64`` clock pins at
+665.0 and 673.1 ps (394.6 and 400.0 at FF).
 
 Port timing
 -----------

@@ -36,5 +36,5 @@ top-grt-band-3,btu,global route (clock leaves and SRAM clock buffers as in the p
 part-eco-5,btu_part,ECO with routing (second try) and a second round of swaps; sign-off run (FAIL: stale pending rows; slack; record),200.88 x 170.64,83489,11783,53.7,+1.1,,-9.7 (FF; 68 endpoints),,0 (DRC deck),part_closure2.rst
 part-eco-6,btu_part,ECO route on the routed ECO's own extraction (53 hold buffers); slack check (FAIL: hold at FF on 1 endpoint),200.88 x 170.64,83643,,53.7,+0.9,,-0.1 (FF; 1 endpoint),,0 (router),part_closure3.rst
 part-eco-7,btu_part,third round of swaps (9 launching flops slowed on trial); sign-off run SIGNOFF PASS,200.88 x 170.64,83643,11794,53.7,+0.9,,+5.0,,0 (DRC deck),part_closure3.rst
-top-route-t3,btu,detailed route and final report; partial sign-off (ir passes; electrical and slack open) and flat timing,486.00 x 373.68,63571,9551,,-139.0 (func SS; 70 endpoints),-2941,-8.0 (FF; 79 endpoints),0,0 (router),top_route3.rst
+top-route-t3,btu,detailed route and final report; partial sign-off (ir clocks levels gatesim lvs pass; electrical and slack open); flat timing; scan timing; scan shift,486.00 x 373.68,63571,9551,,-139.0 (func SS; 70 endpoints),-2941,-8.0 (FF; 79 endpoints),0,0 (router),top_route3.rst
 top-eco-t3,btu,ECO route with setup repair (its detailed route stopped on DRT-1231 twice; restart stopped),486.00 x 373.68,,,,-72.0 (in session; scan_out[21] and [22] only),,+5.0 (in session),,not reached,top_route3.rst

@@ -98,6 +98,9 @@ the routed top's netlist and SPEF and the signed-off partition's).
   ``scan_out[21]`` (2 endpoints), hold -8.0 ps at FF in both modes (79 endpoints, worst
   ``u_stream/u_gather/g_bead[2].value[12]`` to a partition result flop's SI pin).
 
+``signoff run ... --only gatesim -j 3`` on the same folder: **gatesim passes, 24 of 24 items**, on the
+synthesized and the routed netlist.
+
 Flat timing (build/flat_timing/t3_base)::
 
     mode   corner  setup WNS    setup TNS   hold WNS     setup      hold  unconstrained   result
@@ -141,3 +144,19 @@ What is left at the top, each with its cause:
   ``top_pins.tcl`` should put the ring chains' ports at the band's ends;
 - ``u_part2``'s clock pin 24 to 30 ps early against the top's mean;
 - the ring repeater inputs' routed slew.
+
+More checks on the routed top before its ECO
+--------------------------------------------
+
+- ``signoff run ... --only lvs,drc -j 4`` (after ORFS ``do-gds`` on the routed top, with the signed-off
+  partition's GDS merged): **lvs passes, 7 of 7 items**. drc was still running when this record was
+  written (182 windows done after 40 minutes); its result is not known and it is not claimed.
+- ``scripts/scan_shift.py btu`` with the partition's chains: 24 of 24 chains pass. Its first start failed to
+  build: the routed top has ``ICGx2_ASAP7_75t_SL`` clock gates (flavours swapped by repair), and the script
+  read only the LVT gate's model; it now reads a model for each flavour.
+- Scan timing (review row S1, ``FLAT_MODES=scan``, build/flat_timing/t3_base_scan)::
+
+    scan   slow       4688.3          0.0        4.5         0         0              0   MET
+    scan   fast       4922.7          0.0       -8.0         0       109              0   NOT MET
+
+  No scan flop is unclocked; hold at FF misses on the same data paths as in ``func``.

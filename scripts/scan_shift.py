@@ -184,9 +184,12 @@ def main():
 
     # SIMULATION MODEL
     models = write_cell_models(out)
-    # The Liberty clock gate is a state table, which Yosys leaves out, so the project's model stands in.
-    sources += [models, ROOT / "tb/models/ICGx2_ASAP7_75t_L.v", ROOT / "tb/macros/fakeram_256x64.sv",
-                ROOT / "tb/macros/fakeregfile_128x64.sv", ROOT / "tb/scan_shift_tb.sv"]
+    # The Liberty clock gate is a state table, which Yosys leaves out, so the project's models stand in, one
+    # for each threshold-voltage flavour: repair after the tree swaps a gate's flavour (the routed top has
+    # ICGx2_ASAP7_75t_SL).
+    sources += [models, *sorted((ROOT / "tb/models").glob("ICGx2_ASAP7_75t_*.v")),
+                ROOT / "tb/macros/fakeram_256x64.sv", ROOT / "tb/macros/fakeregfile_128x64.sv",
+                ROOT / "tb/scan_shift_tb.sv"]
     # The netlist needs no C++ optimization to shift a few thousand cycles, and -O0 saves most of the build.
     build = ["verilator", "--binary", "--timing", "-j", str(THREADS), "--x-assign", "unique", "--x-initial",
              "unique", "-Wno-fatal", "-Wno-lint", "-Wno-style", "--top-module", "scan_shift_tb", "--Mdir",

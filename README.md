@@ -41,7 +41,7 @@ database of run "Top ring band, first global route", routed in detail with ORFS 
 | Table lookup | at most 3 cycles | 3 | lookup unit bench |
 | Mutants, all and control | 26 of 30, 14 of 20 | top 29 and 19, partition 28 and 18 | `signoff run --only mutants` |
 | RTL against netlist (rtl check) | every register | partition passes | part-eco-7 |
-| Gate-level simulation | all pass | partition: all pass; top: 22 of 22 on the first pass's routed top | sign-off runs, run "Top gate-level simulation" |
+| Gate-level simulation | all pass | partition 16 of 16 (part-eco-7); top 24 of 24 on the routed top before its ECO | sign-off runs; top-route-t3 |
 | Memory shapes of the release | every instance | 8 per partition, 12 at the top; fails on a netlist with `fakeram_256x128` | `scripts/check_memories.py` |
 | Partition cells | estimate 28,000 | 72,789 synthesized, 78,796 placed after the ECO (fillers and taps aside) | part-eco-7 |
 | Top cells of its own | estimate 18,000 | 45,863 synthesized | top synthesis |
@@ -58,8 +58,8 @@ database of run "Top ring band, first global route", routed in detail with ORFS 
 | Slew at SS | at most 320 ps | partition met; top 101 pins over, worst 436.5 ps at a ring repeater (208.0 ps at global route) | part-eco-7; top-route-t3 |
 | Static IR drop | partition 0.8%, top 2.2% | partition 0.611%; top 1.42% (VDD), 1.50% (VSS, 10.5 mV) | part-eco-7; top-route-t3 |
 | DRC, LVS | clean | partition clean (drc and lvs pass) | part-eco-7 |
-| Scan shift through every chain | every chain passes | first pass: partition 4 of 4, top 24 of 24 | `scripts/scan_shift.py`, run "Top routing" |
-| Flat timing and scan timing (review row S1) | met | flat: `func` SS setup -139.0 ps, FF hold -8.0 ps; `shift` SS met, FF hold -8.0 ps; scan timing not run on the revised top | `scripts/flat_timing.sh`, top-route-t3 |
+| Scan shift through every chain | every chain passes | partition 4 of 4 (part-eco-7); top 24 of 24 on the routed top before its ECO | `scripts/scan_shift.py`; top-route-t3 |
+| Flat timing and scan timing (review row S1) | met | flat: `func` SS setup -139.0 ps, FF hold -8.0 ps; `shift` SS met, FF hold -8.0 ps; scan timing SS met, FF hold -8.0 ps (109 endpoints) | `scripts/flat_timing.sh`, top-route-t3 |
 | No unknown control output after each reset | none | none in four reset sequences | `scripts/four_state.sh` |
 | Sign-off | SIGNOFF PASS at both levels | partition **SIGNOFF PASS** (28 checks), figures recorded; top: ir passes, electrical and slack open (partial run on the routed top before its ECO) | `signoff run --record`, part-eco-7 |
 
@@ -106,14 +106,17 @@ Open (each with its figure in `signoff/pending`):
   `u_part2` 30.3 ps early at SS (24.1 at FF), although the four clock pins were padded to one arrival. The
   partitions' clock pins cannot arrive as early as the top's tree needs (repeater chains reach them at
   239 ps against 84 ps), so the top's tree carries nine delay buffers at its root.
-- Not yet run on the revised top: its whole sign-off run (drc, lvs, gatesim and the rest), scan timing
-  (S1), scan shift and the top's gate-level simulation.
+- Not yet run on the revised top: its whole sign-off run (among others rtl, equiv, crossings and mutants
+  on the routed layout). On the routed top before its ECO, gate-level simulation (24 of 24), LVS and the
+  scan shift (24 of 24 chains) pass, and the scan timing run (S1) misses hold at FF by 8.0 ps.
 - `scan_en` misses its at-speed flow budget by up to 394.8 ps into the band and 347 ps at the partitions'
   pins at global route. The flow SDC gives it 40% of each period at the top's port and the partition's SDC
   40% at its pin, which leaves the top's wire nothing. Sign-off holds `scan_en` by case analysis; the scan
   timing run (S1) times it against the 10 ns shift clocks.
 - The ECO stage ran stage by stage through ORFS on the routed partition; `make` has not rebuilt it from a
   clean checkout, and its stamps will rebuild the partition from the clock tree (the tree's scripts changed).
+- Release 1.0 is not declared: it needs one clean `make signoff` that gives SIGNOFF PASS at both levels (or
+  lists each miss), and the hand-off views (`make handoff`) of the final top, which has not passed its ECO.
 - Size: the partition synthesizes to 72,789 cells against 28,000 and the top to 45,863 against 18,000.
 - The mixed batch runs at 208.3 terms per 1,000 cycles: dispatch settles at three partitions of one kind.
 - Mutant survivors, each shown equivalent or unreachable by lockstep runs (evidence, not proofs):
@@ -129,7 +132,7 @@ ImageMagick (`convert`). Nothing else is fetched.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI run (19.4 minutes in a clean clone of `ac7229d` with an empty HOME, beside the top's ECO; four targets side by side): model check, both levels' benches, mutants, the lookup unit bench, the four-state reset simulation, the partition through placement, the top's synthesis, the memory-shape checks (and their failing case), `signoff run --early` on each level, and the floorplan and scan check |
+| `make test` | the CI run (20.8 minutes in a clean clone of `f3a5507` with an empty HOME, beside top sign-off runs; four targets side by side): model check, both levels' benches, mutants, the lookup unit bench, the four-state reset simulation, the partition through placement, the top's synthesis, the memory-shape checks (and their failing case), `signoff run --early` on each level, and the floorplan and scan check |
 | `make part-place`, `make top-place` | one level through placement, each stage redone when its inputs' content changes |
 | `make part-final`, `make top-final` | one level to GDS (clock tree, global and detailed route, fill, final report, GDS) |
 | `make part-eco`, `make top-eco` | the ECO stage on a level's routed database, in the ORFS variant `eco`, which sign-off, the views and the top read (the top starts with an ECO route that repairs setup with the functional SDC) |
