@@ -1,7 +1,7 @@
 Own checks on faulty inputs
 ===========================
 
-Besides sign-off, the project keeps three checks of its own. We ran each of them on the placed or synthesized
+Besides sign-off, the project keeps checks of its own; three of them are listed first. We ran each of them on the placed or synthesized
 design and on a faulty copy made for the purpose, so that every check has been seen to fail once. The checks
 were not changed. The faulty copies and the logs are in ``build/own_checks/``, and the good placed database
 (``build/flow_part/results/asap7/btu_part/base/3_place.odb``) was only read.
@@ -129,6 +129,43 @@ only the shape rule can fail::
     FAIL u_bank1: fakeram_256x128 is not a shape of the release
     tests/cases/memcheck/withdrawn_shape.v: 3 memory instances of fakeram_256x128, fakeram_256x64
     (exit 1)
+
+Scan timing (review row S1)
+---------------------------
+
+``scripts/flat_timing.sh`` in mode ``scan`` times the whole block flat with the shift clocks and ``scan_en``
+free. It reports the scan paths into registers behind a clock gate apart from ``scan_en``'s own paths, and
+fails (``NOT MET``) on a scan flop whose clock pin sees no clock. The bad input is a run with
+``FLAT_UNCLOCK``, which disconnects the named clock pins in the timer after the netlists are linked; the
+report then opens with ``BAD INPUT ON PURPOSE``. Both runs read the routed top before its ECO
+(top-route-t3, ``build/flow_top_t3/results/asap7/btu/base``) and the partition of part-eco-7, at the fast
+corner only, with ``FLAT_MODES=scan FLAT_CORNERS=fast FLAT_THREADS=2``.
+
+Good input (``build/flat_timing/t3_scan_test``)::
+
+    Scan mode: 70502 scan flops, 316 clock gates, 66225 scan flops
+    behind a clock gate
+    gated scan paths (SI of gated scan flops): setup worst 5372.1 ps, 0 failing;
+      hold worst -8.0 ps, 40 failing
+    scan_en's own paths, setup worst: 5022.9 ps
+    scan_en's own paths, hold worst: 3.8 ps
+    unclocked scan flops: 0
+    NOT MET
+
+That layout misses hold at FF by 8.0 ps (109 endpoints, 40 of them gated scan inputs), so this run is NOT MET
+on its hold misses; it shows the report's new lines, not a pass.
+
+Bad input, ``FLAT_UNCLOCK='u_ring/ring_out\[0\]$_DFF_P_/CLK'`` (``build/flat_timing/t3_scan_unclock``)::
+
+    BAD INPUT ON PURPOSE: clock pins disconnected: {u_ring/ring_out\[0\]$_DFF_P_/CLK}
+    unclocked scan flops: 1
+      u_ring/ring_out[0]$_DFF_P_/CLK
+    NOT MET
+
+The summary line of that run: ``scan fast 4922.7 0.0 -8.0 0 109 5 NOT MET`` (five unconstrained endpoints,
+the flop's own inputs and the paths it launched). A layout with no timing miss and one unclocked scan flop
+was not available, so the failure on the unclocked flop alone was not seen apart from the hold misses; the
+``unclocked scan flops: 1`` line and the rule that sets ``NOT MET`` on it are what this run shows.
 
 Weaknesses and what was not checked
 -----------------------------------

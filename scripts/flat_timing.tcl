@@ -201,6 +201,23 @@ if {$mode eq "shift"} {
   set_false_path -from [get_ports scan_en]
   append_report "shift mode: no paths from scan_en, which the mode holds at 1\n"
 }
+
+# BAD INPUT
+# FLAT_UNCLOCK names register clock pins to disconnect, to show that the scan mode fails on an unclocked scan
+# flop. It is never set in a sign-off run, and the report says when it is.
+set unclocked_on_purpose {}
+if {[info exists ::env(FLAT_UNCLOCK)] && $::env(FLAT_UNCLOCK) ne ""} {
+  foreach name [split [string trim $::env(FLAT_UNCLOCK)]] {
+    set pin [get_pins $name]
+    if {[llength $pin] != 1} {
+      stop "FLAT_UNCLOCK: no pin $name"
+    }
+    disconnect_pin [get_nets -of_objects $pin] $pin
+    lappend unclocked_on_purpose $name
+  }
+  append_report "BAD INPUT ON PURPOSE: clock pins disconnected: $unclocked_on_purpose\n"
+  puts "BAD INPUT ON PURPOSE: clock pins disconnected: $unclocked_on_purpose"
+}
 progress "constraints read"
 
 # SLACK
@@ -214,9 +231,101 @@ if {abs($setup_wns) > 1e20 || abs($hold_wns) > 1e20} {
   stop "no constrained path (setup WNS $setup_wns, hold WNS $hold_wns)"
 }
 set met [expr {$setup_wns >= 0 && $hold_wns >= 0 ? "MET" : "NOT MET"}]
+
+# SCAN MODE (review row S1)
+# Every scan flop must see a clock, and the scan paths into registers behind a clock gate are reported apart
+# from scan_en's own paths. A register is gated when its clock pin lies below the GCLK output of a clock gate,
+# through buffers and inverters of the tree.
+if {$mode eq "scan"} {
+  set scan_cells [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+  if {[llength $scan_cells] == 0} {
+    stop "scan mode: no scan flop found"
+  }
+  set unclocked {}
+  foreach cell $scan_cells {
+    set clock_pin [get_pins [get_full_name $cell]/CLK]
+    if {[llength [get_property $clock_pin clocks]] == 0} {
+      lappend unclocked [get_full_name $clock_pin]
+    }
+  }
+  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+  set gated [dict create]
+  set frontier {}
+  foreach gate $gates {
+    lappend frontier [get_pins [get_full_name $gate]/GCLK]
+  }
+  set visited 0
+  while {[llength $frontier]} {
+    set next {}
+    foreach driver $frontier {
+      incr visited
+      set net [get_nets -of_objects $driver]
+      if {[llength $net] == 0} continue
+      foreach load [get_pins -of_objects $net -filter "direction == input"] {
+        set cell [get_cells -of_objects $load]
+        # The netlists are flat below each level, and no gated tree crosses a partition's edge. A tree that
+        # did would not be traced here, so it stops the run.
+        if {[get_property $cell is_hierarchical]} {
+          stop "scan mode: the tree below a clock gate reaches [get_full_name $load], a hierarchical pin"
+        }
+        set ref [get_property $cell ref_name]
+        set pin_name [get_property $load lib_pin_name]
+        if {[string match SDF* $ref] && $pin_name eq "CLK"} {
+          dict set gated [get_full_name $cell] 1
+        } elseif {[regexp {^(BUF|INV|HB|CKINV)} $ref]} {
+          lappend next [get_pins -of_objects $cell -filter "direction == output"]
+        } elseif {[string match ICG* $ref] && $pin_name eq "CLK"} {
+          lappend next [get_pins [get_full_name $cell]/GCLK]
+        }
+      }
+    }
+    set frontier [join $next]
+  }
+  set gated_names [dict keys $gated]
+  set setup_worst INF
+  set hold_worst INF
+  set setup_miss 0
+  set hold_miss 0
+  foreach name $gated_names {
+    set pin [get_pins $name/SI]
+    set max [get_property $pin slack_max]
+    set min [get_property $pin slack_min]
+    if {$max ne "INF" && $max ne ""} {
+      if {$setup_worst eq "INF" || $max < $setup_worst} { set setup_worst $max }
+      if {$max < 0} { incr setup_miss }
+    }
+    if {$min ne "INF" && $min ne ""} {
+      if {$hold_worst eq "INF" || $min < $hold_worst} { set hold_worst $min }
+      if {$min < 0} { incr hold_miss }
+    }
+  }
+  set text "\nScan mode: [llength $scan_cells] scan flops, [llength $gates] clock gates, [llength $gated_names] scan flops\n"
+  append text "behind a clock gate\n"
+  foreach var {setup_worst hold_worst} {
+    if {[set $var] ne "INF"} { set $var [format %.1f [set $var]] }
+  }
+  append text "gated scan paths (SI of gated scan flops): setup worst $setup_worst ps, $setup_miss failing;\n"
+  append text "  hold worst $hold_worst ps, $hold_miss failing\n"
+  if {[llength $gated_names] == 0} {
+    stop "scan mode: no scan flop behind a clock gate found"
+  }
+  foreach kind {max min} {
+    set path [find_timing_paths -from [get_ports scan_en] -path_delay $kind -group_path_count 1]
+    set slack [expr {[llength $path] ? [format %.1f [get_property [lindex $path 0] slack]] : "none"}]
+    append text "scan_en's own paths, [expr {$kind eq "max" ? "setup" : "hold"}] worst: $slack ps\n"
+  }
+  append text "unclocked scan flops: [llength $unclocked]\n"
+  if {[llength $unclocked]} {
+    append text "  [join [lrange $unclocked 0 19] "\n  "]\n"
+    set met "NOT MET"
+  }
+  append_report $text
+  puts -nonewline $text
+  progress "scan paths reported"
+}
+append_report "$met\n"
 append_report [format "\nsetup WNS %.1f ps, TNS %.1f ps, %d failing endpoints\n" $setup_wns $setup_tns $setup_failing]
 append_report [format "hold WNS %.1f ps, TNS %.1f ps, %d failing endpoints\n" $hold_wns $hold_tns $hold_failing]
-append_report "$met\n"
 progress "slack found"
 
 # PATHS
