@@ -259,20 +259,53 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done
 
 # The top's ECO starts with new and resized cells: its flow repairs no setup after global routing (its flow SDC
 # times scan_en at speed), and the routed top missed setup in 'func' by up to 139 ps at SS on the streamer's
-# paths. Swapping alone, with a session on the top's SPEF for each round, was too slow to serve. The ECO route
-# repairs setup with the functional SDC, then hold, and routes the changed nets again.
+# paths. Swapping alone, with a session on the top's SPEF for each round, was too slow to serve. The repair
+# session (eco_route.tcl) reads the functional SDC after the parasitics, as sign-off does, pads the feeds of
+# partitions whose registers run early (first round only), repairs slew, setup and hold, and writes the
+# database before routing. The route runs in a session of its own (eco_droute.tcl) from every net's guides:
+# routed from the kept wires, it stopped twice on DRT-1231. A pin still without access lists its cell, whose
+# nets lose their wires in the next of at most three sessions.
+# The second round repairs on the first round's own extraction: the first left 21 pins over the slew limit, one
+# scan-input path 3.2 ps short and the ring chains' scan outputs up to 37.7 ps short at SS (run top-eco-t4).
+# Those two ports also get repeaters at a wider spacing (eco_repeat.tcl).
+TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco
+define top_eco_route
+	ok=0; for try in 1 2 3; do \
+		if $(TOP_ECO_FLOW) BTU_ECO_REROUTE_ALL=1 RUN_SCRIPT=$(abspath flow/scripts/eco_droute.tcl) \
+			RUN_LOG_NAME_STEM=6_0_eco_droute$(1)_$$try run; then ok=1; break; fi; \
+	done; test $$ok = 1
+endef
+
 $(TOP_STAMPS)/eco.inputs: $(TOP_STAMPS)/final.done flow/btu/config.mk flow/eco.mk flow/scripts/eco_vt.tcl \
-		flow/scripts/eco_route.tcl flow/scripts/clock_leaves.tcl sdc/btu_func.sdc FORCE
+		flow/scripts/eco_route.tcl flow/scripts/eco_droute.tcl flow/scripts/eco_repeat.tcl \
+		flow/scripts/eco_abstract.tcl flow/scripts/clock_leaves.tcl sdc/btu_func.sdc FORCE
 	$(write_stamp)
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.inputs
 	rm -rf $(TOP_ECO_RESULTS)
 	mkdir -p $(TOP_ECO_RESULTS)
-	$(TOP_FLOW) FLOW_VARIANT=eco $(TOP_ECO_ARGS) BTU_ECO_FIRST=1 BTU_ECO_REPAIR_SETUP=1 BTU_ECO_SOURCE=$(TOP_RESULTS) \
-		BTU_ECO_SDC=$(abspath sdc/btu_func.sdc) RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) RUN_LOG_NAME_STEM=6_0_eco_route run
+	$(TOP_ECO_FLOW) $(TOP_ECO_ARGS) BTU_ECO_FIRST=1 BTU_ECO_REPAIR_SETUP=1 BTU_ECO_PART_BALANCE=1 \
+		BTU_ECO_SPLIT=1 BTU_ECO_SDC_LATE=1 BTU_ECO_SOURCE=$(TOP_RESULTS) BTU_ECO_SDC=$(abspath sdc/btu_func.sdc) \
+		RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) RUN_LOG_NAME_STEM=6_0_eco_route run
 	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/
-	$(TOP_FLOW) FLOW_VARIANT=eco do-6_report
-	$(TOP_FLOW) FLOW_VARIANT=eco do-gds
+	$(call top_eco_route,)
+	$(TOP_ECO_FLOW) do-6_report
+	# Second round, on the first round's extraction.
+	$(TOP_ECO_FLOW) $(TOP_ECO_ARGS) BTU_ECO_REPAIR_SETUP=1 BTU_ECO_SPLIT=1 BTU_ECO_SDC_LATE=1 \
+		BTU_ECO_SOURCE=$(TOP_ECO_RESULTS) RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) \
+		RUN_LOG_NAME_STEM=6_0_eco_route2 run
+	$(TOP_ECO_FLOW) BTU_ECO_REPEAT_PORTS="scan_out[21] scan_out[22]" BTU_ECO_REPEAT_SPACING=125 \
+		BTU_ECO_REPEAT_CELL=BUFx12f_ASAP7_75t_SL RUN_SCRIPT=$(abspath flow/scripts/eco_repeat.tcl) \
+		RUN_LOG_NAME_STEM=6_0_eco_repeat run
+	rm -f $(TOP_ECO_RESULTS)/eco_access.txt
+	$(call top_eco_route,2)
+	# The routed top read again with the partition's current abstract (eco_abstract.tcl).
+	$(TOP_ECO_FLOW) BTU_ABSTRACT_STEP=write RUN_SCRIPT=$(abspath flow/scripts/eco_abstract.tcl) \
+		RUN_LOG_NAME_STEM=6_0_eco_abstract_write run
+	$(TOP_ECO_FLOW) BTU_ABSTRACT_STEP=read RUN_SCRIPT=$(abspath flow/scripts/eco_abstract.tcl) \
+		RUN_LOG_NAME_STEM=6_0_eco_abstract_read run
+	$(TOP_ECO_FLOW) do-6_report
+	$(TOP_ECO_FLOW) do-gds
 	sha256sum $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds > $@
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco

@@ -38,3 +38,5 @@ part-eco-6,btu_part,ECO route on the routed ECO's own extraction (53 hold buffer
 part-eco-7,btu_part,third round of swaps (9 launching flops slowed on trial); sign-off run SIGNOFF PASS,200.88 x 170.64,83643,11794,53.7,+0.9,,+5.0,,0 (DRC deck),part_closure3.rst
 top-route-t3,btu,detailed route and final report; partial sign-off (ir clocks levels gatesim lvs pass; electrical and slack open); flat timing; scan timing; scan shift,486.00 x 373.68,63571,9551,,-139.0 (func SS; 70 endpoints),-2941,-8.0 (FF; 79 endpoints),0,0 (router),top_route3.rst
 top-eco-t3,btu,ECO route with setup repair (its detailed route stopped on DRT-1231 twice; restart stopped),486.00 x 373.68,,,,-72.0 (in session; scan_out[21] and [22] only),,+5.0 (in session),,not reached,top_route3.rst
+top-droute-t3,btu,detailed route of the t3 ECO's database in a session of its own (stopped on DRT-1231 at the same pin),486.00 x 373.68,,,,,,,,not reached,top_eco_t4.rst
+top-eco-t4,btu,ECO from the routed top (SDC read after the parasitics; partition feeds padded; slew setup and hold repair) routed from the guides; sign-off run (stopped by a memory guard after 21 checks; slack and electrical open; macros and exceptions fail); flat timing,486.00 x 373.68,64030,9620,,-37.7 (func SS; 3 endpoints),-57.5,+14.3 SS; FF met in sign-off; -6.5 flat (41 endpoints),0,0 (router),top_eco_t4.rst

@@ -67,8 +67,10 @@ set_input_delay {*}$core_edge -max 400 [get_ports scan_en]
 set_input_delay {*}$core_edge -min 0 [get_ports scan_en]
 
 # RING CLOCK
-# No data crosses between clk_ring and the other two clocks.
-set_clock_groups -asynchronous -group clk_ring -group {clk_core clk_reg}
+# No data crosses between clk_ring and the other two clocks, and scan_en, the one input that reaches flops of
+# both, is held by case analysis in this mode. No path joins them, so no clock group is set here: sign-off's
+# exceptions check fails an exception that matches no path. The flow and scan-timing SDCs, with scan_en free,
+# declare clk_ring asynchronous.
 
 # RESETS
 # rst_core_n is asynchronous and enters a two-flop synchronizer: bound its wire by one core period.

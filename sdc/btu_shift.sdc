@@ -60,8 +60,10 @@ foreach {clock first last} {clk_core 0 20 clk_ring 21 22 clk_reg 23 23} {
 }
 
 # RING CLOCK
-# No data crosses between clk_ring and the other two clocks.
-set_clock_groups -asynchronous -group clk_ring -group {clk_core clk_reg}
+# No data crosses between clk_ring and the other two clocks, and scan_en, the one input that reaches flops of
+# both, is held by case analysis in this mode. No path joins them, so no clock group is set here: sign-off's
+# exceptions check fails an exception that matches no path. The flow and scan-timing SDCs, with scan_en free,
+# declare clk_ring asynchronous.
 
 # RESETS
 # rst_core_n enters a two-flop synchronizer and stays asynchronous in every mode: bound its wire by one period.

@@ -18,7 +18,19 @@ if {[info exists ::env(BTU_ECO_FIRST)] && $::env(BTU_ECO_FIRST)} {
   file copy -force $::env(BTU_ECO_SDC) $::env(RESULTS_DIR)/eco_func.sdc
 }
 set ::clock_tree_built 1
-load_design 6_1_fill.odb eco_func.sdc
+# With BTU_ECO_SDC_LATE = 1 (the top), the functional SDC is read after the parasitics, as sign-off reads it:
+# its port budgets count from the register whose clock arrival is nearest the mean, and that register was
+# chosen on wires without parasitics when the SDC came first. The top's ECO then judged scan_out[21] with a
+# budget some tens of picoseconds away from sign-off's. The partition's ECO (part-eco-7) read it first.
+set sdc_late [expr {[info exists ::env(BTU_ECO_SDC_LATE)] && $::env(BTU_ECO_SDC_LATE)}]
+if {$sdc_late} {
+  set handle [open $::env(RESULTS_DIR)/eco_none.sdc w]
+  puts $handle "# Empty: eco_route.tcl reads the functional SDC after the parasitics."
+  close $handle
+  load_design 6_1_fill.odb eco_none.sdc
+} else {
+  load_design 6_1_fill.odb eco_func.sdc
+}
 set block [ord::get_db_block]
 
 # PARASITICS
@@ -27,6 +39,9 @@ set block [ord::get_db_block]
 # streamed from such a database lost M2 shapes (eco_vt.tcl).
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(BTU_ECO_SOURCE)/6_final.spef
+}
+if {$sdc_late} {
+  read_sdc $::env(RESULTS_DIR)/eco_func.sdc
 }
 puts [format "eco_route: setup %.1f ps, hold %.1f ps before the ECO" [worst_slack -max] [worst_slack -min]]
 report_check_types -max_slew -violators
@@ -67,6 +82,104 @@ puts "eco_route: $resized SRAM clock buffers resized to BUFx4f"
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(BTU_ECO_SOURCE)/6_final.spef
+}
+
+# PARTITION CLOCK PINS
+# On the top (BTU_ECO_PART_BALANCE = 1): the routed top's flat timing put the registers of u_part2 30.3 ps
+# ahead of the top's at SS (24.1 at FF), against the 20 ps allowed; the tree had balanced the partitions' pins
+# within 10 ps on placement estimates. A pin due more than 15 ps early, by the top's mean register arrival less
+# the partition's own mean (BTU_PART_LATENCY), gets a BUFx12 at the head of its feed, where the feed leaves the
+# shared tree net, one at a time and at most three.
+proc btu_late_arrival {pin} {
+  # The functional SDC's own measure (the sign-off SDC library), at the slow corner.
+  set arrivals [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+  if {![dict exists $arrivals clk_core slow]} {
+    return ""
+  }
+  return [dict get $arrivals clk_core slow]
+}
+if {[info exists ::env(BTU_ECO_PART_BALANCE)] && $::env(BTU_ECO_PART_BALANCE)} {
+  set part_mean ""
+  set handle [open $::env(BTU_PART_LATENCY)]
+  while {[gets $handle line] >= 0} {
+    if {[lindex $line 0] eq "clk_core"} {
+      set part_mean [expr {[lindex $line 1] * 1e-12}]
+    }
+  }
+  close $handle
+  if {$part_mean eq ""} {
+    error "eco_route: no clk_core latency in $::env(BTU_PART_LATENCY)"
+  }
+  set pad_master [lindex [get_lib_cells BUFx12_ASAP7_75t_L] 0]
+  set part_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "btu_part"} {
+      lappend part_pins [$inst getName]/clk_core
+    }
+  }
+  if {[llength $part_pins] != 4} {
+    error "eco_route: found [llength $part_pins] partition clock pins, not 4"
+  }
+  set pads 0
+  for {set round 0} {$round < 3} {incr round} {
+    # Arrivals are read from the timing graph, which a slack query brings up to date.
+    sta::worst_slack_cmd max
+    set sum 0.0
+    set count 0
+    foreach pin [all_registers -clock_pins -clock clk_core] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] eq "btu_part"} continue
+      set arrival [btu_late_arrival $pin]
+      if {$arrival eq ""} continue
+      set sum [expr {$sum + $arrival}]
+      incr count
+    }
+    if {$count == 0} {
+      error "eco_route: no clk_core arrival at any top register"
+    }
+    set target [expr {$sum / $count - $part_mean}]
+    set padded 0
+    foreach name $part_pins {
+      set arrival [btu_late_arrival [sta::find_pin $name]]
+      if {$arrival eq ""} {
+        error "eco_route: no clk_core arrival at $name"
+      }
+      puts [format "eco_route: round %d: %s at %.1f ps, due at %.1f ps" $round $name [expr {$arrival * 1e12}] \
+        [expr {$target * 1e12}]]
+      if {$arrival >= $target - 15e-12} continue
+      # The head of the feed: walk back through single-load nets to the first shared one.
+      set iterm [[$block findInst [file dirname $name]] findITerm clk_core]
+      while {1} {
+        set net [$iterm getNet]
+        if {[llength [$net getITerms]] != 2} break
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || [[$driver getInst] findITerm A] eq "NULL"} break
+        set iterm [[$driver getInst] findITerm A]
+      }
+      set head [$iterm getInst]
+      lassign [$head getLocation] x y
+      set pad_name clkbuf_eco_pad_[string map {/ _ \\ "" [ _ ] _} [file dirname $name]]_$round
+      insert_buffer -buffer_cell $pad_master -net [get_nets [[$iterm getNet] getName]] \
+        -load_pins [get_pins [$head getName]/[[$iterm getMTerm] getName]] \
+        -location [list [expr {$x / double([$block getDbUnitsPerMicron])}] [expr {$y / double([$block getDbUnitsPerMicron])}]] \
+        -buffer_name $pad_name -net_name ${pad_name}_net
+      # insert_buffer may append a number to the net name: the new net is the one on the head's input now.
+      set pad_net [$iterm getNet]
+      set pad_driver [$pad_net getFirstOutput]
+      if {$pad_driver eq "NULL" || [[[$pad_driver getInst] getMaster] getName] ne "BUFx12_ASAP7_75t_L"} {
+        error "eco_route: no delay buffer before [$head getName]"
+      }
+      $pad_net setSigType CLOCK
+      puts "eco_route: [[$pad_driver getInst] getName] before [$head getName] on [$pad_net getName]"
+      incr padded
+      incr pads
+    }
+    if {$padded == 0} break
+    estimate_parasitics -placement
+    foreach corner $::env(CORNERS) {
+      read_spef -corner $corner $::env(BTU_ECO_SOURCE)/6_final.spef
+    }
+  }
+  puts "eco_route: $pads delay buffers at the heads of partition clock feeds"
 }
 
 # REPAIR
@@ -189,52 +302,57 @@ puts "eco_route: $changed cells new, moved or resized, [dict size $touched] nets
 global_route -end_incremental
 # The database before detailed routing, to restart from.
 write_db $::env(RESULTS_DIR)/6_1_eco_pre_route.odb
+# With BTU_ECO_SPLIT = 1 the route runs in a session of its own (eco_droute.tcl), as the top's does.
+if {[info exists ::env(BTU_ECO_SPLIT)] && $::env(BTU_ECO_SPLIT)} {
+  puts "eco_route: routing left to eco_droute.tcl"
+} else {
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1]
-if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
-}
-if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} {
-  lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
-}
-if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} {
-  lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
-}
-# A pin that the router still finds without an access point (DRT-1231) stops it: the nets on that pin's cell
-# lose their wires too, and the router starts again, at most twice.
-proc btu_access_failures {} {
-  set pins {}
-  foreach path [glob -nocomplain $::env(LOG_DIR)/*.log] {
-    set handle [open $path]
-    set text [read $handle]
-    close $handle
-    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-      lappend pins $pin
+  set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1]
+  if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} {
+    lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+  }
+  if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} {
+    lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+  }
+  # A pin that the router still finds without an access point (DRT-1231) stops it: the nets on that pin's cell
+  # lose their wires too, and the router starts again, at most twice.
+  proc btu_access_failures {} {
+    set pins {}
+    foreach path [glob -nocomplain $::env(LOG_DIR)/*.log] {
+      set handle [open $path]
+      set text [read $handle]
+      close $handle
+      foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+        lappend pins $pin
+      }
     }
+    return [lsort -unique $pins]
   }
-  return [lsort -unique $pins]
-}
-set tries 0
-while {[catch {detailed_route {*}$route_args} message]} {
-  incr tries
-  if {![string match *DRT-1231* $message] || $tries > 2} {
-    error $message
+  set tries 0
+  while {[catch {detailed_route {*}$route_args} message]} {
+    incr tries
+    if {![string match *DRT-1231* $message] || $tries > 2} {
+      error $message
+    }
+    set again {}
+    foreach pin [btu_access_failures] {
+      set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+      if {$inst eq "NULL"} continue
+      btu_add_inst_nets again $inst
+    }
+    puts "eco_route: DRT-1231, [dict size $again] nets on cells without pin access routed again (try $tries)"
+    btu_destroy_wires [dict values $again]
   }
-  set again {}
-  foreach pin [btu_access_failures] {
-    set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-    if {$inst eq "NULL"} continue
-    btu_add_inst_nets again $inst
+  if {![design_is_routed]} {
+    error "eco_route: the design has unrouted nets after the ECO"
   }
-  puts "eco_route: DRT-1231, [dict size $again] nets on cells without pin access routed again (try $tries)"
-  btu_destroy_wires [dict values $again]
-}
-if {![design_is_routed]} {
-  error "eco_route: the design has unrouted nets after the ECO"
-}
 
-# FILL AND SUPPLIES
-filler_placement $::env(FILL_CELLS)
-check_placement
-global_connect
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  # FILL AND SUPPLIES
+  filler_placement $::env(FILL_CELLS)
+  check_placement
+  global_connect
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+}

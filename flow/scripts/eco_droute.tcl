@@ -1,0 +1,96 @@
+# Detailed routing of an ECO, in a session of its own, from the database that eco_route.tcl writes before
+# routing (6_1_eco_pre_route.odb, with BTU_ECO_SPLIT = 1).
+#
+# On the top, the router stopped with DRT-1231 on the scan-enable pin of an untouched flop beside two new hold
+# buffers, 22 minutes into its first pass, whether it ran in the repair session or in a session of its own,
+# and although that flop's nets had lost their wires. Pin access alone (pin_access) found a preferred access
+# point on every pin of the design, that one included. The router raises DRT-1231 when a pin lies in one of its
+# work windows but none of the pin's access points does; with the kept wires the first pass runs as an
+# incremental one, which the base route of the same placement, from no wires, did not. With
+# BTU_ECO_REROUTE_ALL = 1 every signal net loses its wires here and the router routes the whole level from the
+# kept global-route guides, as its base route did.
+#
+# A pin that still has no access point stops the session: its cell's nets are added to eco_access.txt in the
+# results folder, lose their wires in the next session, and flow.mk starts it again.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_eco_pre_route.odb 6_1_fill.sdc
+set block [ord::get_db_block]
+
+set access_file $::env(RESULTS_DIR)/eco_access.txt
+set again 0
+if {[file exists $access_file]} {
+  set handle [open $access_file]
+  set names [split [string trim [read $handle]] "\n"]
+  close $handle
+  foreach name $names {
+    if {$name eq ""} continue
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      error "eco_droute: cell $name of eco_access.txt is not in the database"
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+        incr again
+      }
+    }
+  }
+}
+puts "eco_droute: $again nets on cells without pin access in an earlier session lose their wires"
+if {[info exists ::env(BTU_ECO_REROUTE_ALL)] && $::env(BTU_ECO_REROUTE_ALL)} {
+  set cleared 0
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr cleared
+    }
+  }
+  puts "eco_droute: every signal net loses its wires ($cleared nets), to be routed from the guides"
+}
+
+set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1]
+if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
+  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+}
+if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} {
+  lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
+}
+if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} {
+  lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
+}
+if {[catch {detailed_route {*}$route_args} message]} {
+  if {![string match *DRT-1231* $message]} {
+    error $message
+  }
+  # The router's message names the pin; the log holds every one it reported.
+  set cells {}
+  foreach path [glob -nocomplain $::env(LOG_DIR)/*.log] {
+    set handle [open $path]
+    set text [read $handle]
+    close $handle
+    foreach {- pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      lappend cells [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    }
+  }
+  set handle [open $access_file a]
+  foreach cell [lsort -unique $cells] {
+    puts $handle $cell
+  }
+  close $handle
+  error "eco_droute: DRT-1231 on [llength [lsort -unique $cells]] cells, listed in eco_access.txt for the next session"
+}
+if {![design_is_routed]} {
+  error "eco_droute: the design has unrouted nets after the ECO"
+}
+
+# FILL AND SUPPLIES
+filler_placement $::env(FILL_CELLS)
+check_placement
+global_connect
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
