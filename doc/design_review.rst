@@ -137,8 +137,18 @@ that the README names.
        ECO (top-route-t3) the flat scan timing run meets setup and hold at SS
        (hold +4.5 ps) and misses hold at FF by 8.0 ps on 109 endpoints, the
        same data paths that miss in ``func``; no scan flop is unclocked (0
-       unconstrained endpoints). Its report does not list the gated scan paths
-       apart from ``scan_en``'s own. Open.
+       unconstrained endpoints). The run now lists the scan paths into gated
+       registers apart from ``scan_en``'s own and fails on an unclocked scan
+       flop (seen on a clock pin disconnected on purpose; runs, own checks). On
+       the top after its first ECO (top-eco-t4) 66,225 of 70,502 scan flops sit
+       behind 316 clock gates; their SI paths hold at +0.1 ps at FF with none
+       failing, and ``scan_en``'s own paths hold at +10.0 ps. The run still
+       misses hold at FF on 41 endpoints (-6.5 ps), the top's paths into the
+       partitions' input registers, which sign-off (partitions as timing views)
+       passes. After the second ECO round (top-eco-t5): gated SI
+       paths hold at +3.9 ps at FF, ``scan_en``'s own at +12.1 ps, no unclocked
+       scan flop, and the run misses hold at FF on 25 endpoints (-4.6 ps), the
+       same paths into the partitions. Open.
    * - S2
      - All partitions last ran angles. The window holds a dihedral, then an
        angle. The dihedral is gathered with no partition of its kind free, the
@@ -194,7 +204,12 @@ that the README names.
        the band. Routed in detail (run "Top on the revised floorplan: detailed
        route and ECO", top-route-t3), the band routed without violations, but
        two ring repeaters' inputs reach 436.5 and 427.7 ps at SS against 320:
-       the routed ring wires are slower than their global-route estimate. Open.
+       the routed ring wires are slower than their global-route estimate. The
+       ECO's slew repair buffered them: after it (top-eco-t4) two ring repeater
+       inputs remain over, at 346.4 and 321.3 ps, and the second ECO round
+       repaired slew on that layout's own extraction. After it (top-eco-t5)
+       three ring repeater inputs are over, at 358.4, 351.0 and 338.0 ps, beside
+       18 pins of one ``u_scatter`` net. Open.
    * - R13
      - With the ring band added, the revised outline came to 473.04 x 385.04 um,
        which is 1.23:1 against 1.3:1.
@@ -214,7 +229,9 @@ that the README names.
      - Scan timing run (row S1) and the sign-off crossings check. Crossings
        passes at the partition. The top's scan timing run on the routed top
        (top-route-t3) meets setup at both corners; its one miss is hold at FF
-       (row S1). Crossings has not run on the revised top.
+       (row S1). Crossings passes on the revised top (top-eco-t4). The func and
+       shift SDCs no longer set the clock groups: with ``scan_en`` held there,
+       they matched no path, which sign-off's exceptions check fails.
    * - R15
      - The IR budget is split into 0.8% in the partition and 2.2% at the top. The
        first pass measured 0.48% and 4.30%, so the top alone used more than the
@@ -247,4 +264,12 @@ that the README names.
        route after the repair there. Flat timing of the routed top (top-route-t3)
        gives the top's registers 645.6 ps at SS and the partitions 648.0, 660.5,
        615.3 and 633.8 ps: three within 20 ps, ``u_part2`` 30.3 ps early (24.1
-       ps at FF). Hold misses by 8.0 ps at FF on 79 endpoints there. Open.
+       ps at FF). Hold misses by 8.0 ps at FF on 79 endpoints there. The ECO
+       now pads the feed of a partition due more than 15 ps early, measured on
+       the routed SPEF (three BUFx12). After it (top-eco-t4) the top's registers
+       sit at 647.4 ps and the partitions at 647.2, 663.7, 661.0 and 658.0 ps at
+       SS: all four within 20 ps. Sign-off passes hold at FF; flat timing misses
+       it by 6.5 ps on 41 endpoints into the partitions (row S1). After the
+       second round (top-eco-t5) the partitions sit +0.2, +14.2, +14.6 and
+       +11.8 ps from the top's 646.7 ps at SS, and flat hold at FF misses by
+       4.6 ps on 25 endpoints. The latency rule is met; hold stays open.

@@ -71,36 +71,37 @@ taken midway between its early and late arrival, as for the port budgets.
    * - ``btu``
      - ``clk_core``
      - top registers
-     - 645.6
-     - 486.9
-     - 398.9
+     - 637.8
+     - 480.4
+     - 393.1
    * - ``btu``
      - ``clk_core``
      - ``btu_part`` clock pins
-     - 266.2
-     - 203.1
-     - 169.4
+     - 283.8
+     - 216.3
+     - 180.2
    * - ``btu``
      - ``clk_ring``
      - registers
-     - 243.0
-     - 191.9
-     - 162.9
+     - 241.2
+     - 190.4
+     - 161.5
    * - ``btu``
      - ``clk_reg``
      - registers
-     - 122.3
-     - 89.2
-     - 70.9
+     - 120.1
+     - 87.6
+     - 69.5
 
 A partition's registers see the latency at its clock pin plus the partition's own. The partition's rows
 come from its signed-off build (run "Partition closure, third round", part-eco-7), measured with the
 functional sign-off SDC, whose clock port has the BUFx4 driving cell; the timing views' latency files, written
 without a driving cell, give 361.2, 271.6 and 220.6 ps, and the top's tree is balanced to those. The
-top's rows come from the routed top before its ECO (run "Top on the revised floorplan: detailed route and
-ECO", top-route-t3), which is not the final build: its ECO did not route. There the four partition clock pins
-arrive from 247.1 to 281.7 ps at SS, and the top's ``fakeram_256x64`` and ``fakeregfile_128x64`` clock pins at
-665.0 and 673.1 ps (394.6 and 400.0 at FF).
+top's rows come from the top after its two ECO rounds (run "Top ECO from the routed top", top-eco-t5), the
+final build of this round. There the four partition clock pins arrive from 269.2 to 293.2 ps at SS, after
+the ECO padded the feeds of the two that were due early, and the top's ``fakeram_256x64`` and
+``fakeregfile_128x64`` clock pins at 663.0 and 671.3 ps (392.7 and 398.3 at FF). Flat timing of the same
+build puts the partitions' mean register latency 0.2, 14.2, 14.6 and 11.8 ps after the top's at SS.
 
 Port timing
 -----------
@@ -248,32 +249,25 @@ every endpoint, all within 1 ps.
 Known limits
 ------------
 
-These are the open items of the sign-off record at the time of writing. Both
-levels end their sign-off run in FAIL.
+These are the open items at the time of writing (top after its two ECO rounds, run "Top ECO from the
+routed top", top-eco-t5). The partition is signed off (SIGNOFF PASS, part-eco-7); the top is not.
 
-- Partition timing: setup -4.0 ps at SS on 5 endpoints (lane multiplier), hold
-  -6.7 ps at FF on 127 endpoints (most of them scan SI pins), one clock pin at
-  83 ps of slew at TT against 60 ps.
-- Partition ports: ``scan_in[0]``, ``scan_out[1]`` and ``scan_out[2]`` meet a scan
-  flop with no buffer between.
-- Partition utilization: 55.3% of the core after routing against 52%.
-- Partition ``rtl`` check: 63 of 14,408 registers differ from the RTL in random
-  runs, behind registers that synthesis renamed or merged. Equivalence and
-  gate-level simulation pass.
-- Top setup: -183 ps at SS from ``ring_in`` to the first ring stage (182
-  endpoints) and -108 ps from the second stage to ``ring_out`` (76 endpoints).
-- Top hold: -17.7 ps at SS and -25.8 ps at FF on 725 endpoints, from the
-  partitions' force outputs to the top's result registers.
-- Top slew: 350 pins over 320 ps at SS (worst 917 ps), 273 of them on the ring
-  nets, which cross the upper partitions unbuffered. ``scan_out[16]`` and
-  ``scan_out[17]`` meet a scan flop with no buffer between.
-- Top static IR drop: 4.30% on VDD and 4.10% on VSS, against the top's budget.
-- Size: the partition synthesizes to 71,414 cells against an estimate of 28,000,
-  and the top to 45,879 against 18,000.
+- Top slew: 21 pins over 320 ps at SS, 18 of them B1 inputs on one ``u_scatter``
+  net (a BUFx6f driving 51 pins, worst 398.1 ps) and three ring repeater inputs
+  (up to 358.4 ps).
+- Top hold in flat timing: -4.6 ps at FF on 25 of the top's paths into the
+  partitions' input registers. Sign-off, with the partitions as timing views,
+  passes hold; an integrator timing the block flat should expect this margin
+  (4 to 6 ps) between a partition's views and its netlist.
+- ``scan_en`` has no at-speed budget left on the top's wire (flow SDC); it is
+  held static in every sign-off mode and timed against the 10 ns shift clocks
+  in the scan timing run.
+- Size: the partition synthesizes to 72,789 cells against an estimate of 28,000,
+  and the top to 45,863 against 18,000.
 - Mixed batches run at 208.3 terms per 1,000 cycles, because dispatch settles at
   three partitions of one kind.
-- Review row S1: flat scan timing of the routed block fails on ``scan_en``'s own
-  unrepaired paths (setup -1,774.5 ps, hold -132.3 ps at SS).
+- The top's hand-off views are not yet written from the final top; the
+  partition's are (hand-off SDC checked at every mode and corner).
 
 Programming sequence
 --------------------

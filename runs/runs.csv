@@ -40,3 +40,4 @@ top-route-t3,btu,detailed route and final report; partial sign-off (ir clocks le
 top-eco-t3,btu,ECO route with setup repair (its detailed route stopped on DRT-1231 twice; restart stopped),486.00 x 373.68,,,,-72.0 (in session; scan_out[21] and [22] only),,+5.0 (in session),,not reached,top_route3.rst
 top-droute-t3,btu,detailed route of the t3 ECO's database in a session of its own (stopped on DRT-1231 at the same pin),486.00 x 373.68,,,,,,,,not reached,top_eco_t4.rst
 top-eco-t4,btu,ECO from the routed top (SDC read after the parasitics; partition feeds padded; slew setup and hold repair) routed from the guides; sign-off run (stopped by a memory guard after 21 checks; slack and electrical open; macros and exceptions fail); flat timing,486.00 x 373.68,64030,9620,,-37.7 (func SS; 3 endpoints),-57.5,+14.3 SS; FF met in sign-off; -6.5 flat (41 endpoints),0,0 (router),top_eco_t4.rst
+top-eco-t5,btu,second ECO round on top-eco-t4's extraction (slew setup and hold repair; scan-out repeaters; current partition abstract) routed from the guides; sign-off run; flat timing; scan timing; scan shift,486.00 x 373.68,64154,9634,,+0.9 (flat func SS; sign-off met),0.0,+14.3 SS; FF met in sign-off; -4.6 flat (25 endpoints),0,0 (router),top_eco_t4.rst

@@ -160,3 +160,61 @@ Abstract refresh (tried on top-eco-t4)
 LEF files (8 s in all); the new database's ``btu_part`` obstructions start at y = 0.103 um, and
 ``signoff run --only macros`` on it passes (15 of 15; ``build/signoff/btu_t4a``). A database holds a master
 read-only: destroying an obstruction box of the loaded master did nothing, so the DEF round trip is the step.
+
+Second round (top-eco-t5)
+-------------------------
+
+Work folder build/flow_top_t5, whose ``base`` is top-eco-t4's routed top. The repair session (functional SDC
+after the SPEF of top-eco-t4, no feed padding)::
+
+    eco_route: setup -37.7 ps, hold 0.1 ps before the ECO
+    [INFO RSZ-0038] Inserted 31 buffers in 34 nets.
+        final |       0 |       4 |        1 |      0 |     0 |    +0.0% |  -26.275 |   -22888.9 |      -44.1 |      2 | scan_out[22]
+    [INFO RSZ-0032] Inserted 106 hold buffers.
+    eco_route: 141 cells new, moved or resized, 2485 nets to route again
+
+Then ``eco_repeat.tcl`` on ``scan_out[21]`` and ``scan_out[22]``, with the first repeater 5 um from each chain's
+driver (placement estimates on every net)::
+
+    eco_repeat: scan_out[21]: 558.7 um, 4 repeaters 110.7 um apart and one 5 um from the driver
+    eco_repeat: scan_out[22]: 576.6 um, 4 repeaters 114.3 um apart and one 5 um from the driver
+            -13.8   slack (VIOLATED)     (scan_out[21] before)
+            -52.0   slack (VIOLATED)     (scan_out[22] before)
+             53.6   slack (MET)          (scan_out[21] after)
+             36.5   slack (MET)          (scan_out[22] after)
+
+A first start of this round's route ran without the repeaters and was stopped after a minute, to add them.
+The route from the guides: 83 minutes, peak 28.3 GB, violations 27,135, 3,924, 2,977, 143, 17, 4, 2, 2, 0;
+832,316 um of wire. ``eco_abstract.tcl`` then read the routed top into a database with the current partition
+abstract, and ORFS wrote the final report and GDS. 64,154 standard cells without fillers.
+
+Flat timing (``build/flat_timing/t5``): setup in ``func`` at SS +0.9 ps (``u_partN/u_core.u_dihedral.cosine_high[18]``,
+inside the partitions), with ``scan_out[21]`` at +135.4 ps and ``scan_out[22]`` at +156.1 ps; hold at SS +14.3
+ps; hold at FF -4.6 ps on 25 endpoints, the top's paths into the partitions' input registers. Mean register
+latency at SS: top 646.7 ps, partitions 646.8, 660.9, 661.3 and 658.5 ps (+0.2, +14.2, +14.6, +11.8).
+
+Our own checks on top-eco-t5: scan shift 24 of 24 chains; floorplan check PASS; SLVT 15.8% of 56,174 standard
+cells. Flat timing::
+
+    func   slow          0.9          0.0       14.3         0         0              2   MET
+    func   fast        169.3          0.0       -4.6         0        25              2   NOT MET
+    shift  slow       4954.8          0.0       14.3         0         0            316   MET
+    shift  fast       5265.0          0.0       -4.6         0        25            316   NOT MET
+    scan   slow       4746.0          0.0       14.3         0         0              0   MET
+    scan   fast       5011.8          0.0       -4.6         0        25              0   NOT MET
+
+The scan timing run's gated scan paths hold at +3.9 ps at FF (0 failing), ``scan_en``'s own at +12.1 ps, with no
+unclocked scan flop.
+
+Sign-off of top-eco-t5
+----------------------
+
+Whole ``signoff run --record`` (``build/signoff/btu_t5``, started at 22:02). Passed: lock, placement, size,
+structure, grid, design, equiv, crossings, parasitics, bench, corners, coverage, lvs, power, routing, rtl,
+clocks, constrained, exceptions, sdc, macros, ir and gatesim (24 of 24 runs); N/A: frozen, rebuilt, antenna.
+Open: electrical (21 pins over 320 ps at SS, worst ``u_scatter/_6539_/B1`` 398.1 ps). The slack check passed
+36 of 37 items, every timing item among them::
+
+    fail pending/*: nothing fails under the pending row btu:slack: remove the row
+
+and the row is removed. Static drop: 9.13 mV on VDD and 9.62 mV on VSS (1.30% and 1.37%).

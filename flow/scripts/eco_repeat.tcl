@@ -27,7 +27,7 @@ set repeater [lindex [get_lib_cells $::env(BTU_ECO_REPEAT_CELL)] 0]
 estimate_parasitics -placement
 read_sdc $::env(RESULTS_DIR)/eco_func.sdc
 set ports $::env(BTU_ECO_REPEAT_PORTS)
-puts "eco_repeat: [llength $ports] output ports miss setup: $ports"
+puts "eco_repeat: [llength $ports] ports named in BTU_ECO_REPEAT_PORTS: $ports"
 puts [format "eco_repeat: setup %.1f ps before" [worst_slack -max]]
 foreach port $ports {
   report_checks -path_delay max -to [get_ports $port] -format full -digits 1
