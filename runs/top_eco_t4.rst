@@ -218,3 +218,18 @@ Open: electrical (21 pins over 320 ps at SS, worst ``u_scatter/_6539_/B1`` 398.1
     fail pending/*: nothing fails under the pending row btu:slack: remove the row
 
 and the row is removed. Static drop: 9.13 mV on VDD and 9.62 mV on VSS (1.30% and 1.37%).
+
+With the row removed, ``signoff run --only slack`` on the same layout (``build/signoff/btu_t5_slack``)::
+
+    PASS  slack        36 of 36 items passed, 558 s
+    figures: period_ns=1 setup_slack_ns=0.007715 hold_slack_ns=0.003905
+
+The whole run then finished (3,892 s for drc, the longest check): drc passes (3 of 3 items; the deck ran on
+373 of the die's 1,862 windows, as the command samples them, and 265,905 markers lie in 20 rules that stock
+blocks break too, which it does not judge), mutants pass (2 of 2), levels and goals pass; faults has no entry
+and record wrote 22 figures to runs/signoff.csv::
+
+    SIGNOFF FAIL btu (not signed off): 27 passed; failed: slack; open: electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+A whole run with the stale row removed was started and stopped after 15 minutes, so that drc of the first
+run could finish before the session's end; it was not run again.

@@ -17,11 +17,12 @@ accumulator banks (lower eight). The placed top is in doc/figures/btu_place.png 
 
 The design as a whole is **not signed off**. The partition `btu_part` is: its whole `signoff run --record`
 gives **SIGNOFF PASS** (28 checks pass; run "Partition closure, third round", part-eco-7). The top is routed
-through two ECO rounds (run "Top ECO from the routed top", top-eco-t4 and top-eco-t5). On top-eco-t5 setup
-and hold pass in every mode and corner in sign-off, and flat timing meets setup at SS (+0.9 ps, the
-partitions' own worst path); open are slew (21 pins over 320 ps at SS, worst 398.1 ps), flat hold at FF
-(-4.6 ps on 25 of the top's paths into the partitions' input registers, which sign-off passes with the
-partitions as timing views) and the sign-off checks still to finish on that layout (see the table). The RTL
+through two ECO rounds (run "Top ECO from the routed top", top-eco-t4 and top-eco-t5). On top-eco-t5 its
+whole sign-off run passes 27 checks, drc, lvs, rtl, equiv, mutants and gatesim among them, and every timing
+item (setup +7.7 ps, hold +3.9 ps); flat timing meets setup at SS (+0.9 ps, the partitions' own worst
+path). Open are slew (21 pins over 320 ps at SS, worst 398.1 ps) and flat hold at FF (-4.6 ps on 25 of the
+top's paths into the partitions' input registers, which sign-off passes with the partitions as timing
+views); the run ended in SIGNOFF FAIL because a pending row for slack had gone stale (see below). The RTL
 is frozen at `0164538`, with one change since: the partition's assertions wait for a full reset (run "Top
 gate-level simulation"). Partition figures come from the partition flow of commit `da87f24` through detailed
 routing and the ECO scripts of the commit that records run part-eco-7, run stage by stage through ORFS; top
@@ -57,11 +58,11 @@ report line of `eco_repeat.tcl` reworded since), run stage by stage through ORFS
 | Ports buffered | every port | partition passes | part-eco-7 |
 | Slew at SS | at most 320 ps | partition met; top 21 pins over, worst 398.1 ps on one `u_scatter` net (101 pins and 436.5 ps before the ECO) | part-eco-7; top-eco-t5 |
 | Static IR drop | partition 0.8%, top 2.2% | partition 0.611%; top 1.30% (VDD, 9.13 mV), 1.37% (VSS, 9.62 mV) | part-eco-7; top-eco-t5 |
-| DRC, LVS | clean | partition clean (drc and lvs pass); top lvs passes, DRC not finished in this round's run | part-eco-7; top-eco-t5 |
+| DRC, LVS | clean | partition clean (drc and lvs pass); top drc (373 of 1,862 windows, as the command samples them) and lvs pass | part-eco-7; top-eco-t5 |
 | Scan shift through every chain | every chain passes | partition 4 of 4 (part-eco-7); top 24 of 24 (top-eco-t5) | `scripts/scan_shift.py`; top-eco-t5 |
 | Flat timing and scan timing (review row S1) | met | flat: `func` SS setup +0.9 ps, FF hold -4.6 ps (25 endpoints); `shift` SS met, FF hold -4.6 ps; scan timing SS met, FF hold -4.6 ps on the same 25 endpoints, gated scan paths +3.9 ps, no unclocked scan flop | `scripts/flat_timing.sh`, top-eco-t5 |
 | No unknown control output after each reset | none | none in four reset sequences | `scripts/four_state.sh` |
-| Sign-off | SIGNOFF PASS at both levels | partition **SIGNOFF PASS** (28 checks), figures recorded; top: on top-eco-t5, 23 checks pass (among them slack's every timing item, rtl, equiv, crossings, lvs, ir, clocks, macros, exceptions, gatesim), electrical open (slew), slack failed only on a stale pending row (now removed); drc, mutants, levels, goals, faults and record not finished | `signoff run --record`, part-eco-7; top-eco-t5 |
+| Sign-off | SIGNOFF PASS at both levels | partition **SIGNOFF PASS** (28 checks), figures recorded; top: whole run on top-eco-t5 SIGNOFF FAIL with 27 checks passed (drc on 373 sampled windows, lvs, rtl, equiv, crossings, mutants, gatesim, ir, clocks, macros, exceptions, levels, goals among them), electrical open, and slack failed only on its stale pending row; with the row removed `--only slack` passes 36 of 36 (setup +7.7 ps, hold +3.9 ps); figures recorded | `signoff run --record`, part-eco-7; top-eco-t5 |
 
 ## What is closed and what is open
 
@@ -96,8 +97,10 @@ Open (each with its figure in `signoff/pending` where sign-off measures it):
   sign-off passes with the partitions as timing views (the kit's notes give 4 to 6 ps between a block's hold
   alone and inside a flat run). The scan timing run (S1) misses on the same endpoints; its gated scan paths
   pass. Next: a hold margin for the top's paths into partitions.
-- The top's whole sign-off run on top-eco-t5: see the table for what passed. Its slack check also failed on
-  the `btu:slack` pending row, under which nothing failed any more; the row is removed.
+- The top is not signed off. Its whole sign-off run on top-eco-t5 ended in SIGNOFF FAIL: 27 checks passed,
+  electrical is open (above), and slack failed only on the `btu:slack` pending row, under which nothing
+  failed any more. The row is removed and `--only slack` then passes; a whole run with the row removed,
+  which would end in SIGNOFF OPEN on electrical alone if nothing else changed, was not run.
 - `scan_en` misses its at-speed flow budget by up to 394.8 ps into the band and 347 ps at the partitions'
   pins at global route. The flow SDC gives it 40% of each period at the top's port and the partition's SDC
   40% at its pin, which leaves the top's wire nothing. Sign-off holds `scan_en` by case analysis; the scan
