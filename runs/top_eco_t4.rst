@@ -233,3 +233,17 @@ and record wrote 22 figures to runs/signoff.csv::
 
 A whole run with the stale row removed was started and stopped after 15 minutes, so that drc of the first
 run could finish before the session's end; it was not run again.
+
+Partition hand-off SDC (beside these runs)
+------------------------------------------
+
+The Makefile's ``handoff_sdc`` recipe, run by hand (``write_handoff_sdc.tcl`` then ``check_handoff_sdc.tcl``,
+2 threads) on the signed-off partition (part-eco-7), so that make would not rebuild the partition first; files
+in ``build/handoff_checks/btu_part``. Each of the six files (func and shift at slow, typical and fast) passed::
+
+    setup worst slack      0.895 ps with the mode's SDC,      0.895 ps with the hand-off SDC
+    hold  worst slack     14.092 ps with the mode's SDC,     14.093 ps with the hand-off SDC
+    29184 endpoints compared, setup and hold, largest difference 0.001 ps
+    PASS btu_part_func_slow.sdc: the mode's slacks within 1.0 ps
+
+(func at SS shown; the largest difference over the six was 0.001 ps). The top's hand-off views were not written.
