@@ -5,3 +5,8 @@
 # alone.
 PART_ECO_ARGS := BTU_ECO_SETUP_MARGIN=5 BTU_ECO_HOLD_MARGIN=5 BTU_ECO_SETUP_RESERVE=40
 TOP_ECO_ARGS := BTU_ECO_SETUP_MARGIN=5 BTU_ECO_HOLD_MARGIN=5 BTU_ECO_SETUP_RESERVE=40
+# The top's third round: nets over 270 ps of slew on the extraction are cut into clusters of at most 12 loads or
+# get a repeater halfway (eco_slew.tcl), and hold repair gives the partitions' clock pins 35 ps of hold
+# uncertainty, the clock's 10 ps and the 25 ps by which the partition's views read hold at their inputs better
+# than flat timing (eco_route.tcl).
+TOP_ECO_ROUND3_ARGS := BTU_ECO_SLEW_TARGET=270 BTU_ECO_SLEW_CLUSTER=12 BTU_ECO_PART_HOLD_UNCERTAINTY=35

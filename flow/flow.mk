@@ -268,6 +268,11 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done
 # The second round repairs on the first round's own extraction: the first left 21 pins over the slew limit, one
 # scan-input path 3.2 ps short and the ring chains' scan outputs up to 37.7 ps short at SS (run top-eco-t4).
 # Those two ports also get repeaters at a wider spacing (eco_repeat.tcl).
+# The third round, after the partition's abstract is refreshed, cuts the nets whose slew on the extraction is
+# over 270 ps (eco_slew.tcl): the second left 21 pins over 320 ps at SS, 18 on one 50-pin net and three ring
+# legs between a stage and its first repeater (top-eco-t5). Its hold repair gives the partitions' clock pins
+# 35 ps of hold uncertainty, since the partition's views read the top's paths into its input registers 25 ps
+# better than flat timing does (-4.6 ps flat on top-eco-t5).
 TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco
 define top_eco_route
 	ok=0; for try in 1 2 3; do \
@@ -278,7 +283,8 @@ endef
 
 $(TOP_STAMPS)/eco.inputs: $(TOP_STAMPS)/final.done flow/btu/config.mk flow/eco.mk flow/scripts/eco_vt.tcl \
 		flow/scripts/eco_route.tcl flow/scripts/eco_droute.tcl flow/scripts/eco_repeat.tcl \
-		flow/scripts/eco_abstract.tcl flow/scripts/clock_leaves.tcl sdc/btu_func.sdc FORCE
+		flow/scripts/eco_abstract.tcl flow/scripts/eco_slew.tcl flow/scripts/read_spef_flat.tcl \
+		flow/scripts/clock_leaves.tcl sdc/btu_func.sdc FORCE
 	$(write_stamp)
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.inputs
@@ -304,6 +310,13 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.inputs
 		RUN_LOG_NAME_STEM=6_0_eco_abstract_write run
 	$(TOP_ECO_FLOW) BTU_ABSTRACT_STEP=read RUN_SCRIPT=$(abspath flow/scripts/eco_abstract.tcl) \
 		RUN_LOG_NAME_STEM=6_0_eco_abstract_read run
+	$(TOP_ECO_FLOW) do-6_report
+	# Third round, on the second round's extraction (eco.mk, TOP_ECO_ROUND3_ARGS).
+	$(TOP_ECO_FLOW) $(TOP_ECO_ARGS) $(TOP_ECO_ROUND3_ARGS) BTU_ECO_REPAIR_SETUP=1 BTU_ECO_SPLIT=1 \
+		BTU_ECO_SDC_LATE=1 BTU_ECO_SOURCE=$(TOP_ECO_RESULTS) RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) \
+		RUN_LOG_NAME_STEM=6_0_eco_route3 run
+	rm -f $(TOP_ECO_RESULTS)/eco_access.txt
+	$(call top_eco_route,3)
 	$(TOP_ECO_FLOW) do-6_report
 	$(TOP_ECO_FLOW) do-gds
 	sha256sum $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds > $@

@@ -15,7 +15,10 @@ read_db $::env(LATENCY_ODB)
 foreach lib $::env([string toupper $corner]_LIB_FILES) {
   read_liberty $lib
 }
-read_spef $::env(LATENCY_SPEF)
+# A database read back from DEF has no module hierarchy; its SPEF is read as read_spef_flat.tcl describes.
+source [file join [file dirname [info script]] .. flow scripts read_spef_flat.tcl]
+btu_plain_names [ord::get_db_block]
+btu_read_spef $::env(LATENCY_SPEF) [file dirname $::env(LATENCY_SPEF)]
 set ::clock_tree_built 1
 read_sdc $::env(LATENCY_SDC)
 set_propagated_clock [all_clocks]

@@ -5,7 +5,10 @@ proc load_level {} {
   foreach lib $::env([string toupper $::env(HANDOFF_CORNER)]_LIB_FILES) {
     read_liberty $lib
   }
-  read_spef $::env(HANDOFF_SPEF)
+  # A database read back from DEF has no module hierarchy; its SPEF is read as read_spef_flat.tcl describes.
+  source [file join [file dirname [info script]] .. flow scripts read_spef_flat.tcl]
+  btu_plain_names [ord::get_db_block]
+  btu_read_spef $::env(HANDOFF_SPEF) [file dirname $::env(HANDOFF_SPEF)]
 }
 
 # Worst setup and hold slack of the level, and the setup and hold slack at every endpoint, in ps (INF where no path

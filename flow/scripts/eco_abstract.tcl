@@ -23,6 +23,10 @@ if {$::env(BTU_ABSTRACT_STEP) eq "write"} {
   }
   read_def $def_file
   set block [ord::get_db_block]
+  # The database read from DEF has no module hierarchy: its escaped dividers become plain ones, so that its
+  # extraction reads back whole (read_spef_flat.tcl).
+  source [file join [file dirname [info script]] read_spef_flat.tcl]
+  puts "eco_abstract: [btu_plain_names $block] names with an escaped divider made plain"
   set master [[ord::get_db] findMaster btu_part]
   set count 0
   foreach inst [$block getInsts] {

@@ -9,13 +9,25 @@
 # fillers are placed again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [info script]] read_spef_flat.tcl]
+# The extraction of each corner: the routed level's own (BTU_ECO_SOURCE/6_final.spef), unless
+# BTU_ECO_SPEF_<CORNER> names another, such as sign-off's for a database without its module hierarchy.
+proc btu_source_spef {corner} {
+  set name BTU_ECO_SPEF_[string toupper $corner]
+  if {[info exists ::env($name)]} {
+    return $::env($name)
+  }
+  return $::env(BTU_ECO_SOURCE)/6_final.spef
+}
 # As the ECO's first step (BTU_ECO_FIRST = 1), the session starts from the routed level itself, as eco_vt.tcl
 # does: its database, its flow SDC for the final report, and the functional sign-off SDC (BTU_ECO_SDC).
 # Otherwise it continues the ECO variant's own database.
 if {[info exists ::env(BTU_ECO_FIRST)] && $::env(BTU_ECO_FIRST)} {
-  file copy -force $::env(BTU_ECO_SOURCE)/6_final.odb $::env(RESULTS_DIR)/6_1_fill.odb
-  file copy -force $::env(BTU_ECO_SOURCE)/6_final.sdc $::env(RESULTS_DIR)/6_1_fill.sdc
-  file copy -force $::env(BTU_ECO_SDC) $::env(RESULTS_DIR)/eco_func.sdc
+  # Copies of the files, not of links to them: the route writes 6_1_fill.odb in place.
+  foreach {from to} [list $::env(BTU_ECO_SOURCE)/6_final.odb 6_1_fill.odb $::env(BTU_ECO_SOURCE)/6_final.sdc \
+      6_1_fill.sdc $::env(BTU_ECO_SDC) eco_func.sdc] {
+    exec cp -L --remove-destination $from $::env(RESULTS_DIR)/$to
+  }
 }
 set ::clock_tree_built 1
 # With BTU_ECO_SDC_LATE = 1 (the top), the functional SDC is read after the parasitics, as sign-off reads it:
@@ -33,12 +45,17 @@ if {$sdc_late} {
 }
 set block [ord::get_db_block]
 
+# NAMES
+# A database read back from DEF (eco_abstract.tcl) has no module hierarchy left; its escaped dividers become
+# plain ones (read_spef_flat.tcl).
+puts "eco_route: [btu_plain_names $block] names with an escaped divider made plain"
+
 # PARASITICS
 # The routed database's own extraction (the final report's SPEF), read for each corner apart. The swaps before
 # kept every wire. No extraction runs in this session, since it orders the database's wires anew and the GDS
 # streamed from such a database lost M2 shapes (eco_vt.tcl).
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(BTU_ECO_SOURCE)/6_final.spef
+  btu_read_spef [btu_source_spef $corner] $::env(RESULTS_DIR) -corner $corner
 }
 if {$sdc_late} {
   read_sdc $::env(RESULTS_DIR)/eco_func.sdc
@@ -81,7 +98,7 @@ foreach inst [$block getInsts] {
 puts "eco_route: $resized SRAM clock buffers resized to BUFx4f"
 estimate_parasitics -placement
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(BTU_ECO_SOURCE)/6_final.spef
+  btu_read_spef [btu_source_spef $corner] $::env(RESULTS_DIR) -corner $corner
 }
 
 # PARTITION CLOCK PINS
@@ -176,7 +193,7 @@ if {[info exists ::env(BTU_ECO_PART_BALANCE)] && $::env(BTU_ECO_PART_BALANCE)} {
     if {$padded == 0} break
     estimate_parasitics -placement
     foreach corner $::env(CORNERS) {
-      read_spef -corner $corner $::env(BTU_ECO_SOURCE)/6_final.spef
+      btu_read_spef [btu_source_spef $corner] $::env(RESULTS_DIR) -corner $corner
     }
   }
   puts "eco_route: $pads delay buffers at the heads of partition clock feeds"
@@ -189,6 +206,17 @@ if {[info exists ::env(BTU_ECO_PART_BALANCE)] && $::env(BTU_ECO_PART_BALANCE)} {
 # ECO left all 81 scan-enable pins at up to 377 ps. Sign-off measures their slew in every mode, so scan_en is
 # released for this repair and held again for the hold repair.
 unset_case_analysis [get_ports scan_en]
+# With BTU_ECO_SLEW_TARGET set (ps), nets over it on the extraction are cut first (eco_slew.tcl), since
+# repair_design judges them on its own estimate.
+if {[info exists ::env(BTU_ECO_SLEW_TARGET)]} {
+  source [file join [file dirname [info script]] eco_slew.tcl]
+  btu_fix_extracted_slew $::env(BTU_ECO_SLEW_TARGET) $::env(BTU_ECO_SLEW_CLUSTER) BUFx6f_ASAP7_75t_L \
+    BUFx4f_ASAP7_75t_L
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    btu_read_spef [btu_source_spef $corner] $::env(RESULTS_DIR) -corner $corner
+  }
+}
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 set_case_analysis 0 [get_ports scan_en]
 # Setup, where the level asks for it (BTU_ECO_REPAIR_SETUP = 1): the top's flow repairs no setup after global
@@ -198,6 +226,27 @@ set_case_analysis 0 [get_ports scan_en]
 # stopped the incremental global route (GRT-0703, no segment connects to the pin position).
 if {[info exists ::env(BTU_ECO_REPAIR_SETUP)] && $::env(BTU_ECO_REPAIR_SETUP)} {
   repair_timing -setup -setup_margin $::env(BTU_ECO_SETUP_MARGIN) -skip_buffer_removal -skip_pin_swap -verbose
+}
+# PARTITION INPUTS
+# A partition's Liberty view (write_timing_model) gives its input hold constraints some 25 ps below what flat
+# timing finds, which matches the late derate on the capturing register's clock path inside the partition:
+# the top's paths into u_part1's input registers read 20.4 ps of hold slack at FF against the view and -4.6 ps
+# flat (top-eco-t5), about 10% of the partition's 250 ps of inner latency. With BTU_ECO_PART_HOLD_UNCERTAINTY
+# set (ps), the partitions' clock pins carry that hold uncertainty, in place of the clock's own 10 ps, for
+# hold repair alone; the SDC is unchanged.
+if {[info exists ::env(BTU_ECO_PART_HOLD_UNCERTAINTY)]} {
+  set part_clock_pins {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq "btu_part"} {
+      lappend part_clock_pins [sta::find_pin [$inst getName]/clk_core]
+    }
+  }
+  if {[llength $part_clock_pins] != 4} {
+    error "eco_route: found [llength $part_clock_pins] partition clock pins, not 4"
+  }
+  set_clock_uncertainty -hold $::env(BTU_ECO_PART_HOLD_UNCERTAINTY) $part_clock_pins
+  puts [format "eco_route: hold %.1f ps with %s ps of hold uncertainty at the partitions' clock pins" \
+    [worst_slack -min] $::env(BTU_ECO_PART_HOLD_UNCERTAINTY)]
 }
 repair_timing -hold -hold_margin $::env(BTU_ECO_HOLD_MARGIN) -verbose
 

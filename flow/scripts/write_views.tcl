@@ -16,7 +16,10 @@ foreach lib $::env([string toupper $corner]_LIB_FILES) {
 # A routed partition brings its extracted SPEF. An earlier stage is estimated from placement, with the clock
 # wires on M5 as in the flow.
 if {$::env(VIEW_SPEF) ne ""} {
-  read_spef $::env(VIEW_SPEF)
+  # The top's database, read back from DEF, has no module hierarchy: read_spef_flat.tcl.
+  source [file join [file dirname [info script]] read_spef_flat.tcl]
+  btu_plain_names [ord::get_db_block]
+  btu_read_spef $::env(VIEW_SPEF) $::env(VIEW_DIR)
 } else {
   source $::env(PLATFORM_DIR)/setRC.tcl
   set_wire_rc -clock -layer M5
