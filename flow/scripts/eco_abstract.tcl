@@ -27,6 +27,10 @@ if {$::env(BTU_ABSTRACT_STEP) eq "write"} {
   # extraction reads back whole (read_spef_flat.tcl).
   source [file join [file dirname [info script]] read_spef_flat.tcl]
   puts "eco_abstract: [btu_plain_names $block] names with an escaped divider made plain"
+  # DEF carries no global-route guides: the nets take them from the database the DEF was written from, which
+  # this step then replaces, so that a later ECO round can route from them (copy_guides.tcl).
+  source [file join [file dirname [info script]] copy_guides.tcl]
+  btu_copy_guides $block $::env(RESULTS_DIR)/6_1_fill.odb
   set master [[ord::get_db] findMaster btu_part]
   set count 0
   foreach inst [$block getInsts] {

@@ -41,6 +41,12 @@ if {[file exists $access_file]} {
   }
 }
 puts "eco_droute: $again nets on cells without pin access in an earlier session lose their wires"
+# A database read back from DEF has lost its global-route guides (copy_guides.tcl). With BTU_ECO_GUIDES_FROM
+# naming a database of the same level from before that, every net without guides takes that one's.
+if {[info exists ::env(BTU_ECO_GUIDES_FROM)]} {
+  source [file join [file dirname [info script]] copy_guides.tcl]
+  btu_copy_guides $block $::env(BTU_ECO_GUIDES_FROM)
+}
 if {[info exists ::env(BTU_ECO_REROUTE_ALL)] && $::env(BTU_ECO_REROUTE_ALL)} {
   set cleared 0
   foreach net [$block getNets] {
