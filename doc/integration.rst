@@ -234,6 +234,15 @@ repository.
 The timing models carry the block's clock latency in their arcs and no source
 latency. Every input pin has a transition limit of 320 ps.
 
+The timing models leave out the SDC's derates (a fast view written without them
+gave the same constraints). At FF the partition's view reads hold at its inputs
+about 25 ps better than flat timing of the same paths (+20.4 against -4.6 ps on
+the top of top-eco-t5), 16.5 ps of it the derates on the partition's own clock
+and data paths. The top's last ECO round therefore repairs hold with 35 ps of
+hold uncertainty at the partitions' clock pins (the clock's 10 ps and those
+25 ps). A chip that times the block through its views should keep the same
+margin at the block's inputs, or time it flat.
+
 The SDC files stand alone. They source nothing and hold only plain numbers, in
 ps and fF. Each port delay counts from the clock edge at the block's clock port
 and includes the mean register clock latency of its corner (added to input
