@@ -148,7 +148,12 @@ that the README names.
        passes. After the second ECO round (top-eco-t5): gated SI
        paths hold at +3.9 ps at FF, ``scan_en``'s own at +12.1 ps, no unclocked
        scan flop, and the run misses hold at FF on 25 endpoints (-4.6 ps), the
-       same paths into the partitions. Open.
+       same paths into the partitions. Cause (run "Top ECO, third round"): the
+       partition's views leave out the SDC's derates and read those paths
+       25 ps better than flat timing. The third ECO round repairs hold with
+       35 ps of hold uncertainty at the partitions' clock pins (its session
+       read -4.6 ps, as flat timing does, and placed 154 hold buffers); its
+       route did not finish. Open.
    * - S2
      - All partitions last ran angles. The window holds a dihedral, then an
        angle. The dihedral is gathered with no partition of its kind free, the
@@ -209,7 +214,12 @@ that the README names.
        inputs remain over, at 346.4 and 321.3 ps, and the second ECO round
        repaired slew on that layout's own extraction. After it (top-eco-t5)
        three ring repeater inputs are over, at 358.4, 351.0 and 338.0 ps, beside
-       18 pins of one ``u_scatter`` net. Open.
+       18 pins of one ``u_scatter`` net. Each leg runs about 157 um from a stage
+       to its first repeater, and its far-end slew is set by the wire (an INVx13
+       stage still gave 316 ps); 70 legs read over 270 ps. The third ECO
+       round puts a repeater halfway along every leg over 270 ps on the
+       extraction (70 legs); its route did not finish. The lasting fix is a
+       third repeater on each leg at the next placement. Open.
    * - R13
      - With the ring band added, the revised outline came to 473.04 x 385.04 um,
        which is 1.23:1 against 1.3:1.
@@ -272,4 +282,5 @@ that the README names.
        it by 6.5 ps on 41 endpoints into the partitions (row S1). After the
        second round (top-eco-t5) the partitions sit +0.2, +14.2, +14.6 and
        +11.8 ps from the top's 646.7 ps at SS, and flat hold at FF misses by
-       4.6 ps on 25 endpoints. The latency rule is met; hold stays open.
+       4.6 ps on 25 endpoints. The latency rule is met; hold stays open
+       (row S1 gives its cause and the third round's repair).

@@ -71,9 +71,9 @@ taken midway between its early and late arrival, as for the port budgets.
    * - ``btu``
      - ``clk_core``
      - top registers
-     - 637.8
-     - 480.4
-     - 393.1
+     - 646.6
+     - 487.7
+     - 399.6
    * - ``btu``
      - ``clk_core``
      - ``btu_part`` clock pins
@@ -83,15 +83,15 @@ taken midway between its early and late arrival, as for the port budgets.
    * - ``btu``
      - ``clk_ring``
      - registers
-     - 241.2
-     - 190.4
-     - 161.5
+     - 243.1
+     - 191.9
+     - 162.9
    * - ``btu``
      - ``clk_reg``
      - registers
-     - 120.1
-     - 87.6
-     - 69.5
+     - 121.8
+     - 88.9
+     - 70.6
 
 A partition's registers see the latency at its clock pin plus the partition's own. The partition's rows
 come from its signed-off build (run "Partition closure, third round", part-eco-7), measured with the
@@ -100,7 +100,10 @@ without a driving cell, give 361.2, 271.6 and 220.6 ps, and the top's tree is ba
 top's rows come from the top after its two ECO rounds (run "Top ECO from the routed top", top-eco-t5), the
 final build of this round. There the four partition clock pins arrive from 269.2 to 293.2 ps at SS, after
 the ECO padded the feeds of the two that were due early, and the top's ``fakeram_256x64`` and
-``fakeregfile_128x64`` clock pins at 663.0 and 671.3 ps (392.7 and 398.3 at FF). Flat timing of the same
+``fakeregfile_128x64`` clock pins at 665.6 and 674.1 ps (394.7 and 400.5 at FF). These rows were measured
+again with the SPEF read whole (run "Top ECO, third round"): read under the divider '/', the database without
+its module hierarchy had left over 2,000 names unfound, and the first figures of top-eco-t5 were up to 8.8 ps
+low. Flat timing of the same
 build puts the partitions' mean register latency 0.2, 14.2, 14.6 and 11.8 ps after the top's at SS.
 
 Port timing

@@ -41,3 +41,5 @@ top-eco-t3,btu,ECO route with setup repair (its detailed route stopped on DRT-12
 top-droute-t3,btu,detailed route of the t3 ECO's database in a session of its own (stopped on DRT-1231 at the same pin),486.00 x 373.68,,,,,,,,not reached,top_eco_t4.rst
 top-eco-t4,btu,ECO from the routed top (SDC read after the parasitics; partition feeds padded; slew setup and hold repair) routed from the guides; sign-off run (stopped by a memory guard after 21 checks; slack and electrical open; macros and exceptions fail); flat timing,486.00 x 373.68,64030,9620,,-37.7 (func SS; 3 endpoints),-57.5,+14.3 SS; FF met in sign-off; -6.5 flat (41 endpoints),0,0 (router),top_eco_t4.rst
 top-eco-t5,btu,second ECO round on top-eco-t4's extraction (slew setup and hold repair; scan-out repeaters; current partition abstract) routed from the guides; sign-off run; flat timing; scan timing; scan shift,486.00 x 373.68,64154,9634,,+0.9 (flat func SS; sign-off met),0.0,+14.3 SS; FF met in sign-off; -4.6 flat (25 endpoints),0,0 (router),top_eco_t4.rst
+top-eco-t6-a,btu,third ECO round on top-eco-t5 (slew cut on the extraction; hold into the partitions with 35 ps of hold uncertainty) repair session; route from the guides stopped after 27 passes at 17 to 34 violations (guides of untouched nets copied in after the repair),486.00 x 373.68,,,,+7.7 before (in session; sign-off extraction),,-4.6 before (in session; flat-equivalent); 154 hold buffers,,not reached,top_eco_t6.rst
+top-eco-t6-b,btu,route of the touched nets alone around top-eco-t5 wires; stopped on DRT-1231 twice (scan-enable pins),486.00 x 373.68,,,,,,,,not reached,top_eco_t6.rst

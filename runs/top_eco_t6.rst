@@ -1,0 +1,167 @@
+Top ECO, third round: slew on the extraction and hold at the partitions' inputs
+================================================================================
+
+Run top-eco-t6: a third ECO round on the routed top of top-eco-t5. Work folder build/flow_top_t6, whose
+``base`` is top-eco-t5's final database (``6_final.odb``, its GDS, netlist and scan chains); partition views of
+part-eco-7; ORFS at 8 threads. The repair session ran on the ECO scripts as committed in ``09bc9ae``, except
+that the renaming of escaped dividers stood inline in ``eco_route.tcl``; the commit moved it, unchanged in
+effect, into ``read_spef_flat.tcl``. The round was run by hand
+(build-folder script, stage by stage through ORFS) with sign-off's own extraction of top-eco-t5
+(``BTU_ECO_SPEF_SLOW`` and ``BTU_ECO_SPEF_FAST``: the SS and FF SPEF of the sign-off run); the committed flow
+(``flow/flow.mk``) runs the same round on the level's own OpenRCX extraction, which reads 416.5 ps where
+sign-off's reads 398.1 ps on the worst pin below.
+
+What top-eco-t5 left
+--------------------
+
+Sign-off's electrical check on top-eco-t5, SS::
+
+    u_scatter/_6539_/B1                     0.320000    0.398121   -0.078121 (VIOLATED)
+    ... 17 more B1 pins of u_scatter/net7255 ...
+    ring_repeater_217_1/A                   0.320000    0.358409   -0.038409 (VIOLATED)
+    ring_repeater_211_1/A                   0.320000    0.350972   -0.030972 (VIOLATED)
+    ring_repeater_263_1/A                   0.320000    0.338032   -0.018032 (VIOLATED)
+
+and flat timing at FF (``scripts/flat_timing.sh``), 25 endpoints, all the top's paths into a partition's
+input registers::
+
+    Endpoint: u_part1/plink_pos_q[68]$_DFF_P_
+    ...                              -4.6   slack (VIOLATED)
+
+Slew: the cause
+---------------
+
+Both were read in a session on sign-off's SS extraction, trying stronger drivers in place
+(``replace_cell``; build/lead/t6/probe3.tcl)::
+
+    TRIAL u_ring/_0933_ INVx4_ASAP7_75t_L worst load slew 358.4 input slew 49.9
+    TRIAL u_ring/_0933_ INVx8_ASAP7_75t_L worst load slew 325.3 input slew 75.4
+    TRIAL u_ring/_0933_ INVx13_ASAP7_75t_L worst load slew 316.2 input slew 107.0
+    TRIAL u_scatter/place7256 BUFx6f_ASAP7_75t_L worst load slew 398.1 input slew 93.3
+    TRIAL u_scatter/place7256 BUFx12f_ASAP7_75t_L worst load slew 370.3 input slew 101.7
+    TRIAL u_scatter/place7256 BUFx24_ASAP7_75t_L worst load slew 358.8 input slew 101.8
+
+The far-end slew is set by the wire, not the driver. Each ring leg runs about 157 um from a stage's INVx4 to
+its first repeater (``RING_REPEATERS`` = 2 across the 486 um band: stage at x = 7.5 um, repeater at 165.8 um);
+``u_scatter/net7255`` is one BUFx6f driving 50 pins over 33 x 25 um. A sweep of the extraction at 280 ps
+found 29 more ring repeater inputs between 280 and 320 ps, so the three that broke the limit are the tail of a
+distribution that each new route reshuffles: top-eco-t5's repair took the two legs that read 346 and 321 ps
+on top-eco-t4's extraction, and after its route three other legs, under the limit on that extraction, read
+338 to 358 ps.
+
+The ECO's ``repair_design`` had listed net7255's pins at up to 416.5 ps on the extraction and left the net
+alone in both earlier rounds; it judges a net on its own wire estimate.
+
+Fix: ``eco_slew.tcl``, in the repair session before ``repair_design``. Every load pin whose slew on the
+extraction is over 270 ps marks its net; a net with one or two loads gets a BUFx6f halfway between driver and
+loads, a wider one has its loads split by place into clusters of at most 12 behind a BUFx4f each. The target
+leaves 50 ps below the limit for the next route's reshuffle. The root fix for the ring is a third repeater
+(``RING_REPEATERS`` = 3) at the next floorplan; it is not made here, since it changes the top's placement.
+
+Hold at the partitions' inputs: the cause
+-----------------------------------------
+
+Timed against the partition's FF view, the worst flat path reads +20.4 ps; flat, -4.6 ps. The view's hold
+constraint for ``plink_pos[69]`` is 172.4 ps; the flat equivalent (capture latency inside the partition plus
+the register's hold less the data delay inside) is 197.3 ps. Written again without the SDC's derates, the view
+gives the same 172.4 ps: ``write_timing_model`` leaves the derates out, where flat timing takes the partition's
+clock path late (1.05) and its data path early (0.95), 16.5 ps on this path. The remaining 8 ps or so were not
+traced.
+
+Fix: for hold repair only, the ECO gives the partitions' clock pins 35 ps of hold uncertainty in place of the
+clock's 10 ps (``BTU_ECO_PART_HOLD_UNCERTAINTY``). With it the repair session read the flat figure::
+
+    eco_route: hold -4.6 ps with 35 ps of hold uncertainty at the partitions' clock pins
+
+Names and parasitics
+--------------------
+
+The first repair session read hold at -55.0 ps before any change. top-eco-t5's database was read back from DEF
+to refresh the partition's abstract (``eco_abstract.tcl``) and has lost its module hierarchy (173 module
+instances before, none after); the timer then looked up its flat names as hierarchical paths and left over
+2,000 names of the SPEF unfound (STA-1648 and STA-1650, listed to 1,000 each), so their nets had no parasitics.
+The clock tree's names also carry an escaped divider (``clknet_0_g_part\[0\].u_link\/tbl_clk``) where sign-off's
+export has a plain one. ``read_spef_flat.tcl`` makes those dividers plain and reads such a database's SPEF
+under the divider '|'. The repair session then read exactly sign-off's slack on top-eco-t5::
+
+    eco_route: 2806 names with an escaped divider made plain
+    eco_route: setup 7.7 ps, hold 3.9 ps before the ECO
+
+The same fault had touched the clock latency figures of top-eco-t5 (``scripts/clock_latency_report.tcl``, again over
+2,000 names unfound): read whole, its top registers' mean at FF is 399.6 ps, not 393.1 ps.
+
+Repair session
+--------------
+
+::
+
+    eco_slew: 125856 load pins read, 98 nets over 270 ps on the extraction
+    eco_slew: u_scatter/net7255, 50 loads, worst 398.1 ps: 5 clusters
+    eco_slew: u_ring/stage_west\[217\], 1 loads, worst 358.4 ps: repeater
+    eco_slew: 109 buffers inserted
+    [INFO RSZ-0098] No setup violations found
+    [INFO RSZ-0032] Inserted 154 hold buffers.
+    max displacement           12.6 u
+    eco_route: 263 cells new, moved or resized, 3859 nets to route again
+
+Of the 98 nets, 70 are ring legs, one is a 95-pin ``scan_en`` branch (320.5 ps, judged here with ``scan_en``
+free), and the rest single nets of the accumulator and scatter. The floorplan check on the database before
+routing passed (ring cells in the band).
+
+Guides
+------
+
+The first route of the round, from every net's guides (``BTU_ECO_REROUTE_ALL``, as top-eco-t4 and top-eco-t5
+routed), found 3,407 guides where top-eco-t5's route had 643,112::
+
+    eco_droute: every signal net loses its wires (53888 nets), to be routed from the guides
+    [INFO DRT-0157] Number of guides:     3407
+
+DEF carries no guides, so the abstract refresh had dropped them, and the incremental global route of the
+repair session gave guides only to the 488 nets it routed. The route was stopped at once, before its first
+pass ended. Fix: ``copy_guides.tcl`` gives every net without guides those of the same net in a database from
+before the refresh; ``eco_abstract.tcl`` now does so when it reads the DEF, and ``eco_droute.tcl`` does so
+from ``BTU_ECO_GUIDES_FROM``. This round took them from top-eco-t5's database before its route::
+
+    btu_copy_guides: 57259 nets given 640118 guides from .../flow_top_t5/results/asap7/btu/eco/6_1_eco_pre_route.odb
+    eco_droute: every signal net loses its wires (53888 nets), to be routed from the guides
+
+Route from the guides: stopped, not converging
+----------------------------------------------
+
+With the guides back, the route from every net's guides (8 threads, peak 29 GB) ran as top-eco-t5's had for
+its first passes and then stalled; top-eco-t5's had reached 0 in its ninth pass. The violation count after
+each pass::
+
+    27575 4389 3202 216 40 33 32 32 24 23 23 18 18 18 18 17 34 26 24 24 18 18 18 18 34 29 27
+
+It was stopped after 27 passes (2 h 40 min), with no drc report written (the router writes it at its end).
+
+Route of the touched nets alone: stopped on DRT-1231
+----------------------------------------------------
+
+Routed around top-eco-t5's wires of every other net (clean in sign-off's drc and lvs), with only the 3,859
+touched nets starting from their guides, the router stopped on pin access in its first pass, both times on
+a flop's scan-enable pin::
+
+    [ERROR DRT-1231] Pin g_part\[0\].u_results/g_entry\[3\].frc\[105\]$_DFF_P_/SE does not have access point
+    eco_droute: 5 nets on cells without pin access in an earlier session lose their wires
+        Completing 80% with 9430 violations.
+    [ERROR DRT-1231] Pin u_drain/g_buffer\[4\].entry\[19\]$_DFF_P_/SE does not have access point
+
+The second is the pin that stopped top-eco-t3's route from kept wires. The approach of top-eco-t4 stands:
+route the whole top from its guides.
+
+Guides in the repair session
+----------------------------
+
+The repair session had run its incremental global route before the guides were copied back, so the 488 nets
+it routed globally saw none of the other nets' congestion. That is the likely cause, not confirmed, of the
+stalled route above. ``eco_route.tcl`` now copies the guides too (``BTU_ECO_GUIDES_FROM``) before its
+incremental global route; in the committed flow ``eco_abstract.tcl`` has already restored them by then. The
+repair session was run again so (identical repair: 98 nets cut, 109 and 154 buffers, hold -4.6 ps read)::
+
+    btu_copy_guides: 57484 nets given 643112 guides from .../flow_top_t5/results/asap7/btu/eco/6_1_eco_pre_route.odb
+
+and the route from every net's guides started again on its database (``btu_copy_guides: 0 nets given 0
+guides``: every net had its guides).

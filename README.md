@@ -22,13 +22,16 @@ whole sign-off run passes 27 checks, drc, lvs, rtl, equiv, mutants and gatesim a
 item (setup +7.7 ps, hold +3.9 ps); flat timing meets setup at SS (+0.9 ps, the partitions' own worst
 path). Open are slew (21 pins over 320 ps at SS, worst 398.1 ps) and flat hold at FF (-4.6 ps on 25 of the
 top's paths into the partitions' input registers, which sign-off passes with the partitions as timing
-views); the run ended in SIGNOFF FAIL because a pending row for slack had gone stale (see below). The RTL
-is frozen at `0164538`, with one change since: the partition's assertions wait for a full reset (run "Top
-gate-level simulation"). Partition figures come from the partition flow of commit `da87f24` through detailed
-routing and the ECO scripts of the commit that records run part-eco-7, run stage by stage through ORFS; top
-figures from the flow of commit `192ddba` on the placed database of run "Top ring band, first global route",
-routed in detail with ORFS at 8 threads (top-route-t3), then the ECO scripts of commit `4ab0087` (with the
-report line of `eco_repeat.tcl` reworded since), run stage by stage through ORFS (top-eco-t4, top-eco-t5).
+views); the run ended in SIGNOFF FAIL because a pending row for slack had gone stale (see below). A third ECO
+round that answers both at their causes is scripted and its repair session ran (run "Top ECO, third round",
+top-eco-t6), but its route did not finish in this session, so every top figure below is still top-eco-t5's.
+The RTL is frozen at `0164538`, with one change since: the partition's assertions wait for a full reset (run
+"Top gate-level simulation"). Partition figures come from the partition flow of commit `da87f24` through
+detailed routing and the ECO scripts of the commit that records run part-eco-7, run stage by stage through
+ORFS; top figures from the flow of commit `192ddba` on the placed database of run "Top ring band, first
+global route", routed in detail with ORFS at 8 threads (top-route-t3), then the ECO scripts of commit
+`4ab0087` (with the report line of `eco_repeat.tcl` reworded since), run stage by stage through ORFS
+(top-eco-t4, top-eco-t5).
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -68,35 +71,41 @@ report line of `eco_repeat.tcl` reworded since), run stage by stage through ORFS
 
 Closed in this round:
 
-- The top's ECO routes: routed from the kept wires, its detailed route stopped on DRT-1231 at an untouched
-  flop's scan-enable pin, in the repair session and in a session of its own, while pin access alone found
-  every pin accessible. The ECO now routes the whole top from the kept guides in a session of its own
-  (81 to 83 minutes at 8 threads, 0 violations; run "Top ECO from the routed top").
-- Setup on the top: the streamer's paths (-139.0 ps at SS on the routed top before its ECO) by the ECO's setup
-  repair, now judged with the functional SDC read after the parasitics, as sign-off reads it; the ring
-  chains' `scan_out[21]` and `scan_out[22]` (-105.4 ps before) by repeaters at a wider spacing in the second
-  round, +135.4 and +156.1 ps in flat timing. Sign-off's slack check passes every timing item on
-  top-eco-t5.
-- The top's tree against the partitions: the ECO pads the clock feed of a partition due more than 15 ps
-  early; the partitions' mean register latency is now within 20 ps of the top's at SS (+0.2, +14.2, +14.6
-  and +11.8 ps; `u_part2` was 30.3 ps early).
-- The sign-off macros check: the top is read again with the partition's current abstract (its obstructions
-  had been 36 nm lower), and the exceptions check: the func and shift SDCs no longer set clock groups that
-  match no path.
-- Review row S1: the scan timing run lists the scan paths into gated registers apart from `scan_en`'s own,
-  and fails on an unclocked scan flop (seen on a disconnected clock pin).
-- The partition's hand-off SDC files: written and checked for each mode and corner (every endpoint's setup
-  and hold within 1.0 ps of the mode's own SDC; run "Top ECO from the routed top").
+- The causes of the top's last two misses, each with its fix scripted in a third ECO round (run "Top ECO,
+  third round"). Slew: the far-end slew of the 51-pin `u_scatter` net and of the ring legs (about 157 um
+  from a stage to its first repeater) is set by the wire, not the driver (an INVx13 stage still read 316 ps,
+  a BUFx24 359 ps), and `repair_design` judges nets on its own estimate; `eco_slew.tcl` cuts every net over
+  270 ps on the extraction (98 nets, 109 buffers on top-eco-t5). Flat hold: the partition's views leave out
+  the SDC's derates and read hold at its inputs 25 ps better than flat timing (+20.4 against -4.6 ps); the
+  round's hold repair gives the partitions' clock pins 35 ps of hold uncertainty, and its session then read
+  the flat figure (-4.6 ps) and repaired it (154 hold buffers).
+- The ECO reads the top's parasitics whole again. Refreshing the partition's abstract through DEF had
+  dropped the top's module hierarchy and every global-route guide: the timer left over 2,000 SPEF names
+  unfound (the repair session read hold -55 ps where sign-off reads +3.9 ps), and a route from the guides
+  found 3,407 of 643,112. Escaped dividers are now made plain and such a SPEF read under '|'
+  (`read_spef_flat.tcl`), and the guides are copied back (`copy_guides.tcl`); the repair session then read
+  sign-off's own slack exactly (setup +7.7, hold +3.9 ps).
+- The clock latency figures of the integration notes: top-eco-t5's top rows had been measured with those
+  names unfound, up to 8.8 ps low; measured again (top registers 646.6, 487.7 and 399.6 ps at SS, TT, FF).
+- Carried over from the previous round: the top's ECO route from the kept guides in a session of its own;
+  setup on the top (streamer paths and the ring chains' scan outputs); the partitions' mean register latency
+  within 20 ps of the top's at SS (+0.2, +14.2, +14.6 and +11.8 ps on top-eco-t5); the macros and exceptions
+  checks; review row S1's scan timing run; the partition's hand-off SDC files.
 
 Open (each with its figure in `signoff/pending` where sign-off measures it):
 
 - Slew on the top: 21 pins over 320 ps at SS on top-eco-t5, 18 of them B1 inputs on one `u_scatter` net (a
-  BUFx6f driving 51 pins, worst 398.1 ps) and three ring repeater inputs (up to 358.4 ps). The ECO's slew
-  repair left that net alone in both rounds. Next: size or split it on the routed database.
+  BUFx6f driving 51 pins, worst 398.1 ps) and three ring repeater inputs (up to 358.4 ps). The third ECO
+  round cuts them (above); its route did not finish. Routed from every net's guides it stalled between 17
+  and 34 violations over 27 passes and was stopped; routed around top-eco-t5's wires it stopped twice on
+  DRT-1231 at scan-enable pins. The repair session had routed its 488 changed nets globally before the other
+  nets' guides were copied back, the likely cause (not confirmed) of the stall; with the guides copied
+  first, the repair was run again and its route from the guides was stopped unfinished when this round
+  ended (run "Top ECO, third round"). The lasting fix for the ring is a third repeater on each leg
+  (`RING_REPEATERS` = 3) at the next placement.
 - Flat hold at FF: -4.6 ps on 25 endpoints, the top's paths into the partitions' input registers, which
-  sign-off passes with the partitions as timing views (the kit's notes give 4 to 6 ps between a block's hold
-  alone and inside a flat run). The scan timing run (S1) misses on the same endpoints; its gated scan paths
-  pass. Next: a hold margin for the top's paths into partitions.
+  sign-off passes with the partitions as timing views. The scan timing run (S1) misses on the same endpoints;
+  its gated scan paths pass. The third round repairs them (above) and waits on the same route.
 - The top is not signed off. Its whole sign-off run on top-eco-t5 ended in SIGNOFF FAIL: 27 checks passed,
   electrical is open (above), and slack failed only on the `btu:slack` pending row, under which nothing
   failed any more. The row is removed and `--only slack` then passes; a whole run with the row removed,
@@ -124,10 +133,10 @@ ImageMagick (`convert`). Nothing else is fetched.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI run (20.1 minutes in a clean clone of `4ab0087` with an empty HOME, beside a top detailed route; four targets side by side): model check, both levels' benches, mutants, the lookup unit bench, the four-state reset simulation, the partition through placement, the top's synthesis, the memory-shape checks (and their failing case), `signoff run --early` on each level, and the floorplan and scan check |
+| `make test` | the CI run (20.2 minutes in a clean clone of `aae21ba` with an empty HOME, beside a top detailed route; four targets side by side): model check, both levels' benches, mutants, the lookup unit bench, the four-state reset simulation, the partition through placement, the top's synthesis, the memory-shape checks (and their failing case), `signoff run --early` on each level, and the floorplan and scan check |
 | `make part-place`, `make top-place` | one level through placement, each stage redone when its inputs' content changes |
 | `make part-final`, `make top-final` | one level to GDS (clock tree, global and detailed route, fill, final report, GDS) |
-| `make part-eco`, `make top-eco` | the ECO stage on a level's routed database, in the ORFS variant `eco`, which sign-off, the views and the top read (the top's ECO has two rounds, each a repair session with the functional SDC read after the parasitics and a route of the whole top from the kept guides in a session of its own; the second adds the scan-out repeaters and reads the top again with the partition's current abstract) |
+| `make part-eco`, `make top-eco` | the ECO stage on a level's routed database, in the ORFS variant `eco`, which sign-off, the views and the top read (the top's ECO has three rounds, each a repair session with the functional SDC read after the parasitics and a route of the whole top from the kept guides in a session of its own; the second adds the scan-out repeaters and reads the top again with the partition's current abstract; the third cuts nets by their slew on the extraction and repairs hold into the partitions with the views' missing margin; the committed flow has not yet run the third round to its end) |
 | `make signoff` | both levels to GDS, `signoff run` at each level, our own checks and the hand-off views in `build/handoff` (hours; run with `FLOW_CORES=8`) |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, and a stand-alone SDC per mode and corner that is admitted only if it times every endpoint as the project's SDC does |
 | `python3 tests/cases/gen_top_vectors.py` | regenerates the top bench's vectors from the model |
