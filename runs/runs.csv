@@ -43,3 +43,4 @@ top-eco-t4,btu,ECO from the routed top (SDC read after the parasitics; partition
 top-eco-t5,btu,second ECO round on top-eco-t4's extraction (slew setup and hold repair; scan-out repeaters; current partition abstract) routed from the guides; sign-off run; flat timing; scan timing; scan shift,486.00 x 373.68,64154,9634,,+0.9 (flat func SS; sign-off met),0.0,+14.3 SS; FF met in sign-off; -4.6 flat (25 endpoints),0,0 (router),top_eco_t4.rst
 top-eco-t6-a,btu,third ECO round on top-eco-t5 (slew cut on the extraction; hold into the partitions with 35 ps of hold uncertainty) repair session; route from the guides stopped after 27 passes at 17 to 34 violations (guides of untouched nets copied in after the repair),486.00 x 373.68,,,,+7.7 before (in session; sign-off extraction),,-4.6 before (in session; flat-equivalent); 154 hold buffers,,not reached,top_eco_t6.rst
 top-eco-t6-b,btu,route of the touched nets alone around top-eco-t5 wires; stopped on DRT-1231 twice (scan-enable pins),486.00 x 373.68,,,,,,,,not reached,top_eco_t6.rst
+top-eco-t6-c,btu,third round again with every guide in the repair session (identical repair); route from the guides identical to top-eco-t6-a after two passes (27575 then 4389 violations); stopped,486.00 x 373.68,,,,+7.7 before (in session),,-4.6 before (in session); 154 hold buffers,,not reached,top_eco_t6.rst

@@ -156,12 +156,22 @@ Guides in the repair session
 ----------------------------
 
 The repair session had run its incremental global route before the guides were copied back, so the 488 nets
-it routed globally saw none of the other nets' congestion. That is the likely cause, not confirmed, of the
-stalled route above. ``eco_route.tcl`` now copies the guides too (``BTU_ECO_GUIDES_FROM``) before its
-incremental global route; in the committed flow ``eco_abstract.tcl`` has already restored them by then. The
-repair session was run again so (identical repair: 98 nets cut, 109 and 154 buffers, hold -4.6 ps read)::
+it routed globally saw none of the other nets' congestion; that was the first suspect for the stalled route.
+``eco_route.tcl`` now copies the guides too (``BTU_ECO_GUIDES_FROM``) before its incremental global route; in
+the committed flow ``eco_abstract.tcl`` has already restored them by then. The repair session was run again so
+(identical repair: 98 nets cut, 109 and 154 buffers, hold -4.6 ps read)::
 
     btu_copy_guides: 57484 nets given 643112 guides from .../flow_top_t5/results/asap7/btu/eco/6_1_eco_pre_route.odb
 
 and the route from every net's guides started again on its database (``btu_copy_guides: 0 nets given 0
 guides``: every net had its guides).
+
+That route counted exactly what the stalled one had after its first two passes (27,575 and then 4,389
+violations, with 643,525 guides in both), so the guides of the repair session were not the cause, and it was
+stopped there (55 minutes in), since it would repeat the stall. The cause of the stall is open. Its violations
+lie where the router finds them at its end, which no run of this round reached; the next step is a route with
+a small ``DETAILED_ROUTE_END_ITERATION`` (five passes, about an hour), whose drc report names the places, to
+be read against the 263 new, moved or resized cells (109 of them cut nets, 70 in the ring band).
+
+State at the end of the round: the top stays at top-eco-t5, whose sign-off run and flat timing give the
+figures in the README; the third round's scripts are committed, and its route has not been completed.

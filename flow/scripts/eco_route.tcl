@@ -71,8 +71,8 @@ foreach inst [$block getInsts] {
 remove_fillers
 # The incremental global route sees the other nets' congestion through their guides. A database read back from
 # DEF has none (copy_guides.tcl): with BTU_ECO_GUIDES_FROM naming the level's database from before, they are
-# copied first. (top-eco-t6 ran its repair session without them; its 488 rerouted nets were then routed
-# globally over an empty map, the likely cause, not confirmed, of a detailed route that did not converge.)
+# copied first. (On top-eco-t6 the repair gave the same guides with them as without, and the route stalled
+# the same way.)
 if {[info exists ::env(BTU_ECO_GUIDES_FROM)]} {
   source [file join [file dirname [info script]] copy_guides.tcl]
   btu_copy_guides $block $::env(BTU_ECO_GUIDES_FROM)

@@ -98,11 +98,10 @@ Open (each with its figure in `signoff/pending` where sign-off measures it):
   BUFx6f driving 51 pins, worst 398.1 ps) and three ring repeater inputs (up to 358.4 ps). The third ECO
   round cuts them (above); its route did not finish. Routed from every net's guides it stalled between 17
   and 34 violations over 27 passes and was stopped; routed around top-eco-t5's wires it stopped twice on
-  DRT-1231 at scan-enable pins. The repair session had routed its 488 changed nets globally before the other
-  nets' guides were copied back, the likely cause (not confirmed) of the stall; with the guides copied
-  first, the repair was run again and its route from the guides was stopped unfinished when this round
-  ended (run "Top ECO, third round"). The lasting fix for the ring is a third repeater on each leg
-  (`RING_REPEATERS` = 3) at the next placement.
+  DRT-1231 at scan-enable pins. With the other nets' guides in the repair session too, the route counted
+  exactly the same violations as the stalled one after two passes and was stopped. The cause of the stall
+  is open; next is a short route whose drc report names its places (run "Top ECO, third round"). The
+  lasting fix for the ring is a third repeater on each leg (`RING_REPEATERS` = 3) at the next placement.
 - Flat hold at FF: -4.6 ps on 25 endpoints, the top's paths into the partitions' input registers, which
   sign-off passes with the partitions as timing views. The scan timing run (S1) misses on the same endpoints;
   its gated scan paths pass. The third round repairs them (above) and waits on the same route.
@@ -133,7 +132,7 @@ ImageMagick (`convert`). Nothing else is fetched.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI run (20.2 minutes in a clean clone of `aae21ba` with an empty HOME, beside a top detailed route; four targets side by side): model check, both levels' benches, mutants, the lookup unit bench, the four-state reset simulation, the partition through placement, the top's synthesis, the memory-shape checks (and their failing case), `signoff run --early` on each level, and the floorplan and scan check |
+| `make test` | the CI run (21.6 minutes in a clean clone of `afb7671` with an empty HOME, beside a top detailed route; four targets side by side): model check, both levels' benches, mutants, the lookup unit bench, the four-state reset simulation, the partition through placement, the top's synthesis, the memory-shape checks (and their failing case), `signoff run --early` on each level, and the floorplan and scan check |
 | `make part-place`, `make top-place` | one level through placement, each stage redone when its inputs' content changes |
 | `make part-final`, `make top-final` | one level to GDS (clock tree, global and detailed route, fill, final report, GDS) |
 | `make part-eco`, `make top-eco` | the ECO stage on a level's routed database, in the ORFS variant `eco`, which sign-off, the views and the top read (the top's ECO has three rounds, each a repair session with the functional SDC read after the parasitics and a route of the whole top from the kept guides in a session of its own; the second adds the scan-out repeaters and reads the top again with the partition's current abstract; the third cuts nets by their slew on the extraction and repairs hold into the partitions with the views' missing margin; the committed flow has not yet run the third round to its end) |
