@@ -78,7 +78,7 @@ Closed in this round:
   270 ps on the extraction (98 nets, 109 buffers on top-eco-t5). Flat hold: the partition's views leave out
   the SDC's derates and read hold at its inputs 25 ps better than flat timing (+20.4 against -4.6 ps); the
   round's hold repair gives the partitions' clock pins 35 ps of hold uncertainty, and its session then read
-  the flat figure (-4.6 ps) and repaired it (154 hold buffers).
+  the flat figure (-4.6 ps) and placed 154 hold buffers against it. Neither fix is routed yet (below).
 - The ECO reads the top's parasitics whole again. Refreshing the partition's abstract through DEF had
   dropped the top's module hierarchy and every global-route guide: the timer left over 2,000 SPEF names
   unfound (the repair session read hold -55 ps where sign-off reads +3.9 ps), and a route from the guides
