@@ -173,5 +173,40 @@ lie where the router finds them at its end, which no run of this round reached; 
 a small ``DETAILED_ROUTE_END_ITERATION`` (five passes, about an hour), whose drc report names the places, to
 be read against the 263 new, moved or resized cells (109 of them cut nets, 70 in the ring band).
 
+Cause of the stall: routing layers lost with the DEF
+------------------------------------------------------
+
+The stalled route's log gives its violations by layer. From the 16th pass on, all of them lie on M9 and on
+Pad, above the top's ``MAX_ROUTING_LAYER`` of M7, and the route had laid signal wire there (the wire lengths
+of top-eco-t5's route on those layers were 0 um)::
+
+    [INFO DRT-0199]   Number of violations = 17.
+    Viol/Layer         Pad
+    Metal Spacing        1
+    Minimum Cut         16
+    Total wire length on LAYER M8 = 311 um.
+    Total wire length on LAYER M9 = 79 um.
+    Total wire length on LAYER Pad = 42 um.
+    ...
+    [INFO DRT-0199]   Number of violations = 27.
+    Viol/Layer          M9    Pad
+    Metal Spacing        0     12
+    Min Step             2      0
+    Minimum Cut          0     13
+
+The floorplan stage stores the routing layers and the global route's layer adjustments in the database
+(the platform's ``fastroute.tcl``), and both routers read them from there. Read from the databases::
+
+    top-eco-t5, before its route:                 signal layers 2 to 7, clock 4 to 7, M2 to M7 adjustment 0.25
+    top-eco-t5, final (read back from DEF):       signal layers 2 to -1
+    top-eco-t6, before its route:                 signal layers 2 to 10, clock -1 to -2, adjustment 0.0
+
+The abstract refresh (``eco_abstract.tcl``) reads the routed top back from DEF, which carries none of these
+settings, so the third round's incremental global route and its detailed route took every layer up to Pad,
+with no capacity adjustment. Fix: ``routing_layers.tcl`` sets them again from the flow's variables, as the
+floorplan stage does, in the abstract refresh after the DEF is read, in the repair session and in the route
+session; each prints them (``routing layers signal 2 to 7, clock 4 to 7``). Whether the lost settings also
+caused the DRT-1231 stops of the route around the kept wires was not tested.
+
 State at the end of the round: the top stays at top-eco-t5, whose sign-off run and flat timing give the
 figures in the README; the third round's scripts are committed, and its route has not been completed.

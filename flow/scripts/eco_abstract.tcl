@@ -31,6 +31,9 @@ if {$::env(BTU_ABSTRACT_STEP) eq "write"} {
   # this step then replaces, so that a later ECO round can route from them (copy_guides.tcl).
   source [file join [file dirname [info script]] copy_guides.tcl]
   btu_copy_guides $block $::env(RESULTS_DIR)/6_1_fill.odb
+  # Nor does it carry the floorplan's routing layers and adjustments (routing_layers.tcl).
+  source [file join [file dirname [info script]] routing_layers.tcl]
+  puts "eco_abstract: routing layers [btu_routing_layers $block]"
   set master [[ord::get_db] findMaster btu_part]
   set count 0
   foreach inst [$block getInsts] {

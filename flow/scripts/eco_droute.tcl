@@ -16,6 +16,9 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_eco_pre_route.odb 6_1_fill.sdc
 set block [ord::get_db_block]
+# The floorplan's routing layers, which a database read back from DEF has lost (routing_layers.tcl).
+source [file join [file dirname [info script]] routing_layers.tcl]
+puts "eco_droute: routing layers [btu_routing_layers $block]"
 
 set access_file $::env(RESULTS_DIR)/eco_access.txt
 set again 0

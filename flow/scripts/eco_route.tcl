@@ -49,6 +49,9 @@ set block [ord::get_db_block]
 # A database read back from DEF (eco_abstract.tcl) has no module hierarchy left; its escaped dividers become
 # plain ones (read_spef_flat.tcl).
 puts "eco_route: [btu_plain_names $block] names with an escaped divider made plain"
+# It has lost the floorplan's routing settings too (routing_layers.tcl).
+source [file join [file dirname [info script]] routing_layers.tcl]
+puts "eco_route: routing layers [btu_routing_layers $block]"
 
 # PARASITICS
 # The routed database's own extraction (the final report's SPEF), read for each corner apart. The swaps before
