@@ -283,7 +283,7 @@ endef
 
 $(TOP_STAMPS)/eco.inputs: $(TOP_STAMPS)/final.done flow/btu/config.mk flow/eco.mk flow/scripts/eco_vt.tcl \
 		flow/scripts/eco_route.tcl flow/scripts/eco_droute.tcl flow/scripts/eco_repeat.tcl \
-		flow/scripts/eco_abstract.tcl flow/scripts/eco_slew.tcl flow/scripts/read_spef_flat.tcl flow/scripts/copy_guides.tcl flow/scripts/routing_layers.tcl \
+		flow/scripts/eco_abstract.tcl flow/scripts/eco_slew.tcl flow/scripts/read_spef_flat.tcl flow/scripts/copy_guides.tcl flow/scripts/routing_layers.tcl flow/scripts/supply_connect.tcl \
 		flow/scripts/clock_leaves.tcl sdc/btu_func.sdc FORCE
 	$(write_stamp)
 

@@ -34,6 +34,9 @@ if {$::env(BTU_ABSTRACT_STEP) eq "write"} {
   # Nor does it carry the floorplan's routing layers and adjustments (routing_layers.tcl).
   source [file join [file dirname [info script]] routing_layers.tcl]
   puts "eco_abstract: routing layers [btu_routing_layers $block]"
+  # Nor its global connection rules (supply_connect.tcl).
+  source [file join [file dirname [info script]] supply_connect.tcl]
+  puts "eco_abstract: [btu_supply_connect $block]"
   set master [[ord::get_db] findMaster btu_part]
   set count 0
   foreach inst [$block getInsts] {

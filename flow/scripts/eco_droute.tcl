@@ -14,6 +14,16 @@
 # results folder, lose their wires in the next session, and flow.mk starts it again.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+# BTU_ECO_CONNECT_ONLY = 1 takes the routed and filled database instead and only ties its supply pins
+# (supply_connect.tcl): the last step of this script, for a route that ended before that step tied anything
+# (top-eco-t6).
+if {[info exists ::env(BTU_ECO_CONNECT_ONLY)] && $::env(BTU_ECO_CONNECT_ONLY)} {
+  load_design 6_1_fill.odb 6_1_fill.sdc
+  source [file join [file dirname [info script]] supply_connect.tcl]
+  puts "eco_droute: [btu_supply_connect [ord::get_db_block]]"
+  write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  exit
+}
 load_design 6_1_eco_pre_route.odb 6_1_fill.sdc
 set block [ord::get_db_block]
 # The floorplan's routing layers, which a database read back from DEF has lost (routing_layers.tcl).
@@ -101,5 +111,6 @@ if {![design_is_routed]} {
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)
 check_placement
-global_connect
+source [file join [file dirname [info script]] supply_connect.tcl]
+puts "eco_droute: [btu_supply_connect $block]"
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

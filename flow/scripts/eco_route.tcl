@@ -413,6 +413,7 @@ if {[info exists ::env(BTU_ECO_SPLIT)] && $::env(BTU_ECO_SPLIT)} {
   # FILL AND SUPPLIES
   filler_placement $::env(FILL_CELLS)
   check_placement
-  global_connect
+  source [file join [file dirname [info script]] supply_connect.tcl]
+  puts "eco_route: [btu_supply_connect $block]"
   write_db $::env(RESULTS_DIR)/6_1_fill.odb
 }
