@@ -259,8 +259,10 @@ if {$mode eq "scan"} {
     set next {}
     foreach driver $frontier {
       incr visited
+      # The tree builder's dummy loads (clkload*) drive no net: get_nets then gives the name NULL, with a
+      # warning, where an empty list was expected (3,516 warnings on the top before this test).
       set net [get_nets -of_objects $driver]
-      if {[llength $net] == 0} continue
+      if {[llength $net] == 0 || $net eq "NULL"} continue
       foreach load [get_pins -of_objects $net -filter "direction == input"] {
         set cell [get_cells -of_objects $load]
         # The netlists are flat below each level, and no gated tree crosses a partition's edge. A tree that
