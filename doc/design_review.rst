@@ -152,8 +152,11 @@ that the README names.
        partition's views leave out the SDC's derates and read those paths
        25 ps better than flat timing. The third ECO round repairs hold with
        35 ps of hold uncertainty at the partitions' clock pins (its session
-       read -4.6 ps, as flat timing does, and placed 154 hold buffers); its
-       route did not finish. Open.
+       read -4.6 ps, as flat timing does, and placed 154 hold buffers). After
+       it (top-eco-t6-d, the same netlist and SPEF as top-eco-t6-e) the scan
+       timing run meets setup and hold at SS and FF (hold +0.7 ps at FF),
+       gated SI paths hold at +0.9 ps, ``scan_en``'s own at +11.9 ps, and no
+       scan flop is unclocked. Closed.
    * - S2
      - All partitions last ran angles. The window holds a dihedral, then an
        angle. The dihedral is gathered with no partition of its kind free, the
@@ -218,8 +221,10 @@ that the README names.
        to its first repeater, and its far-end slew is set by the wire (an INVx13
        stage still gave 316 ps); 70 legs read over 270 ps. The third ECO
        round puts a repeater halfway along every leg over 270 ps on the
-       extraction (70 legs); its route did not finish. The lasting fix is a
-       third repeater on each leg at the next placement. Open.
+       extraction (70 legs). After it (top-eco-t6-d) sign-off's electrical
+       check passes at every corner, worst ``ring_repeater_131_2/A`` at 315.6
+       ps at SS, 4.4 ps inside the limit. A third repeater on each leg at the
+       next placement would give the ring margin; it is not made. Closed.
    * - R13
      - With the ring band added, the revised outline came to 473.04 x 385.04 um,
        which is 1.23:1 against 1.3:1.
@@ -253,7 +258,8 @@ that the README names.
        its second round the SRAM clock buffers in the table macros' channels drew
        0.81%, and as BUFx4f 0.61%, which passes (part-eco-5; 0.611% on the
        signed-off part-eco-7). The routed top with the redesigned grid drops
-       1.42% on VDD and 1.50% on VSS, which passes (top-route-t3). Closed.
+       1.42% on VDD and 1.50% on VSS, which passes (top-route-t3); the final
+       top drops 1.28% and 1.36% (top-eco-t6-e). Closed.
    * - R16
      - The top's tree balanced each partition's clock pin to the partition's
        latest register. The partitions' registers then arrived 122 ps ahead of
@@ -282,5 +288,7 @@ that the README names.
        it by 6.5 ps on 41 endpoints into the partitions (row S1). After the
        second round (top-eco-t5) the partitions sit +0.2, +14.2, +14.6 and
        +11.8 ps from the top's 646.7 ps at SS, and flat hold at FF misses by
-       4.6 ps on 25 endpoints. The latency rule is met; hold stays open
-       (row S1 gives its cause and the third round's repair).
+       4.6 ps on 25 endpoints. After the third round (top-eco-t6-d) the
+       partitions sit +0.4, +14.1, +15.2 and +12.2 ps from the top's 645.7 ps
+       at SS and +6.1, +16.3, +3.8 and +2.9 ps from its 398.9 ps at FF, and
+       flat hold at FF is met (+0.7 ps). Closed.

@@ -71,40 +71,39 @@ taken midway between its early and late arrival, as for the port budgets.
    * - ``btu``
      - ``clk_core``
      - top registers
-     - 646.6
-     - 487.7
-     - 399.6
+     - 645.7
+     - 486.9
+     - 398.9
    * - ``btu``
      - ``clk_core``
      - ``btu_part`` clock pins
-     - 283.8
-     - 216.3
-     - 180.2
+     - 283.1
+     - 215.7
+     - 179.6
    * - ``btu``
      - ``clk_ring``
      - registers
-     - 243.1
-     - 191.9
-     - 162.9
+     - 239.2
+     - 188.3
+     - 159.6
    * - ``btu``
      - ``clk_reg``
      - registers
-     - 121.8
-     - 88.9
-     - 70.6
+     - 121.6
+     - 88.7
+     - 70.5
 
 A partition's registers see the latency at its clock pin plus the partition's own. The partition's rows
 come from its signed-off build (run "Partition closure, third round", part-eco-7), measured with the
 functional sign-off SDC, whose clock port has the BUFx4 driving cell; the timing views' latency files, written
 without a driving cell, give 361.2, 271.6 and 220.6 ps, and the top's tree is balanced to those. The
-top's rows come from the top after its two ECO rounds (run "Top ECO from the routed top", top-eco-t5), the
-final build of this round. There the four partition clock pins arrive from 269.2 to 293.2 ps at SS, after
-the ECO padded the feeds of the two that were due early, and the top's ``fakeram_256x64`` and
-``fakeregfile_128x64`` clock pins at 665.6 and 674.1 ps (394.7 and 400.5 at FF). These rows were measured
-again with the SPEF read whole (run "Top ECO, third round"): read under the divider '/', the database without
-its module hierarchy had left over 2,000 names unfound, and the first figures of top-eco-t5 were up to 8.8 ps
-low. Flat timing of the same
-build puts the partitions' mean register latency 0.2, 14.2, 14.6 and 11.8 ps after the top's at SS.
+top's rows come from the top after its third ECO round (run "Top ECO, third round", top-eco-t6-d, whose
+netlist and SPEF the final top-eco-t6-e keeps), measured with the SPEF read whole
+(``scripts/clock_latency_report.tcl``). There the four partition clock pins arrive from 268.5 to 292.7 ps at
+SS, after the first ECO round padded the feeds of the two that were due early, and the top's
+``fakeram_256x64`` and ``fakeregfile_128x64`` clock pins at 665.4 and 673.6 ps (394.5 and 400.3 at FF). Flat
+timing of the same build puts the partitions' mean register latency 0.4, 14.1, 15.2 and 12.2 ps after the
+top's at SS, and 6.1, 16.3, 3.8 and 2.9 ps after it at FF.
 
 Port timing
 -----------

@@ -7,20 +7,20 @@ btu,bench_mixed_per_kcycle,208.3
 btu,bench_ring_latency_cycles,2
 btu,bench_traffic_end_ns,11216
 btu,bench_traffic_start_ns,4256
-btu,cell_area_um2,9401.65
+btu,cell_area_um2,9428.39
 btu,core_area_um2,177913
 btu,die_area_um2,181608
 btu,dihedral_rate_per_plan,999.9
 btu,excepted_endpoints,724
 btu,exceptions,18
-btu,hold_slack_ns,0.003905
+btu,hold_slack_ns,0.00085
 btu,max_delays_ns,11
 btu,period_ns,1
-btu,power_mw,350.768
-btu,setup_slack_ns,0.007715
+btu,power_mw,350.639
+btu,setup_slack_ns,0.005211
 btu,synth_cells,45863
 btu,timed_endpoints,64444
-btu,wire_length_um,832316
+btu,wire_length_um,832052
 btu_part,bench_part_angle_interval,9
 btu_part,bench_part_dihedral_interval,12
 btu_part,cell_area_um2,11794.4

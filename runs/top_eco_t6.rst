@@ -208,5 +208,139 @@ floorplan stage does, in the abstract refresh after the DEF is read, in the repa
 session; each prints them (``routing layers signal 2 to 7, clock 4 to 7``). Whether the lost settings also
 caused the DRT-1231 stops of the route around the kept wires was not tested.
 
-State at the end of the round: the top stays at top-eco-t5, whose sign-off run and flat timing give the
-figures in the README; the third round's scripts are committed, and its route has not been completed.
+Route with the routing layers restored (top-eco-t6-d)
+-----------------------------------------------------
+
+The round again from top-eco-t5's final database, with the ECO scripts of commit ``82d7bb5``
+(``routing_layers.tcl`` in the repair and route sessions) and the other settings as before (sign-off's SS and
+FF extraction of top-eco-t5, guides copied from top-eco-t5's database before its route). The repair came out
+as before::
+
+    eco_route: routing layers signal 2 to 7, clock 4 to 7
+    eco_route: setup 7.7 ps, hold 3.9 ps before the ECO
+    eco_slew: 125856 load pins read, 98 nets over 270 ps on the extraction
+    eco_slew: 109 buffers inserted
+    eco_route: hold -4.6 ps with 35 ps of hold uncertainty at the partitions' clock pins
+    [INFO RSZ-0032] Inserted 154 hold buffers.
+    eco_route: 263 cells new, moved or resized, 3859 nets to route again
+
+The route from every net's guides (8 threads, peak 29.3 GB) converged in six passes, 1 h 26 min, with no wire
+above M7::
+
+    eco_droute: routing layers signal 2 to 7, clock 4 to 7
+    violations after each pass: 26978 4084 2869 180 19 0
+    Total wire length on LAYER M8 = 0 um.
+    Total wire length on LAYER M9 = 0 um.
+    Total wire length on LAYER Pad = 0 um.
+
+Slew on the flow's own extraction at SS (``scan_en`` free), before sign-off: no pin over 320 ps, and eight
+ring repeater inputs and one ring flop between 290 and 315.6 ps (worst ``ring_repeater_131_2/A``).
+
+Sign-off (``signoff run signoff/btu.toml -D top_work=build/flow_top_t6 --record``, with the
+``btu:electrical`` row removed) ended in SIGNOFF FAIL with 27 checks passed and two failed, both on supply
+pins::
+
+    FAIL  grid         6 of 7 items passed
+            fail pins: 220756 supply pins are on no net of their kind (global_connect ties cells that were added late): FILLER_1367_1718/VDD, ...
+    ERROR ir           0 of 1 items passed
+            error run: the current of hold263, hold262, hold261 and 260 more cannot be counted, since their supply pins are on no supply net
+    PASS  electrical   13 of 13 items passed
+    PASS  slack        36 of 36 items passed
+    PASS  drc          3 of 3 items passed, 4260 s
+
+Electrical: 0 pins over at every corner, worst slew ``ring_repeater_131_2/A`` 315.6 ps at SS (398.1 ps on
+top-eco-t5). Slack: setup +5.2 ps at SS (``u_stream/u_dispatch`` to ``u_stream/u_poscache``), hold +0.85 ps
+at FF (a scan hop between two partitions' record buffers at the top) and +16.4 ps at SS.
+
+Supply pins: the cause and the fix (top-eco-t6-e)
+-------------------------------------------------
+
+The power-grid stage stores its two global connection rules in the database, and the route session's last
+step (``global_connect`` after ``filler_placement``) ties new cells by them. A database read back from DEF has
+no rules (``getGlobalConnects`` gave 0 on the routed top), so that step tied nothing: the fillers placed after
+the route and the round's 263 new buffers kept their VDD and VSS pins on no net. The layout is not touched by
+this: the cells' rails abut the grid's, and lvs passed. Fix: ``supply_connect.tcl`` sets the rules again where
+a database has none, ties every cell and stops on any supply pin left on no net; the abstract refresh, the
+repair session and the route session call it. Given a rule that matches no cell, so that it adds none, the
+check stopped on the routed top with the same count as sign-off's grid check::
+
+    btu_supply_connect: 220756 supply pins on no net after global_connect: FILLER_1367_1718/VDD, ...
+
+The routed top was then tied in a session of its own (``eco_droute.tcl`` with ``BTU_ECO_CONNECT_ONLY`` = 1,
+commit ``8d2ff57``), in a copy of the work folder (build/flow_top_t6e), followed by the final report and GDS::
+
+    btu_supply_connect: global connection rules set again (the database had none)
+    eco_droute: every cell's supply pins on a net
+
+The netlist written by the final report is byte for byte the same as top-eco-t6-d's, and the SPEF differs only
+in its date line, so timing figures measured on top-eco-t6-d's netlist and SPEF hold for top-eco-t6-e.
+
+Own checks on the routed top
+----------------------------
+
+On top-eco-t6-d's netlist and SPEF (the same as top-eco-t6-e's, above):
+
+- Flat timing (``scripts/flat_timing.sh``), partition netlist and SPEF in each instance::
+
+      func   slow          0.9          0.0       14.3         0         0              2   MET
+      func   fast        173.2          0.0        0.7         0         0              2   MET
+      shift  slow       4953.8          0.0       14.3         0         0            316   MET
+      shift  fast       5274.5          0.0        0.7         0         0            316   MET
+
+  The 25 endpoints into the partitions that missed by 4.6 ps at FF on top-eco-t5 now pass.
+- Scan timing (review row S1, ``FLAT_MODES=scan``; run again after the scan mode stopped looking up the tree's
+  dummy loads, with the same figures)::
+
+      scan   slow       4747.4          0.0       14.3         0         0              0   MET
+      scan   fast       5012.2          0.0        0.7         0         0              0   MET
+      Scan mode: 70502 scan flops, 316 clock gates, 66225 scan flops behind a clock gate
+      gated scan paths (SI of gated scan flops): setup worst 5361.6 ps, 0 failing; hold worst 0.9 ps, 0 failing
+      scan_en's own paths, hold worst: 11.9 ps
+      unclocked scan flops: 0
+
+- Mean register latency of ``clk_core``, to the top's registers: +0.4, +14.1, +15.2 and +12.2 ps at SS (top
+  645.7 ps) and +6.1, +16.3, +3.8 and +2.9 ps at FF (top 398.9 ps), all within 20 ps.
+- Scan shift (``scripts/scan_shift.py``): 24 chains passed, 0 failed. Floorplan check: PASS (486.00 x 373.68
+  um, aspect 1.301). SLVT share: 8,854 of 56,437 standard cells, 15.7%.
+- Cells: 64,417 placed standard cells after the round, fillers aside (64,154 after top-eco-t5, plus 263).
+
+Hand-off views of the final top
+-------------------------------
+
+The top's abstract LEF and Liberty views at SS, TT and FF (``flow/scripts/write_views.tcl``, one session a
+corner), and the stand-alone SDC files of both modes at each corner (``scripts/write_handoff_sdc.tcl``), each
+admitted by ``scripts/check_handoff_sdc.tcl`` on top-eco-t6-e's database and SPEF, run with the Makefile's
+recipes by hand so that make did not rebuild the top first::
+
+    btu_func_fast:
+    setup worst slack    173.207 ps with the mode's SDC,    173.207 ps with the hand-off SDC
+    hold  worst slack      0.850 ps with the mode's SDC,      0.850 ps with the hand-off SDC
+    33357 endpoints compared, setup and hold, largest difference 0.000 ps
+    PASS btu_func_fast.sdc: the mode's slacks within 1.0 ps
+
+and the same PASS line for each of the other five files (largest difference 0.001 ps).
+
+Sign-off of the final top (top-eco-t6-e)
+----------------------------------------
+
+``signoff run signoff/btu.toml -D top_work=build/flow_top_t6e -j 5 --record``, with the ``btu:electrical``
+row removed from the pending list (nothing fails under it), in 70 minutes::
+
+    PASS  grid         7 of 7 items passed, 62 s
+    PASS  electrical   13 of 13 items passed, 504 s
+    PASS  slack        36 of 36 items passed, 510 s
+    PASS  lvs          7 of 7 items passed, 843 s
+    PASS  ir           2 of 2 items passed, 970 s
+    PASS  gatesim      24 of 24 items passed, 1741 s
+    PASS  mutants      2 of 2 items passed, 2497 s
+    PASS  drc          3 of 3 items passed, 4222 s
+    SIGNOFF PASS btu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Static IR drop: 1.28% on VDD (8.93 mV) and 1.36% on VSS (9.49 mV), against 2.2%. Setup +5.2 ps at SS, hold
++0.85 ps at FF, worst slew 315.6 ps, as on top-eco-t6-d. The drc deck ran on 373 of the die's 1,862 windows, as
+the command samples them.
+
+State at the end of the round: the top is signed off (top-eco-t6-e). Its margins are thin (hold +0.85 ps at
+FF, worst ring repeater input 315.6 ps against 320 ps); a third ring repeater on each leg at the next placement
+would give the ring margin and is not made. The committed flow (``flow/flow.mk``) runs the same three rounds
+with these scripts; it has not been run from a clean checkout.
