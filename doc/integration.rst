@@ -260,16 +260,15 @@ every endpoint, all within 1 ps.
 Known limits
 ------------
 
-These are the open items at the time of writing (top after its two ECO rounds, run "Top ECO from the
-routed top", top-eco-t5). The partition is signed off (SIGNOFF PASS, part-eco-7); the top is not.
+These are the open items at the time of writing (top after its third ECO round, run "Top ECO, third
+round", top-eco-t6-e). Both levels are signed off, each by its own sign-off run (SIGNOFF PASS, part-eco-7
+and top-eco-t6-e); release 1.0 is not declared, since no clean ``make signoff`` has reproduced them.
 
-- Top slew: 21 pins over 320 ps at SS, 18 of them B1 inputs on one ``u_scatter``
-  net (a BUFx6f driving 51 pins, worst 398.1 ps) and three ring repeater inputs
-  (up to 358.4 ps).
-- Top hold in flat timing: -4.6 ps at FF on 25 of the top's paths into the
-  partitions' input registers. Sign-off, with the partitions as timing views,
-  passes hold; an integrator timing the block flat should expect this margin
-  (4 to 6 ps) between a partition's views and its netlist.
+- Thin margins at the top: hold +0.85 ps at FF in sign-off and +0.7 ps in flat
+  timing, setup +0.9 ps in flat timing (a partition's own path), and the worst
+  ring repeater input at 315.6 ps against the 320 ps slew limit.
+- An integrator timing the block through the partition's views should keep 25 ps
+  of hold margin at the partition's inputs (above), or time the block flat.
 - ``scan_en`` has no at-speed budget left on the top's wire (flow SDC); it is
   held static in every sign-off mode and timed against the 10 ns shift clocks
   in the scan timing run.
@@ -277,8 +276,6 @@ routed top", top-eco-t5). The partition is signed off (SIGNOFF PASS, part-eco-7)
   and the top to 45,863 against 18,000.
 - Mixed batches run at 208.3 terms per 1,000 cycles, because dispatch settles at
   three partitions of one kind.
-- The top's hand-off views are not yet written from the final top; the
-  partition's are (hand-off SDC checked at every mode and corner).
 
 Programming sequence
 --------------------
