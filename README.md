@@ -10,7 +10,7 @@ hooks, with 44 SRAM macros.
 
 ![routed top](doc/figures/btu_route.png)
 
-The top after its three ECO rounds (run top-eco-t6-e): the ring band along the north edge, the four
+The top after its three ECO rounds (drawn from top-eco-t6-d, whose layout top-eco-t6-e keeps): the ring band along the north edge, the four
 partitions (abstracts, dark) below it, and the spine between them with the position cache (upper four macros)
 and the accumulator banks (lower eight). The placed top is in doc/figures/btu_place.png and the signed-off
 partition (part-eco-7) in doc/figures/btu_part_route.png: its eight table macros on the west edge, the logic
