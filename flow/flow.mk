@@ -121,31 +121,66 @@ $(PART_STAMPS)/eco.inputs: $(PART_STAMPS)/final.done flow/btu_part/config.mk flo
 		flow/scripts/eco_vt.tcl flow/scripts/eco_route.tcl flow/scripts/clock_leaves.tcl sdc/btu_part_func.sdc FORCE
 	$(write_stamp)
 
-$(PART_STAMPS)/eco.done: $(PART_STAMPS)/eco.inputs
-	rm -rf $(PART_ECO_RESULTS)
-	$(PART_FLOW) FLOW_VARIANT=eco $(PART_ECO_ARGS) BTU_ECO_SOURCE=$(PART_RESULTS) \
+# Each round of an ECO has a stamp of its own and leaves a copy of the variant's results (eco_rounds/N), from
+# which the next round starts. A round that was stopped, in this session or an earlier one, starts again from
+# the copy of the round before it, not from a folder that it had half rewritten.
+# eco_round_start RESULTS ROUNDS PREVIOUS: the variant's results as the previous round left them, or an empty
+# folder for the first round (PREVIOUS empty).
+define eco_round_start
+	rm -rf $(1)
+	$(if $(3),cp -a $(2)/$(3) $(1),mkdir -p $(1))
+endef
+
+# eco_round_end RESULTS ROUNDS N: the copy that round N+1 starts from, then the stamp.
+define eco_round_end
+	rm -rf $(2)/$(3)
+	mkdir -p $(2)
+	cp -a $(1) $(2)/$(3)
+	sha256sum $(1)/6_final.odb > $@
+endef
+
+PART_ECO_ROUNDS := $(PART_WORK)/eco_rounds
+PART_ECO_FLOW = $(PART_FLOW) FLOW_VARIANT=eco
+
+# Round 1: swaps, then new and resized cells with their nets routed again.
+$(PART_STAMPS)/eco1.done: $(PART_STAMPS)/eco.inputs
+	$(call eco_round_start,$(PART_ECO_RESULTS),$(PART_ECO_ROUNDS),)
+	$(PART_ECO_FLOW) $(PART_ECO_ARGS) BTU_ECO_SOURCE=$(PART_RESULTS) \
 		BTU_ECO_SDC=$(abspath sdc/btu_part_func.sdc) RUN_SCRIPT=$(abspath flow/scripts/eco_vt.tcl) RUN_LOG_NAME_STEM=6_0_eco run
-	$(PART_FLOW) FLOW_VARIANT=eco $(PART_ECO_ARGS) BTU_ECO_SOURCE=$(PART_RESULTS) \
+	$(PART_ECO_FLOW) $(PART_ECO_ARGS) BTU_ECO_SOURCE=$(PART_RESULTS) \
 		RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) RUN_LOG_NAME_STEM=6_0_eco_route run
 	cp $(PART_RESULTS)/scan_chains.txt $(PART_ECO_RESULTS)/
-	$(PART_FLOW) FLOW_VARIANT=eco do-6_report
-	# A second round of swaps on the routed ECO, with its own extraction: the new cells' hold was repaired on
-	# estimated wires, and three endpoints came out up to 5.1 ps short at FF.
-	$(PART_FLOW) FLOW_VARIANT=eco $(PART_ECO_ARGS) BTU_ECO_SOURCE=$(PART_ECO_RESULTS) \
+	$(PART_ECO_FLOW) do-6_report
+	$(call eco_round_end,$(PART_ECO_RESULTS),$(PART_ECO_ROUNDS),1)
+
+# Round 2: swaps on the routed ECO, with its own extraction. The new cells' hold was repaired on estimated
+# wires, and three endpoints came out up to 5.1 ps short at FF.
+$(PART_STAMPS)/eco2.done: $(PART_STAMPS)/eco1.done
+	$(call eco_round_start,$(PART_ECO_RESULTS),$(PART_ECO_ROUNDS),1)
+	$(PART_ECO_FLOW) $(PART_ECO_ARGS) BTU_ECO_SOURCE=$(PART_ECO_RESULTS) \
 		BTU_ECO_SDC=$(abspath sdc/btu_part_func.sdc) RUN_SCRIPT=$(abspath flow/scripts/eco_vt.tcl) RUN_LOG_NAME_STEM=6_0_eco_vt2 run
-	$(PART_FLOW) FLOW_VARIANT=eco do-6_report
-	# A second routed round on the ECO's own extraction. The first round moved registers off a gated branch's
-	# trunk, whose rerouted wire then delayed one leaf by 87 ps; hold repair had run on the estimated wires,
-	# and 68 endpoints came out up to 9.7 ps short at FF. The round's structural steps find nothing left to do.
-	$(PART_FLOW) FLOW_VARIANT=eco $(PART_ECO_ARGS) BTU_ECO_SOURCE=$(PART_ECO_RESULTS) \
+	$(PART_ECO_FLOW) do-6_report
+	$(call eco_round_end,$(PART_ECO_RESULTS),$(PART_ECO_ROUNDS),2)
+
+# Round 3: a second routed round on the ECO's own extraction. The first round moved registers off a gated
+# branch's trunk, whose rerouted wire then delayed one leaf by 87 ps; hold repair had run on the estimated
+# wires, and 68 endpoints came out up to 9.7 ps short at FF. The round's structural steps find nothing left to
+# do.
+$(PART_STAMPS)/eco3.done: $(PART_STAMPS)/eco2.done
+	$(call eco_round_start,$(PART_ECO_RESULTS),$(PART_ECO_ROUNDS),2)
+	$(PART_ECO_FLOW) $(PART_ECO_ARGS) BTU_ECO_SOURCE=$(PART_ECO_RESULTS) \
 		RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) RUN_LOG_NAME_STEM=6_0_eco_route2 run
-	$(PART_FLOW) FLOW_VARIANT=eco do-6_report
-	# A last round of swaps on that extraction: the second route left one endpoint 0.1 ps short at FF, behind
-	# a hold buffer and an inverter already in the slowest flavour; its launching flop is slowed on trial.
-	$(PART_FLOW) FLOW_VARIANT=eco $(PART_ECO_ARGS) BTU_ECO_SOURCE=$(PART_ECO_RESULTS) \
+	$(PART_ECO_FLOW) do-6_report
+	$(call eco_round_end,$(PART_ECO_RESULTS),$(PART_ECO_ROUNDS),3)
+
+# Round 4: a last round of swaps on that extraction. The second route left one endpoint 0.1 ps short at FF,
+# behind a hold buffer and an inverter already in the slowest flavour; its launching flop is slowed on trial.
+$(PART_STAMPS)/eco.done: $(PART_STAMPS)/eco3.done
+	$(call eco_round_start,$(PART_ECO_RESULTS),$(PART_ECO_ROUNDS),3)
+	$(PART_ECO_FLOW) $(PART_ECO_ARGS) BTU_ECO_SOURCE=$(PART_ECO_RESULTS) \
 		BTU_ECO_SDC=$(abspath sdc/btu_part_func.sdc) RUN_SCRIPT=$(abspath flow/scripts/eco_vt.tcl) RUN_LOG_NAME_STEM=6_0_eco_vt3 run
-	$(PART_FLOW) FLOW_VARIANT=eco do-6_report
-	$(PART_FLOW) FLOW_VARIANT=eco do-gds
+	$(PART_ECO_FLOW) do-6_report
+	$(PART_ECO_FLOW) do-gds
 	sha256sum $(PART_ECO_RESULTS)/6_final.odb $(PART_ECO_RESULTS)/6_final.gds > $@
 
 .PHONY: part-synth part-floorplan part-place part-cts part-grt part-route part-final part-eco
@@ -287,16 +322,23 @@ $(TOP_STAMPS)/eco.inputs: $(TOP_STAMPS)/final.done flow/btu/config.mk flow/eco.m
 		flow/scripts/clock_leaves.tcl sdc/btu_func.sdc FORCE
 	$(write_stamp)
 
-$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.inputs
-	rm -rf $(TOP_ECO_RESULTS)
-	mkdir -p $(TOP_ECO_RESULTS)
+TOP_ECO_ROUNDS := $(TOP_WORK)/eco_rounds
+
+# Round 1: repair on the routed top, then its route.
+$(TOP_STAMPS)/eco1.done: $(TOP_STAMPS)/eco.inputs
+	$(call eco_round_start,$(TOP_ECO_RESULTS),$(TOP_ECO_ROUNDS),)
 	$(TOP_ECO_FLOW) $(TOP_ECO_ARGS) BTU_ECO_FIRST=1 BTU_ECO_REPAIR_SETUP=1 BTU_ECO_PART_BALANCE=1 \
 		BTU_ECO_SPLIT=1 BTU_ECO_SDC_LATE=1 BTU_ECO_SOURCE=$(TOP_RESULTS) BTU_ECO_SDC=$(abspath sdc/btu_func.sdc) \
 		RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) RUN_LOG_NAME_STEM=6_0_eco_route run
 	cp $(TOP_RESULTS)/scan_chains.txt $(TOP_ECO_RESULTS)/
 	$(call top_eco_route,)
 	$(TOP_ECO_FLOW) do-6_report
-	# Second round, on the first round's extraction.
+	$(call eco_round_end,$(TOP_ECO_RESULTS),$(TOP_ECO_ROUNDS),1)
+
+# Round 2, on the first round's extraction, then the routed top read again with the partition's current
+# abstract (eco_abstract.tcl).
+$(TOP_STAMPS)/eco2.done: $(TOP_STAMPS)/eco1.done
+	$(call eco_round_start,$(TOP_ECO_RESULTS),$(TOP_ECO_ROUNDS),1)
 	$(TOP_ECO_FLOW) $(TOP_ECO_ARGS) BTU_ECO_REPAIR_SETUP=1 BTU_ECO_SPLIT=1 BTU_ECO_SDC_LATE=1 \
 		BTU_ECO_SOURCE=$(TOP_ECO_RESULTS) RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) \
 		RUN_LOG_NAME_STEM=6_0_eco_route2 run
@@ -305,13 +347,16 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco.inputs
 		RUN_LOG_NAME_STEM=6_0_eco_repeat run
 	rm -f $(TOP_ECO_RESULTS)/eco_access.txt
 	$(call top_eco_route,2)
-	# The routed top read again with the partition's current abstract (eco_abstract.tcl).
 	$(TOP_ECO_FLOW) BTU_ABSTRACT_STEP=write RUN_SCRIPT=$(abspath flow/scripts/eco_abstract.tcl) \
 		RUN_LOG_NAME_STEM=6_0_eco_abstract_write run
 	$(TOP_ECO_FLOW) BTU_ABSTRACT_STEP=read RUN_SCRIPT=$(abspath flow/scripts/eco_abstract.tcl) \
 		RUN_LOG_NAME_STEM=6_0_eco_abstract_read run
 	$(TOP_ECO_FLOW) do-6_report
-	# Third round, on the second round's extraction (eco.mk, TOP_ECO_ROUND3_ARGS).
+	$(call eco_round_end,$(TOP_ECO_RESULTS),$(TOP_ECO_ROUNDS),2)
+
+# Round 3, on the second round's extraction (eco.mk, TOP_ECO_ROUND3_ARGS).
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco2.done
+	$(call eco_round_start,$(TOP_ECO_RESULTS),$(TOP_ECO_ROUNDS),2)
 	$(TOP_ECO_FLOW) $(TOP_ECO_ARGS) $(TOP_ECO_ROUND3_ARGS) BTU_ECO_REPAIR_SETUP=1 BTU_ECO_SPLIT=1 \
 		BTU_ECO_SDC_LATE=1 BTU_ECO_SOURCE=$(TOP_ECO_RESULTS) RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) \
 		RUN_LOG_NAME_STEM=6_0_eco_route3 run
