@@ -46,3 +46,4 @@ top-eco-t6-b,btu,route of the touched nets alone around top-eco-t5 wires; stoppe
 top-eco-t6-c,btu,third round again with every guide in the repair session (identical repair); route from the guides identical to top-eco-t6-a after two passes (27575 then 4389 violations); stopped,486.00 x 373.68,,,,+7.7 before (in session),,-4.6 before (in session); 154 hold buffers,,not reached,top_eco_t6.rst
 top-eco-t6-d,btu,third round again with the routing layers restored (routing_layers.tcl); route from the guides converged in six passes; sign-off run SIGNOFF FAIL on grid and ir only (new cells on no supply net); flat timing; scan timing; scan shift,486.00 x 373.68,64417,,,+0.9 (flat func SS); +5.2 sign-off,0.0,+0.7 flat FF; +0.85 sign-off FF,0,0 (router),top_eco_t6.rst
 top-eco-t6-e,btu,top-eco-t6-d with every supply pin tied (supply_connect.tcl) then final report and GDS; sign-off run SIGNOFF PASS (29 checks); hand-off views and SDC files,486.00 x 373.68,64417,,,+5.2 (sign-off func SS),0.0,+0.85 (sign-off FF),0,0 (drc deck; 373 sampled windows),top_eco_t6.rst
+top-grt-ring4,btu,committed top flow by make through global route with four ring repeaters a leg (part-eco-7 views); ring judged against top-grt-band-3,486.00 x 373.68,56196,,,-404.9 (scan_en at speed only),,+4.29,0,not reached,top_ring4.rst

@@ -73,10 +73,13 @@ export POST_GLOBAL_PLACE_TCL = $(REPO_DIR)/flow/scripts/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(REPO_DIR)/flow/scripts/top_resize_pre.tcl
 export SCAN_CHAINS = clk_core:5 clk_ring:2 clk_reg:1
 export SCAN_PORT_FIRST = 16
-# Each stage-to-stage wire of the ring (about 470 um) is cut into three by two repeaters, which stand outside
-# the spine's columns, and the west stage's inverter is raised to drive the first third.
+# Each stage-to-stage wire of the ring (about 470 um) is cut into five by four repeaters, which stand outside
+# the spine's column, and the west stage's inverter is raised to drive the first fifth. With two repeaters,
+# legs of about 157 um, the routed top's repeater inputs read up to 358 ps at SS (top-eco-t5) and 315.6 ps
+# after the third ECO round, against 320; with four, none read over 200 ps at global route (run
+# "Top ring with four repeaters a leg"). Three would put the middle one over the spine's column.
 export RING_REPEATER = BUFx6f_ASAP7_75t_L
-export RING_REPEATERS = 2
+export RING_REPEATERS = 4
 export RING_DRIVER = INVx4_ASAP7_75t_L
 # Four delay buffers before each west flop hold the ring_in ports' hold margin (top_ring.tcl).
 export RING_INPUT_DELAY = BUFx2_ASAP7_75t_R

@@ -3,7 +3,7 @@
 # repair_design judges a net on its own wire estimate. On the top's second ECO round (top-eco-t5) it listed
 # 18 pins of u_scatter/net7255 at up to 416 ps on the extraction and left that net alone, and after the route
 # three legs of the ring between a stage and its first repeater came out at 338 to 358 ps against 320. Each
-# leg is about 157 um long (RING_REPEATERS = 2 across a 486 um band) and its far-end slew is set by the wire:
+# leg was then about 157 um long (two repeaters across a 486 um band) and its far-end slew is set by the wire:
 # with the stage's INVx4 made an INVx13 the worst leg still read 316 ps, and the 51-pin net, whose pins all read
 # 383 to 398 ps, still read 359 ps behind a BUFx24. Upsizing is therefore not the fix; the wire is cut.
 #
