@@ -223,8 +223,10 @@ that the README names.
        round puts a repeater halfway along every leg over 270 ps on the
        extraction (70 legs). After it (top-eco-t6-d) sign-off's electrical
        check passes at every corner, worst ``ring_repeater_131_2/A`` at 315.6
-       ps at SS, 4.4 ps inside the limit. A third repeater on each leg at the
-       next placement would give the ring margin; it is not made. Closed.
+       ps at SS, 4.4 ps inside the limit. The committed flow now places four
+       repeaters a leg: at global route no repeater input reads over 200 ps
+       and the ring keeps +198.9 ps of setup (run "Top ring with four
+       repeaters a leg"); no routed top has them yet. Closed.
    * - R13
      - With the ring band added, the revised outline came to 473.04 x 385.04 um,
        which is 1.23:1 against 1.3:1.

@@ -350,8 +350,10 @@ of each level is inset by 2.16 um on every side.
 - Each ``ring_in`` port reaches its west flop through four ``BUFx2`` delay
   buffers, which hold the port's hold margin against the late clock of the west
   stage. The wire from a west flop to its east flop (about 470 um) is cut into
-  three by two ``BUFx6f`` repeaters in the same band row, and an ``INVx4`` after
-  the west flop drives the first third. Where ``scan_en`` or the end of a
+  five by four ``BUFx6f`` repeaters in the same band row, and an ``INVx4`` after
+  the west flop drives the first fifth. (The signed-off top of top-eco-t6-e has
+  two repeaters a leg; its legs of about 157 um came within 4.4 ps of the slew
+  limit.) Where ``scan_en`` or the end of a
   ``clk_ring`` chain joins the spine, a buffer in the band just above the spine
   takes over the band's side of the net, so that neither side crosses a
   partition.
