@@ -159,11 +159,16 @@ if {[llength $trimmed] > 0} {
 
 # SRAM CLOCK PINS
 # Each pin that cts_pre.tcl took off gets a BUFx4f of its own, driven from the net above the nearest leaf of
-# its former clock net whose registers arrive within 40 ps of the mean. The buffer stands halfway between that
-# leaf's driver and the macro. Standing beside the driver, it drove 90 um of wire to a table macro, whose clock
-# then arrived 65 ps late with 148 ps of slew, and the write data missed hold by 17 ps. Halfway often lies in
-# the channel between two table macros, whose rails are fed only at its ends: a BUFx12 there drew the
-# partition's worst static drop (0.81% against 0.8%), and a single macro pin needs no more than a BUFx4f.
+# its former clock net whose registers arrive within 40 ps of the mean. The buffer stands beside the pin: a
+# macro's clock pin weighs 25 fF, and behind any length of wire it gets a slow edge, while the wire to the
+# buffer's input weighs little on the tree's net. On global-route parasitics, with the buffer standing
+# halfway to the driver, the legalizer put one table macro's buffer on the far side of its macro, and its wire
+# took 107 ps with 243 ps of slew at the pin; standing at the macro's corner, 43 um from the pin along the
+# channel that holds both macros' data pins, another's route took about 90 um and 104 ps. The write data then
+# missed hold by up to 64 ps, and hold repair at global route buffered the pins until the incremental route
+# overflowed (GRT-0232). A BUFx12 in the channel between two table macros, whose rails are fed only at its
+# ends, drew the partition's worst static drop (0.81% against 0.8%), and a single macro pin needs no more
+# than a BUFx4f.
 if {[info exists ::btu_detached_clock_pins] && [llength $::btu_detached_clock_pins] > 0} {
   set candidates {}
   dict for {net latencies} [btu_leaf_latencies] {
@@ -191,9 +196,19 @@ if {[info exists ::btu_detached_clock_pins] && [llength $::btu_detached_clock_pi
       if {$best eq "" || $distance < $best_distance} {
         set best $leaf_driver
         set best_distance $distance
-        set best_location [list [expr {($x + $pin_x) / 2}] [expr {($y + $pin_y) / 2}]]
       }
     }
+    # Beside the pin, on the macro's pin side; legalization takes the buffer to the nearest row outside the
+    # macro's halo.
+    set macro_box [$inst getBBox]
+    set width [$buffer_master getWidth]
+    if {$pin_x - [$macro_box xMin] < [$macro_box xMax] - $pin_x} {
+      set location_x [expr {[$macro_box xMin] - $width}]
+    } else {
+      set location_x [$macro_box xMax]
+    }
+    set location_y [expr {$pin_y - [$buffer_master getHeight] / 2}]
+    set best_location [list $location_x $location_y]
     set parent [btu_input_net $best]
     set name [string map {. _ \\ "" [ _ ] _ / _} $inst_name]_$pin_name
     set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$name]
@@ -204,8 +219,9 @@ if {[info exists ::btu_detached_clock_pins] && [llength $::btu_detached_clock_pi
     $iterm connect $net
     $buffer setLocation {*}$best_location
     $buffer setPlacementStatus PLACED
-    puts [format "cts_post: %s %s on %s from %s, %.1f um from the macro" $inst_name $pin_name [$net getName] \
-      [$parent getName] [expr {$best_distance / double($dbu)}]]
+    puts [format "cts_post: %s %s on %s from %s (driver %.1f um from the pin), buffer at (%.2f, %.2f)" $inst_name \
+      $pin_name [$net getName] [$parent getName] [expr {$best_distance / double($dbu)}] \
+      [expr {$location_x / double($dbu)}] [expr {$location_y / double($dbu)}]]
   }
   detailed_placement
   estimate_parasitics -placement
