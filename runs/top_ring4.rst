@@ -58,3 +58,11 @@ net over 270 ps on the extraction. The ring keeps at least 198.9 ps of setup.
 Decision: ``RING_REPEATERS`` = 4 in the committed flow, for the clean ``make signoff``. The run also shows the
 committed top flow, run by make from synthesis, giving the figures of top-grt-band-3 (which had been run on an
 earlier placement with later tree scripts).
+
+Second pass, with the SRAM clock buffers beside their pins
+----------------------------------------------------------
+
+The same top flow again from the floorplan in a clone of ``31b102f`` (record "Partition clean build: the
+table macros' clock buffers"), same views: overflow 0, hold +4.55 ps and 359 hold buffers at global route,
+setup only ``scan_en`` (-403.6 ps), 55,963 cells; the ring's figures above are unchanged to the tenth of a
+picosecond, since the change touches only ``clk_core``'s macro pins.

@@ -1,0 +1,105 @@
+Partition clean build: the table macros' clock buffers
+======================================================
+
+The first step of the release build: ``make part-final FLOW_CORES=8`` in a clean clone, with ``build/`` in a
+folder of its own. Runs part-clean-grt-1 (stopped) and part-clean-grt-2.
+
+The stalled global route (part-clean-grt-1)
+-------------------------------------------
+
+Clone of ``39fb993``, then ``7a29b06`` (no flow change between them). Synthesis, floorplan, placement and the
+tree took about 20 minutes. The global-route stage's setup repair ended at -3.2 ps; its hold repair started
+at -49.4 ps on 494 endpoints, all of the worst on the table macros' write data (``wd_in``), and after 40
+iterations the incremental route that hold repair runs failed::
+
+    [WARNING GRT-0704] Try reduce the layer adjustment from 25% to 18%
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The congestion report named one gcell at (71.25, 126.0) um, at the mouth of a channel between two table
+macros, over by one track. The process then stayed in the router's maze routing (a stack taken with gdb:
+``FastRouteCore::mazeRouteMSMD`` under ``Resizer::repairHold``) with no output for 15 minutes, and was stopped
+about an hour into the stage. The partition of part-eco-7 had come through the same stage of an earlier flow
+(commit ``da87f24``) with 719 hold buffers after 76 minutes of repair.
+
+Diagnosis
+---------
+
+A judging session on this run's tree database (``4_cts.odb``): the flow's global route again, and the hold
+path to ``u_table.g_bank[0].u_low.u_macro/wd_in[23]`` at FF, with placement parasitics and with global-route
+parasitics.
+
+.. list-table::
+   :header-rows: 1
+
+   * - macro clock buffer
+     - parasitics
+     - wire from the buffer to the clock pin
+     - slew at the pin
+     - hold at ``wd_in``
+   * - halfway to the tree's driver (flow of ``7a29b06``), ``g_bank[0].u_low``
+     - placement
+     - 41.6 ps
+     - 98.8 ps
+     - -1.3 ps
+   * - same
+     - global route
+     - 107.0 ps
+     - 242.5 ps
+     - -55.4 ps (worst -59.5 ps)
+   * - at the macro's corner nearest the driver (trial), ``g_bank[1].u_low``
+     - global route
+     - 103.6 ps
+     - 234.9 ps
+     - -64.3 ps
+   * - beside the pin (committed), ``g_bank[1].u_low``
+     - global route
+     - 4.0 ps
+     - 31.9 ps
+     - +11.6 ps
+
+The tree's ``cts_post.tcl`` hangs each SRAM clock pin on a BUFx4f of its own. Standing halfway between the
+tree's driver and the pin, the legalizer put ``g_bank[0].u_low``'s buffer in the channel on the far side of
+the neighbouring macro, and the route went round it. At the corner, 43 um from the pin along the channel that
+holds both macros' data pins, the route took about 90 um (41.7 fF with the pin). A fakeram clock pin weighs
+25 fF, so any length of wire in front of it gives a slow edge and a late clock, and the write data, launched
+by registers near the mean latency, missed hold by up to 64 ps at global route while the placement estimate
+showed about 1 ps. Hold repair then had to put buffers on the data pins inside those channels.
+
+Fix
+---
+
+``cts_post.tcl``: the buffer stands beside the pin, on the macro's pin side, and legalization takes it to
+the nearest row outside the macro's halo. The wire to its input hangs on the tree's net, where a long wire
+costs little. The worst hold at global route then lay on registers inside the core (-26.8 ps), no macro pin
+among the worst five.
+
+The rerun (part-clean-grt-2)
+----------------------------
+
+Clone of ``31b102f``; the stamps redid the tree and global route only.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - part-clean-grt-1
+     - part-clean-grt-2
+   * - hold at the start of repair
+     - -49.4 ps, 494 endpoints
+     - 295 endpoints
+   * - hold buffers placed at global route
+     - stopped (GRT-0232)
+     - 326, hold +5.0 ps after repair
+   * - repair time
+     - stopped after about an hour
+     - 865 s; the whole stage 25.6 minutes
+   * - overflow
+     - 1 (incremental route)
+     - 0
+   * - setup after repair (flow SDC, ``scan_en`` at speed)
+     - -3.2 ps
+     - -8.0 ps at a scan-enable pin
+
+The same change at the top (run top-grt-ring4, second pass) moved its twelve macros' buffers only a few
+microns, since their drivers already stood within 4 to 15 um of the pins: hold +4.55 ps at global route,
+359 hold buffers there, overflow 0.
