@@ -48,5 +48,5 @@ top-eco-t6-d,btu,third round again with the routing layers restored (routing_lay
 top-eco-t6-e,btu,top-eco-t6-d with every supply pin tied (supply_connect.tcl) then final report and GDS; sign-off run SIGNOFF PASS (29 checks); hand-off views and SDC files,486.00 x 373.68,64417,,,+5.2 (sign-off func SS),0.0,+0.85 (sign-off FF),0,0 (drc deck; 373 sampled windows),top_eco_t6.rst
 top-grt-ring4,btu,committed top flow by make through global route with four ring repeaters a leg (part-eco-7 views); ring judged against top-grt-band-3,486.00 x 373.68,56196,,,-404.9 (scan_en at speed only),,+4.29,0,not reached,top_ring4.rst
 part-clean-grt-1,btu_part,clean make from synthesis; global route's hold repair stopped on GRT-0232 (incremental route overflow at a table macro channel); stopped,200.88 x 170.64,,,,-3.2 (flow SDC),,-49.4 before repair; 494 endpoints,1 (incremental),not reached,part_macro_clock.rst
-part-clean-grt-2,btu_part,clean make; tree and global route again with SRAM clock buffers beside their pins,200.88 x 170.64,77475 routed nets,,,-8.0 (flow SDC; scan enable),-4295.4,+5.0 (326 hold buffers),0,not reached,part_macro_clock.rst
+part-clean-grt-2,btu_part,clean make; tree and global route again with SRAM clock buffers beside their pins,200.88 x 170.64,77437,,,-8.0 (flow SDC; scan enable),,+5.0 (326 hold buffers),0,not reached,part_macro_clock.rst
 top-grt-ring4-b,btu,top-grt-ring4 again from the floorplan with SRAM clock buffers beside their pins,486.00 x 373.68,55963,,,-403.6 (scan_en at speed only),,+4.55 (359 hold buffers),0,not reached,top_ring4.rst
