@@ -103,3 +103,11 @@ Clone of ``31b102f``; the stamps redid the tree and global route only.
 The same change at the top (run top-grt-ring4, second pass) moved its twelve macros' buffers only a few
 microns, since their drivers already stood within 4 to 15 um of the pins: hold +4.55 ps at global route,
 359 hold buffers there, overflow 0.
+
+Detailed route (part-clean-route)
+---------------------------------
+
+The same make went on: detailed route at 8 threads in 71 minutes (peak 29.3 GB), violations after each pass
+31,273, 4,538, 3,979, 302, 43, 10, 10, 0; then fill, the final report and GDS. The final report times
+``scan_en`` at speed (flow SDC): setup -18.6 ps, with ``scan_en`` as the worst path's start; the ECO judges the
+level with the functional sign-off SDC. The ECO rounds started from this database in the same clean folder.

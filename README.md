@@ -93,13 +93,19 @@ Closed in this round:
 
 Open:
 
-- Release 1.0 is not declared. `make` has not rebuilt either level from a clean checkout: the ECO stages ran
-  stage by stage through ORFS, and the stamps will rebuild the partition from the clock tree (the tree's and
-  the ECO's scripts changed). A clean `make signoff` takes longer than a working session here (the top's
-  three ECO rounds alone take about five hours of routing), and it has not been run.
-- Margins are thin at the top: hold +0.85 ps at FF in sign-off and +0.7 ps flat, setup +0.9 ps flat (a
-  partition's own path), and the worst ring repeater input at 315.6 ps against 320. A third repeater on
-  each ring leg (`RING_REPEATERS` = 3) at the next placement would give the ring margin; it is not made.
+- Release 1.0 is not declared. A clean `make signoff` (`FLOW_CORES=8`) is under way in a folder of its own:
+  from a clean checkout the partition has passed synthesis, floorplan, placement, the tree, global route and
+  detailed route (0 violations), and its ECO rounds had begun when this landed. Two flow changes came out of
+  it: the SRAM clock buffers stand beside their macros' clock pins, since the partition's global route had
+  stopped on GRT-0232 while buffering the table macros' write data for hold (record "Partition clean build:
+  the table macros' clock buffers"), and the ring gets four repeaters a leg (record "Top ring with four
+  repeaters a leg"). The committed flow therefore differs from the one that made the signed-off databases,
+  and neither level's sign-off has yet been reproduced by make. Each ECO round now has its own stamp, so that
+  the clean build can span sessions; the top's part of it (about eight hours) has not started.
+- Margins are thin on the signed-off top: hold +0.85 ps at FF in sign-off and +0.7 ps flat, setup +0.9 ps
+  flat (a partition's own path), and the worst ring repeater input at 315.6 ps against 320. The committed
+  flow now places four repeaters on each ring leg, which leaves no repeater input over 200 ps at global
+  route; no routed top has them yet.
 - `scan_en` misses its at-speed flow budget by up to 394.8 ps into the band and 347 ps at the partitions'
   pins at global route. The flow SDC gives it 40% of each period at the top's port and the partition's SDC
   40% at its pin, which leaves the top's wire nothing. Sign-off holds `scan_en` by case analysis; the scan
@@ -122,7 +128,7 @@ ImageMagick (`convert`). Nothing else is fetched.
 | `make test` | the CI run (19.8 minutes in a clean clone of `15fd2a7` with an empty HOME, beside a top sign-off run; four targets side by side): model check, both levels' benches, mutants, the lookup unit bench, the four-state reset simulation, the partition through placement, the top's synthesis, the memory-shape checks (and their failing case), `signoff run --early` on each level, and the floorplan and scan check |
 | `make part-place`, `make top-place` | one level through placement, each stage redone when its inputs' content changes |
 | `make part-final`, `make top-final` | one level to GDS (clock tree, global and detailed route, fill, final report, GDS) |
-| `make part-eco`, `make top-eco` | the ECO stage on a level's routed database, in the ORFS variant `eco`, which sign-off, the views and the top read (the top's ECO has three rounds, each a repair session with the functional SDC read after the parasitics and a route of the whole top from the kept guides in a session of its own; the second adds the scan-out repeaters and reads the top again with the partition's current abstract, restoring the routing layers and supply connections that the DEF round trip loses; the third cuts nets by their slew on the extraction and repairs hold into the partitions with the views' missing margin; the third round ran stage by stage with these scripts, not yet through make) |
+| `make part-eco`, `make top-eco` | the ECO stage on a level's routed database, in the ORFS variant `eco`, which sign-off, the views and the top read (the top's ECO has three rounds, each a repair session with the functional SDC read after the parasitics and a route of the whole top from the kept guides in a session of its own; the second adds the scan-out repeaters and reads the top again with the partition's current abstract, restoring the routing layers and supply connections that the DEF round trip loses; the third cuts nets by their slew on the extraction and repairs hold into the partitions with the views' missing margin; each round has its own stamp and starts from a copy of the round before, so a stopped ECO resumes at its round) |
 | `make signoff` | both levels to GDS, `signoff run` at each level, our own checks and the hand-off views in `build/handoff` (hours; run with `FLOW_CORES=8`) |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, and a stand-alone SDC per mode and corner that is admitted only if it times every endpoint as the project's SDC does |
 | `python3 tests/cases/gen_top_vectors.py` | regenerates the top bench's vectors from the model |
