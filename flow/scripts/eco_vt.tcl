@@ -42,6 +42,8 @@ set setup_margin $::env(BTU_ECO_SETUP_MARGIN)
 set hold_margin $::env(BTU_ECO_HOLD_MARGIN)
 # A cell gives up speed for hold only where its worst setup slack stays above this.
 set setup_reserve $::env(BTU_ECO_SETUP_RESERVE)
+# Flops slowed on trial in the session (FLOPS ON TRIAL below).
+set flop_trials $::env(BTU_ECO_FLOP_TRIALS)
 
 proc flavour {master} {
   if {[regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt]} {
@@ -233,6 +235,7 @@ for {set round 0} {$round < 30} {incr round} {
   }
   set changed 0
   set seen [dict create]
+  set flops {}
   foreach cell $names {
     set inst_name [get_full_name $cell]
     if {[dict exists $seen $inst_name]} continue
@@ -242,20 +245,38 @@ for {set round 0} {$round < 30} {incr round} {
     set slower [next_flavour [[$inst getMaster] getName] slower]
     if {$slower eq ""} continue
     if {[pin_setup_slack $cell] < $setup_reserve} continue
-    set old [[$inst getMaster] getName]
     if {[is_flop $inst]} {
-      if {![hold_trial $cell $slower $spef]} {
-        puts $log "$inst_name $old [get_name $slower] hold, undone: the flop's own inputs lose their margin"
-        continue
-      }
-    } else {
-      replace_cell $cell $slower
+      lappend flops [list $cell $inst_name $slower]
+      continue
     }
+    set old [[$inst getMaster] getName]
+    replace_cell $cell $slower
     puts $log "$inst_name $old [get_name $slower] hold"
     incr changed
     incr swapped_hold
   }
   read_parasitics $spef
+  # FLOPS ON TRIAL
+  # Each trial reads the level's extraction again, once or twice. On a freshly routed partition, with 500
+  # endpoints within the margin, trials of every launching flop ran for 42 minutes without ending a round,
+  # and the session grew to 49 GB, when the kernel stopped it. Flops
+  # therefore go on trial only in a round where no other cell could be slowed, the launching flops of the
+  # worst paths first, and at most BTU_ECO_FLOP_TRIALS of them in the session.
+  if {$changed == 0} {
+    foreach entry $flops {
+      if {$flop_trials <= 0} break
+      incr flop_trials -1
+      lassign $entry cell inst_name slower
+      set old [get_name [get_lib_cells -of_objects $cell]]
+      if {![hold_trial $cell $slower $spef]} {
+        puts $log "$inst_name $old [get_name $slower] hold, undone: the flop's own inputs lose their margin"
+        continue
+      }
+      puts $log "$inst_name $old [get_name $slower] hold"
+      incr changed
+      incr swapped_hold
+    }
+  }
   puts [format "eco_vt: hold round %d, %d endpoints within the margin, %d swaps, hold now %.1f ps" $round \
     [llength $paths] $changed [worst_slack min]]
   if {$changed == 0} break
