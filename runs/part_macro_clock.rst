@@ -111,3 +111,23 @@ The same make went on: detailed route at 8 threads in 71 minutes (peak 29.3 GB),
 31,273, 4,538, 3,979, 302, 43, 10, 10, 0; then fill, the final report and GDS. The final report times
 ``scan_en`` at speed (flow SDC): setup -18.6 ps, with ``scan_en`` as the worst path's start; the ECO judges the
 level with the functional sign-off SDC. The ECO rounds started from this database in the same clean folder.
+
+First ECO round, stopped by the kernel (part-clean-eco-1)
+---------------------------------------------------------
+
+``make part-eco FLOW_CORES=8`` on that database. The swap session (``eco_vt.tcl``) read the functional SDC and
+the routed level's extraction::
+
+    eco_vt: setup -13.0 ps, hold -19.9 ps before the ECO
+    eco_vt: setup round 0, 15 endpoints within the margin, 42 swaps, setup now 1.0 ps
+    eco_vt: setup round 1, 1 endpoints within the margin, 3 swaps, setup now 6.1 ps
+
+(part-eco-7's flow began at -8.5 and -22.6 ps.) The first hold round printed nothing for 42 minutes, and the
+kernel then stopped the session at 49 GB (``Out of memory: Killed process ... openroad.bin``, anon-rss
+48,977,852 kB). The hold rounds put every launching flop on a path within the margin on trial, each trial
+reading the level's extraction once or twice; on this database 500 endpoints were within the margin. The
+swaps had been written for part-eco-7's last round, where one endpoint was left.
+
+Fix: flops go on trial only in a hold round where no other cell could be slowed, the launching flops of the
+worst paths first, and at most 20 in the session (``BTU_ECO_FLOP_TRIALS``, flow/eco.mk). The ECO stamps
+started the round again from the routed partition.
