@@ -142,10 +142,12 @@ endef
 PART_ECO_ROUNDS := $(PART_WORK)/eco_rounds
 PART_ECO_FLOW = $(PART_FLOW) FLOW_VARIANT=eco
 
-# Round 1: swaps, then new and resized cells with their nets routed again.
+# Round 1: swaps, then new and resized cells with their nets routed again. Its swaps put no flop on trial:
+# hundreds of endpoints are then within the margin, each trial reads the extraction again, and hold buffers
+# follow in the same round.
 $(PART_STAMPS)/eco1.done: $(PART_STAMPS)/eco.inputs
 	$(call eco_round_start,$(PART_ECO_RESULTS),$(PART_ECO_ROUNDS),)
-	$(PART_ECO_FLOW) $(PART_ECO_ARGS) BTU_ECO_SOURCE=$(PART_RESULTS) \
+	$(PART_ECO_FLOW) $(PART_ECO_ARGS) BTU_ECO_FLOP_TRIALS=0 BTU_ECO_SOURCE=$(PART_RESULTS) \
 		BTU_ECO_SDC=$(abspath sdc/btu_part_func.sdc) RUN_SCRIPT=$(abspath flow/scripts/eco_vt.tcl) RUN_LOG_NAME_STEM=6_0_eco run
 	$(PART_ECO_FLOW) $(PART_ECO_ARGS) BTU_ECO_SOURCE=$(PART_RESULTS) \
 		RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) RUN_LOG_NAME_STEM=6_0_eco_route run

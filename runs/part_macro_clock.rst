@@ -128,6 +128,17 @@ kernel then stopped the session at 49 GB (``Out of memory: Killed process ... op
 reading the level's extraction once or twice; on this database 500 endpoints were within the margin. The
 swaps had been written for part-eco-7's last round, where one endpoint was left.
 
-Fix: flops go on trial only in a hold round where no other cell could be slowed, the launching flops of the
-worst paths first, and at most 20 in the session (``BTU_ECO_FLOP_TRIALS``, flow/eco.mk). The ECO stamps
-started the round again from the routed partition.
+First fix: flops go on trial only in a hold round where no other cell could be slowed, the launching flops of
+the worst paths first, and at most 20 in the session (``BTU_ECO_FLOP_TRIALS``, flow/eco.mk). The ECO stamps
+started the round again from the routed partition (part-clean-eco-2)::
+
+    eco_vt: hold round 0, 500 endpoints within the margin, 47 swaps, hold now -19.9 ps
+    eco_vt: hold round 1, 500 endpoints within the margin, 2 swaps, hold now -19.9 ps
+
+The third hold round had no other cell to slow and began its flop trials; the session grew from 13.8 to
+18 GB in three and a half minutes (about 1 GB a minute) and was stopped by hand at 19 GB, so as not to be
+stopped by the kernel again. In this round the trials buy nothing that the same round's hold buffers
+(``eco_route.tcl``) do not give.
+
+Second fix: the partition's first round puts no flop on trial (``BTU_ECO_FLOP_TRIALS=0`` in its call), and a
+later swap round at most 10 (part-eco-7's last round slowed 9).

@@ -52,3 +52,4 @@ part-clean-grt-2,btu_part,clean make; tree and global route again with SRAM cloc
 top-grt-ring4-b,btu,top-grt-ring4 again from the floorplan with SRAM clock buffers beside their pins,486.00 x 373.68,55963,,,-403.6 (scan_en at speed only),,+4.55 (359 hold buffers),0,not reached,top_ring4.rst
 part-clean-route,btu_part,clean make: detailed route (71 minutes at 8 threads; 0 violations after 8 passes) and final report,200.88 x 170.64,,,,-18.6 (flow SDC; scan_en at speed),-704.8 (flow SDC),,0,0 (router),part_macro_clock.rst
 part-clean-eco-1,btu_part,clean make: first ECO round; swap session stopped by the kernel at 49 GB during hold trials of launching flops,200.88 x 170.64,,,,+6.1 (func; in session),,-19.9 before (func; in session),,not reached,part_macro_clock.rst
+part-clean-eco-2,btu_part,clean make: first ECO round again with at most 20 flop trials; swap session grew about 1 GB a minute during the trials and was stopped at 19 GB,200.88 x 170.64,,,,+6.1 (func; in session),,-19.9 (func; in session; after two hold rounds),,not reached,part_macro_clock.rst

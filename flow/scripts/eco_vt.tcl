@@ -259,7 +259,8 @@ for {set round 0} {$round < 30} {incr round} {
   # FLOPS ON TRIAL
   # Each trial reads the level's extraction again, once or twice. On a freshly routed partition, with 500
   # endpoints within the margin, trials of every launching flop ran for 42 minutes without ending a round,
-  # and the session grew to 49 GB, when the kernel stopped it. Flops
+  # and the session grew to 49 GB, when the kernel stopped it; with at most 20 trials it grew by about 1 GB a
+  # minute during them. Flops
   # therefore go on trial only in a round where no other cell could be slowed, the launching flops of the
   # worst paths first, and at most BTU_ECO_FLOP_TRIALS of them in the session.
   if {$changed == 0} {
