@@ -95,11 +95,13 @@ Open:
 
 - Release 1.0 is not declared. A clean `make signoff` (`FLOW_CORES=8`) is under way in a folder of its own:
   from a clean checkout the partition has passed synthesis, floorplan, placement, the tree, global route and
-  detailed route (0 violations), and its ECO rounds had begun when this landed. Two flow changes came out of
-  it: the SRAM clock buffers stand beside their macros' clock pins, since the partition's global route had
-  stopped on GRT-0232 while buffering the table macros' write data for hold (record "Partition clean build:
-  the table macros' clock buffers"), and the ring gets four repeaters a leg (record "Top ring with four
-  repeaters a leg"). The committed flow therefore differs from the one that made the signed-off databases,
+  detailed route (0 violations), and its first ECO round had begun again when this landed. Three flow
+  changes came out of it: the SRAM clock buffers stand beside their macros' clock pins, since the
+  partition's global route had stopped on GRT-0232 while buffering the table macros' write data for hold;
+  the swap script puts no launching flop on trial in the partition's first round and at most 10 in a later
+  one, since trials of every flop within the margin grew the session to 49 GB, when the kernel stopped it
+  (both in record "Partition clean build: the table macros' clock buffers"); and the ring gets four
+  repeaters a leg (record "Top ring with four repeaters a leg"). The committed flow therefore differs from the one that made the signed-off databases,
   and neither level's sign-off has yet been reproduced by make. Each ECO round now has its own stamp, so that
   the clean build can span sessions; the top's part of it (about eight hours) has not started.
 - Margins are thin on the signed-off top: hold +0.85 ps at FF in sign-off and +0.7 ps flat, setup +0.9 ps
