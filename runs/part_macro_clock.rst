@@ -142,3 +142,16 @@ stopped by the kernel again. In this round the trials buy nothing that the same 
 
 Second fix: the partition's first round puts no flop on trial (``BTU_ECO_FLOP_TRIALS=0`` in its call), and a
 later swap round at most 10 (part-eco-7's last round slowed 9).
+
+The round again (part-clean-eco-3, stopped at the landing)
+----------------------------------------------------------
+
+With no flop trials the swap session ended in about ten minutes::
+
+    eco_vt: hold round 2, 500 endpoints within the margin, 0 swaps, hold now -19.9 ps
+    eco_vt: 45 swaps for setup, 49 for hold; setup 6.1 ps, hold -19.9 ps after the ECO
+
+The repair session then buffered 52 nets for slew (83 buffers) and placed 147 hold buffers on 537 endpoints
+within the margin, and routed 14,792 nets again around 441 new, moved or resized cells. The session was
+stopped during that route, at the landing of this work; its round has no stamp yet, so the next build starts
+the round again from the routed partition.
