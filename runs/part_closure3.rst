@@ -127,3 +127,10 @@ Own checks on the signed-off partition
 ``scripts/check_floorplan.tcl`` (btu_part) on the final database: utilization 53.7% (cells 11,936 um2, macros
 5,618 um2, core 32,692 um2), four chains of 3,488 flops, ``PASS btu_part: floorplan and scan targets``.
 ``scripts/check_vt_share.tcl``: SLVT 5,196 of 78,796 standard cells, 6.6% (limit 35.0%), ``PASS SLVT share``.
+
+Release bars on the signed-off partition
+----------------------------------------
+
+``signoff run -j 4 signoff/btu_part.toml --release`` on part-eco-7 (27 minutes): SIGNOFF PASS, 29 checks
+passed (not applicable: frozen, antenna, rebuilt, levels, faults). The release bars accept the project's own
+pending rows (size estimate, mixed-batch rate), which name no check of the command.
