@@ -118,7 +118,8 @@ $(PART_STAMPS)/final.done: $(PART_STAMPS)/route.done
 # are routed again (eco_route.tcl). The result goes into the flow variant 'eco', which gets its own final
 # report (extraction, netlist, SPEF) and GDS; sign-off and the top read that variant.
 $(PART_STAMPS)/eco.inputs: $(PART_STAMPS)/final.done flow/btu_part/config.mk flow/eco.mk \
-		flow/scripts/eco_vt.tcl flow/scripts/eco_route.tcl flow/scripts/clock_leaves.tcl sdc/btu_part_func.sdc FORCE
+		flow/scripts/eco_vt.tcl flow/scripts/eco_route.tcl flow/scripts/clock_leaves.tcl flow/scripts/read_spef_flat.tcl \
+		flow/scripts/routing_layers.tcl flow/scripts/supply_connect.tcl flow/scripts/route_drc.tcl sdc/btu_part_func.sdc FORCE
 	$(write_stamp)
 
 # Each round of an ECO has a stamp of its own and leaves a copy of the variant's results (eco_rounds/N), from
@@ -321,7 +322,7 @@ endef
 $(TOP_STAMPS)/eco.inputs: $(TOP_STAMPS)/final.done flow/btu/config.mk flow/eco.mk flow/scripts/eco_vt.tcl \
 		flow/scripts/eco_route.tcl flow/scripts/eco_droute.tcl flow/scripts/eco_repeat.tcl \
 		flow/scripts/eco_abstract.tcl flow/scripts/eco_slew.tcl flow/scripts/read_spef_flat.tcl flow/scripts/copy_guides.tcl flow/scripts/routing_layers.tcl flow/scripts/supply_connect.tcl \
-		flow/scripts/clock_leaves.tcl sdc/btu_func.sdc FORCE
+		flow/scripts/route_drc.tcl flow/scripts/clock_leaves.tcl sdc/btu_func.sdc FORCE
 	$(write_stamp)
 
 TOP_ECO_ROUNDS := $(TOP_WORK)/eco_rounds

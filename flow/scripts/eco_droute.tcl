@@ -73,7 +73,10 @@ if {[info exists ::env(BTU_ECO_REROUTE_ALL)] && $::env(BTU_ECO_REROUTE_ALL)} {
   puts "eco_droute: every signal net loses its wires ($cleared nets), to be routed from the guides"
 }
 
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1]
+source [file join [file dirname [info script]] route_drc.tcl]
+set drc_report $::env(REPORTS_DIR)/6_eco_route_drc.rpt
+btu_route_drc_reset $drc_report
+set route_args [list -output_drc $drc_report -verbose 1]
 if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
   lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
 }
@@ -107,6 +110,7 @@ if {[catch {detailed_route {*}$route_args} message]} {
 if {![design_is_routed]} {
   error "eco_droute: the design has unrouted nets after the ECO"
 }
+puts "eco_droute: [btu_route_drc_clean $drc_report]"
 
 # FILL AND SUPPLIES
 filler_placement $::env(FILL_CELLS)

@@ -306,7 +306,11 @@ foreach net $trunk_nets {
 # NEIGHBOURS
 # The router found no access point for a pin of an untouched flop beside the new cells on the top
 # (DRT-1231, u_drain/g_buffer[4].entry[19] SE), 22 minutes in: a kept wire on a neighbour's pin can leave no
-# room. Every net on a cell whose outline comes within 1 um of a new, moved or resized cell is routed again.
+# room. Every net on a cell whose outline comes within BTU_ECO_NEIGHBOUR_UM (1 um unless set) of a new, moved
+# or resized cell is routed again. The partition sets 0, which leaves the neighbours' wires alone: in its clean
+# build's first round, 441 changed cells took 14,611 neighbours and 14,792 nets to route again, and the router
+# stalled at 2,143 violations for 55 passes, twice, where the signed-off partition's ECO without neighbours
+# (1,321 nets) had ended at none.
 proc btu_add_inst_nets {touched_name inst} {
   upvar $touched_name touched
   foreach iterm [$inst getITerms] {
@@ -316,10 +320,20 @@ proc btu_add_inst_nets {touched_name inst} {
     }
   }
 }
+set reach_um 1.0
+if {[info exists ::env(BTU_ECO_NEIGHBOUR_UM)]} {
+  set reach_um $::env(BTU_ECO_NEIGHBOUR_UM)
+}
 set bucket_dbu [expr {10 * [$block getDbUnitsPerMicron]}]
-set reach [expr {[$block getDbUnitsPerMicron]}]
+set reach [expr {round($reach_um * [$block getDbUnitsPerMicron])}]
 set buckets [dict create]
-foreach inst [$block getInsts] {
+set bucket_insts {}
+set around {}
+if {$reach > 0} {
+  set bucket_insts [$block getInsts]
+  set around $changed_names
+}
+foreach inst $bucket_insts {
   if {[[$inst getMaster] getType] eq "CORE_SPACER"} continue
   set box [$inst getBBox]
   for {set x [expr {[$box xMin] / $bucket_dbu}]} {$x <= [$box xMax] / $bucket_dbu} {incr x} {
@@ -329,7 +343,7 @@ foreach inst [$block getInsts] {
   }
 }
 set neighbours 0
-foreach name $changed_names {
+foreach name $around {
   set inst [$block findInst $name]
   if {$inst eq "NULL"} continue
   set box [$inst getBBox]
@@ -347,7 +361,7 @@ foreach name $changed_names {
     }
   }
 }
-puts "eco_route: $neighbours neighbour cells within 1 um of the changed cells"
+puts "eco_route: $neighbours neighbour cells within $reach_um um of the changed cells"
 
 proc btu_destroy_wires {nets} {
   foreach net $nets {
@@ -367,7 +381,10 @@ if {[info exists ::env(BTU_ECO_SPLIT)] && $::env(BTU_ECO_SPLIT)} {
   puts "eco_route: routing left to eco_droute.tcl"
 } else {
 
-  set route_args [list -output_drc $::env(REPORTS_DIR)/6_eco_route_drc.rpt -verbose 1]
+  source [file join [file dirname [info script]] route_drc.tcl]
+  set drc_report $::env(REPORTS_DIR)/6_eco_route_drc.rpt
+  btu_route_drc_reset $drc_report
+  set route_args [list -output_drc $drc_report -verbose 1]
   if {[info exists ::env(DETAILED_ROUTE_END_ITERATION)]} {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
@@ -409,6 +426,7 @@ if {[info exists ::env(BTU_ECO_SPLIT)] && $::env(BTU_ECO_SPLIT)} {
   if {![design_is_routed]} {
     error "eco_route: the design has unrouted nets after the ECO"
   }
+  puts "eco_route: [btu_route_drc_clean $drc_report]"
 
   # FILL AND SUPPLIES
   filler_placement $::env(FILL_CELLS)
