@@ -155,3 +155,39 @@ The repair session then buffered 52 nets for slew (83 buffers) and placed 147 ho
 within the margin, and routed 14,792 nets again around 441 new, moved or resized cells. The session was
 stopped during that route, at the landing of this work; its round has no stamp yet, so the next build starts
 the round again from the routed partition.
+
+The round's route stalls (part-clean-eco-4)
+-------------------------------------------
+
+``make part-eco FLOW_CORES=8`` from the committed flow of ``b6c0fce``. The swaps repeated part-clean-eco-3's
+figures exactly (45 and 49 swaps, setup +6.1 ps and hold -19.9 ps in session), and the repair session again
+placed 147 hold buffers and routed 14,792 nets again around 441 new, moved or resized cells, of which 14,611
+were neighbours within 1 um (the step that the top's ECO brought in after part-eco-7). The router::
+
+    [INFO DRT-0199]   Number of violations = 28068.
+    [INFO DRT-0199]   Number of violations = 2479.
+    [ERROR DRT-1231] Pin u_core.u_dihedral.g_bond\[1\].g_component\[1\].u_part.data_out\[11\]$_DFF_P_/SI does not have access point
+    eco_route: DRT-1231, 10 nets on cells without pin access routed again (try 1)
+    [INFO DRT-0199]   Number of violations = 30233.
+    ...
+    [INFO DRT-0199]   Number of violations = 2144.
+    [INFO DRT-0199]   Number of violations = 2143.      (passes 10 to 64, each about a minute)
+
+Both tries reached the same floor of 2,143 within a few passes and never left it. The report
+(``6_eco_route_drc.rpt``) spreads them over the whole logic area: 689 end-of-line keep-outs, 570 spacing,
+405 shorts, 276 rechecks, 144 end-of-line spacing, 52 cut spacing and 7 cut shorts, on M2 (1,156), M3 (591)
+and M4 (239). Read against the database before the route, 1,047 of them name a net whose wires were kept,
+and 572 the supply grid. ``eco_route.tcl`` checked only that every net was routed, so the make went on: the
+second round's swaps ran on that database (setup +3.8 ps, hold +2.3 ps in session) and its second route had
+begun when the build was stopped by hand.
+
+The signed-off partition's ECO (part-eco-5, -6) ran without the neighbour step: 1,321 nets and then 287,
+each ending at no violation in seven passes. The neighbour step came in for a DRT-1231 at the top, where a
+kept wire on an untouched flop's pin left it no access point; in the partition the session's own restart on
+DRT-1231 covers that.
+
+Fix: the reach of the neighbour step is a setting (``BTU_ECO_NEIGHBOUR_UM``), 1 um at the top and 0 in the
+partition (flow/eco.mk), and both ECO route scripts stop unless the router's report exists and lists no
+violation (``route_drc.tcl``). That check fails on this round's report (2,143 violations) and on a missing
+report, and passes on part-eco-7's empty one. The partition's ECO stamp now also hashes the scripts that its
+route sources, so the change starts the ECO again from its first round.
