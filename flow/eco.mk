@@ -3,8 +3,8 @@
 # sign-off SDC. Setup is mended to 5 ps and hold to 5 ps; a cell slows for hold only while its setup slack
 # stays above 40 ps, and at most 10 launching flops a session are slowed on trial (none in the partition's
 # first round). The settings live here, not in the levels' config.mk, so that a change reruns the ECO alone.
-# The partition's routed rounds route again only the nets on new, moved or resized cells, not their neighbours'
-# (eco_route.tcl, NEIGHBOURS).
+# The partition's repair sessions take no neighbours' nets into the incremental global route (eco_route.tcl,
+# NEIGHBOURS).
 PART_ECO_ARGS := BTU_ECO_SETUP_MARGIN=5 BTU_ECO_HOLD_MARGIN=5 BTU_ECO_SETUP_RESERVE=40 BTU_ECO_FLOP_TRIALS=10 \
 	BTU_ECO_NEIGHBOUR_UM=0
 TOP_ECO_ARGS := BTU_ECO_SETUP_MARGIN=5 BTU_ECO_HOLD_MARGIN=5 BTU_ECO_SETUP_RESERVE=40 BTU_ECO_FLOP_TRIALS=10

@@ -119,7 +119,8 @@ $(PART_STAMPS)/final.done: $(PART_STAMPS)/route.done
 # report (extraction, netlist, SPEF) and GDS; sign-off and the top read that variant.
 $(PART_STAMPS)/eco.inputs: $(PART_STAMPS)/final.done flow/btu_part/config.mk flow/eco.mk \
 		flow/scripts/eco_vt.tcl flow/scripts/eco_route.tcl flow/scripts/clock_leaves.tcl flow/scripts/read_spef_flat.tcl \
-		flow/scripts/routing_layers.tcl flow/scripts/supply_connect.tcl flow/scripts/route_drc.tcl sdc/btu_part_func.sdc FORCE
+		flow/scripts/routing_layers.tcl flow/scripts/supply_connect.tcl flow/scripts/route_drc.tcl \
+		flow/scripts/eco_droute.tcl flow/scripts/copy_guides.tcl sdc/btu_part_func.sdc FORCE
 	$(write_stamp)
 
 # Each round of an ECO has a stamp of its own and leaves a copy of the variant's results (eco_rounds/N), from
@@ -143,15 +144,28 @@ endef
 PART_ECO_ROUNDS := $(PART_WORK)/eco_rounds
 PART_ECO_FLOW = $(PART_FLOW) FLOW_VARIANT=eco
 
-# Round 1: swaps, then new and resized cells with their nets routed again. Its swaps put no flop on trial:
-# hundreds of endpoints are then within the margin, each trial reads the extraction again, and hold buffers
-# follow in the same round.
+# The routed rounds route the whole partition again from the kept global-route guides, in sessions of their
+# own (eco_droute.tcl with BTU_ECO_REROUTE_ALL, as the top's rounds do), with a new session after a DRT-1231.
+# Routed around the kept wires, the clean build's first round stalled at 2,143 violations with the neighbours'
+# nets and at 3,229 without them, where the base route of the same placement ended at none.
+define part_eco_route
+	rm -f $(PART_ECO_RESULTS)/eco_access.txt
+	ok=0; for try in 1 2 3; do \
+		if $(PART_ECO_FLOW) BTU_ECO_REROUTE_ALL=1 RUN_SCRIPT=$(abspath flow/scripts/eco_droute.tcl) \
+			RUN_LOG_NAME_STEM=6_0_eco_droute$(1)_$$try run; then ok=1; break; fi; \
+	done; test $$ok = 1
+endef
+
+# Round 1: swaps, then new and resized cells, and the route. Its swaps put no flop on trial: hundreds of
+# endpoints are then within the margin, each trial reads the extraction again, and hold buffers follow in the
+# same round.
 $(PART_STAMPS)/eco1.done: $(PART_STAMPS)/eco.inputs
 	$(call eco_round_start,$(PART_ECO_RESULTS),$(PART_ECO_ROUNDS),)
 	$(PART_ECO_FLOW) $(PART_ECO_ARGS) BTU_ECO_FLOP_TRIALS=0 BTU_ECO_SOURCE=$(PART_RESULTS) \
 		BTU_ECO_SDC=$(abspath sdc/btu_part_func.sdc) RUN_SCRIPT=$(abspath flow/scripts/eco_vt.tcl) RUN_LOG_NAME_STEM=6_0_eco run
-	$(PART_ECO_FLOW) $(PART_ECO_ARGS) BTU_ECO_SOURCE=$(PART_RESULTS) \
+	$(PART_ECO_FLOW) $(PART_ECO_ARGS) BTU_ECO_SPLIT=1 BTU_ECO_SOURCE=$(PART_RESULTS) \
 		RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) RUN_LOG_NAME_STEM=6_0_eco_route run
+	$(call part_eco_route,)
 	cp $(PART_RESULTS)/scan_chains.txt $(PART_ECO_RESULTS)/
 	$(PART_ECO_FLOW) do-6_report
 	$(call eco_round_end,$(PART_ECO_RESULTS),$(PART_ECO_ROUNDS),1)
@@ -171,8 +185,9 @@ $(PART_STAMPS)/eco2.done: $(PART_STAMPS)/eco1.done
 # do.
 $(PART_STAMPS)/eco3.done: $(PART_STAMPS)/eco2.done
 	$(call eco_round_start,$(PART_ECO_RESULTS),$(PART_ECO_ROUNDS),2)
-	$(PART_ECO_FLOW) $(PART_ECO_ARGS) BTU_ECO_SOURCE=$(PART_ECO_RESULTS) \
+	$(PART_ECO_FLOW) $(PART_ECO_ARGS) BTU_ECO_SPLIT=1 BTU_ECO_SOURCE=$(PART_ECO_RESULTS) \
 		RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) RUN_LOG_NAME_STEM=6_0_eco_route2 run
+	$(call part_eco_route,2)
 	$(PART_ECO_FLOW) do-6_report
 	$(call eco_round_end,$(PART_ECO_RESULTS),$(PART_ECO_ROUNDS),3)
 

@@ -307,10 +307,10 @@ foreach net $trunk_nets {
 # The router found no access point for a pin of an untouched flop beside the new cells on the top
 # (DRT-1231, u_drain/g_buffer[4].entry[19] SE), 22 minutes in: a kept wire on a neighbour's pin can leave no
 # room. Every net on a cell whose outline comes within BTU_ECO_NEIGHBOUR_UM (1 um unless set) of a new, moved
-# or resized cell is routed again. The partition sets 0, which leaves the neighbours' wires alone: in its clean
-# build's first round, 441 changed cells took 14,611 neighbours and 14,792 nets to route again, and the router
-# stalled at 2,143 violations for 55 passes, twice, where the signed-off partition's ECO without neighbours
-# (1,321 nets) had ended at none.
+# or resized cell is routed again. The partition sets 0: in its clean build's first round, 441 changed cells
+# took 14,611 neighbours and 14,792 nets, and routed around the kept wires in this session the router stalled
+# at 2,143 violations for 55 passes. Without the neighbours it stalled at 3,229; both levels' routed rounds now
+# route the whole level from the guides (BTU_ECO_SPLIT, eco_droute.tcl).
 proc btu_add_inst_nets {touched_name inst} {
   upvar $touched_name touched
   foreach iterm [$inst getITerms] {
