@@ -191,3 +191,25 @@ partition (flow/eco.mk), and both ECO route scripts stop unless the router's rep
 violation (``route_drc.tcl``). That check fails on this round's report (2,143 violations) and on a missing
 report, and passes on part-eco-7's empty one. The partition's ECO stamp now also hashes the scripts that its
 route sources, so the change starts the ECO again from its first round.
+
+Without the neighbours (part-clean-eco-5)
+-----------------------------------------
+
+The round again from the committed flow of ``0774a5a`` (no neighbour step, the route's violation check in
+place). The swaps repeated the figures above; the repair session changed the same 441 cells and routed 842
+nets again. The router stopped twice with DRT-1231 on untouched flops' scan-enable pins
+(``u_tblwrite.low_half[7]``, then ``u_inbuf.g_entry[2].slot[101]``), each time in its first pass, and the
+session's restarts took those cells' nets too (10, then 15). The third start ran::
+
+    [INFO DRT-0199]   Number of violations = 6081.
+    [INFO DRT-0199]   Number of violations = 3278.
+    [INFO DRT-0199]   Number of violations = 3229.
+
+It was stopped there: the floor had come within three passes as before, and the signed-off partition's ECO
+had fallen from 4,858 to 805 and 698 in its first three. With kept wires the router's first pass runs as an
+incremental one; the base route of the same placement, from no wires, had ended at none in eight passes.
+
+Fix: the partition's routed rounds do what the top's do: the repair session writes the database before the
+route (``BTU_ECO_SPLIT``), and ``eco_droute.tcl`` with ``BTU_ECO_REROUTE_ALL`` takes every signal net's
+wires away and routes the whole partition from the kept global-route guides, in up to three sessions if
+DRT-1231 stops one. Each such route costs about as long as the base route (71 minutes at 8 threads).

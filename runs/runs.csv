@@ -55,3 +55,4 @@ part-clean-eco-1,btu_part,clean make: first ECO round; swap session stopped by t
 part-clean-eco-2,btu_part,clean make: first ECO round again with at most 20 flop trials; swap session grew about 1 GB a minute during the trials and was stopped at 19 GB,200.88 x 170.64,,,,+6.1 (func; in session),,-19.9 (func; in session; after two hold rounds),,not reached,part_macro_clock.rst
 part-clean-eco-3,btu_part,clean make: first ECO round with no flop trials; swaps ended (setup +6.1 ps and hold -19.9 ps in session); repair placed 147 hold buffers; stopped during its route,200.88 x 170.64,,,,+6.1 (func; in session),,-19.9 before hold buffers (func; in session),,not reached,part_macro_clock.rst
 part-clean-eco-4,btu_part,clean make: first ECO round with 14792 nets routed again (neighbours within 1 um); the router stalled at 2143 violations for 55 passes twice and the flow went on; stopped in the second round,200.88 x 170.64,,,,+6.1 (func; in session),,-19.9 before (func; in session),,2143 (router),part_macro_clock.rst
+part-clean-eco-5,btu_part,clean make: first ECO round without neighbours (842 nets); two restarts on DRT-1231; the router stalled at 3229 violations after three passes; stopped,200.88 x 170.64,,,,+6.1 (func; in session),,-19.9 before (func; in session),,3229 (router),part_macro_clock.rst
