@@ -213,3 +213,24 @@ Fix: the partition's routed rounds do what the top's do: the repair session writ
 route (``BTU_ECO_SPLIT``), and ``eco_droute.tcl`` with ``BTU_ECO_REROUTE_ALL`` takes every signal net's
 wires away and routes the whole partition from the kept global-route guides, in up to three sessions if
 DRT-1231 stops one. Each such route costs about as long as the base route (71 minutes at 8 threads).
+
+The whole partition routed from the guides (part-clean-eco-6)
+-------------------------------------------------------------
+
+``make part-eco FLOW_CORES=8`` from the committed flow of ``07441df``. Round 1: the swaps as above; the repair
+session buffered 52 nets for slew (83 buffers), placed 147 hold buffers on 537 endpoints within the margin
+and wrote the database before the route; ``eco_droute.tcl`` took the wires of all 77,530 signal nets and
+routed the partition from the guides in about 70 minutes::
+
+    Number of violations: 31297, 4649, 3877, 288, 64, 26, 26, 1 (fifteen passes), 0
+    eco_droute: no violations left after the route
+
+(the base route of the same placement: 31273, 4538, 3979, 302, 43, 10, 10, 0). Round 2's swaps on that
+route's own extraction, with the functional SDC::
+
+    eco_vt: setup 4.0 ps, hold -3.7 ps before the ECO
+    eco_vt: 3 swaps for setup, 26 for hold; setup 7.7 ps, hold 3.2 ps after the ECO
+
+Round 3's repair session then found 7 nets over the slew limit and 44 endpoints within the hold margin of
+5 ps (7 and 34 buffers, 52 cells changed). Its route was stopped at the landing of this work, before it
+began; the stamps keep rounds 1 and 2 (``eco_rounds/2``), so the next build starts at round 3.

@@ -94,16 +94,20 @@ Closed in this round:
 Open:
 
 - Release 1.0 is not declared. A clean `make signoff` (`FLOW_CORES=8`) is under way in a folder of its own:
-  from a clean checkout the partition has passed synthesis, floorplan, placement, the tree, global route and
-  detailed route (0 violations), and its first ECO round had begun again when this landed. Three flow
-  changes came out of it: the SRAM clock buffers stand beside their macros' clock pins, since the
+  from a clean checkout the partition has passed synthesis, floorplan, placement, the tree, global route,
+  detailed route (0 violations) and the first two of its four ECO rounds (round 1 routed to 0 violations);
+  the top's synthesis is done, and the rest of the top (about eight hours) waits for the partition's views.
+  Five flow changes came out of it: the SRAM clock buffers stand beside their macros' clock pins, since the
   partition's global route had stopped on GRT-0232 while buffering the table macros' write data for hold;
   the swap script puts no launching flop on trial in the partition's first round and at most 10 in a later
-  one, since trials of every flop within the margin grew the session to 49 GB, when the kernel stopped it
-  (both in record "Partition clean build: the table macros' clock buffers"); and the ring gets four
-  repeaters a leg (record "Top ring with four repeaters a leg"). The committed flow therefore differs from the one that made the signed-off databases,
-  and neither level's sign-off has yet been reproduced by make. Each ECO round now has its own stamp, so that
-  the clean build can span sessions; the top's part of it (about eight hours) has not started.
+  one, since trials of every flop within the margin grew the session to 49 GB, when the kernel stopped it;
+  the partition's routed ECO rounds route the whole partition from the kept guides, as the top's do, since
+  routed around the kept wires the router stalled at 2,143 and 3,229 violations; an ECO route that leaves
+  any violation stops the flow, where the stalled route had gone on to the next round (all in record
+  "Partition clean build: the table macros' clock buffers"); and the ring gets four repeaters a leg (record
+  "Top ring with four repeaters a leg"). The committed flow therefore differs from the one that made the
+  signed-off databases, and neither level's sign-off has yet been reproduced by make. Each ECO round has its
+  own stamp, so that the clean build can span sessions.
 - Margins are thin on the signed-off top: hold +0.85 ps at FF in sign-off and +0.7 ps flat, setup +0.9 ps
   flat (a partition's own path), and the worst ring repeater input at 315.6 ps against 320. The committed
   flow now places four repeaters on each ring leg, which leaves no repeater input over 200 ps at global
@@ -130,7 +134,7 @@ ImageMagick (`convert`). Nothing else is fetched.
 | `make test` | the CI run (21.1 minutes in a clean clone of `63133ff` with an empty HOME, beside the partition's ECO; four targets side by side): model check, both levels' benches, mutants, the lookup unit bench, the four-state reset simulation, the partition through placement, the top's synthesis, the memory-shape checks (and their failing case), `signoff run --early` on each level, and the floorplan and scan check |
 | `make part-place`, `make top-place` | one level through placement, each stage redone when its inputs' content changes |
 | `make part-final`, `make top-final` | one level to GDS (clock tree, global and detailed route, fill, final report, GDS) |
-| `make part-eco`, `make top-eco` | the ECO stage on a level's routed database, in the ORFS variant `eco`, which sign-off, the views and the top read (the top's ECO has three rounds, each a repair session with the functional SDC read after the parasitics and a route of the whole top from the kept guides in a session of its own; the second adds the scan-out repeaters and reads the top again with the partition's current abstract, restoring the routing layers and supply connections that the DEF round trip loses; the third cuts nets by their slew on the extraction and repairs hold into the partitions with the views' missing margin; each round has its own stamp and starts from a copy of the round before, so a stopped ECO resumes at its round) |
+| `make part-eco`, `make top-eco` | the ECO stage on a level's routed database, in the ORFS variant `eco`, which sign-off, the views and the top read (the partition's ECO has four rounds: swaps and repair with a route of the whole partition from the kept guides, swaps, a second repair and route, and last swaps; the top's ECO has three rounds, each a repair session with the functional SDC read after the parasitics and a route of the whole top from the kept guides in a session of its own; the second adds the scan-out repeaters and reads the top again with the partition's current abstract, restoring the routing layers and supply connections that the DEF round trip loses; the third cuts nets by their slew on the extraction and repairs hold into the partitions with the views' missing margin; each round has its own stamp and starts from a copy of the round before, so a stopped ECO resumes at its round) |
 | `make signoff` | both levels to GDS, `signoff run` at each level, our own checks and the hand-off views in `build/handoff` (hours; run with `FLOW_CORES=8`) |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, and a stand-alone SDC per mode and corner that is admitted only if it times every endpoint as the project's SDC does |
 | `python3 tests/cases/gen_top_vectors.py` | regenerates the top bench's vectors from the model |
