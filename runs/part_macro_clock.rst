@@ -234,3 +234,43 @@ route's own extraction, with the functional SDC::
 Round 3's repair session then found 7 nets over the slew limit and 44 endpoints within the hold margin of
 5 ps (7 and 34 buffers, 52 cells changed). Its route was stopped at the landing of this work, before it
 began; the stamps keep rounds 1 and 2 (``eco_rounds/2``), so the next build starts at round 3.
+
+Rounds 3 and 4 and the partition's sign-off by make (part-clean-eco-7)
+----------------------------------------------------------------------
+
+``make part-eco FLOW_CORES=8`` resumed at round 3 from the stamps and ``eco_rounds/2``, on the committed flow
+of ``07441df`` (the later commits change only records and the README, so no stage's input hash changed). It
+took 112 minutes. Round 3's repair session, on round 2's extraction with the functional SDC::
+
+    eco_route: setup 7.7 ps, hold 3.2 ps before the ECO
+    [INFO RSZ-0038] Inserted 7 buffers in 7 nets.
+    [INFO RSZ-0032] Inserted 34 hold buffers.
+    eco_route: 52 cells new, moved or resized, 103 nets to route again
+
+``eco_droute.tcl`` took the wires of all 78,322 signal nets and routed the partition from the guides in one
+session (78 minutes, no DRT-1231)::
+
+    Number of violations: 31648, 4742, 4002, 330, 106, 43, 30, 30, 0
+    eco_droute: no violations left after the route
+
+Round 4's swaps on that route's extraction::
+
+    eco_vt: setup 1.8 ps, hold 0.9 ps before the ECO
+    eco_vt: 1 swaps for setup, 26 for hold; setup 1.9 ps, hold 2.5 ps after the ECO
+
+(ORFS's own final report of round 3 reads setup -28.7 ps: it times with the flow SDC's port budgets, which
+sign-off does not use.) Then ``make signoff-part`` (``signoff run -j 4``, 33 minutes)::
+
+    SIGNOFF PASS btu_part: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+
+    setup/func/SS   0.001873 ns, u_core.u_lanes.g_unit[1].u_mul.product[18]$_DFF_P_/QN to u_core.u_dihedral.cosine_high[18]$_DFF_P_/D
+    hold            0.002619 ns at FF (func and shift)
+    drop/VDD        0.46043 % (at most 0.8)
+    slew/func/SS    worst 0.288 ns (at most 0.32); clock slew at TT 43.483 ps (at most 60)
+    utilisation     53.49 %, 77,930 placed cells, router and drc violations 0
+
+Our own checks on the same database: ``check_floorplan.tcl`` passes (utilization 53.5%, four chains of 3,488
+flops), ``check_vt_share.tcl`` passes (SLVT 5,186 of 77,930 cells, 6.7%), and ``scan_shift.py`` passes all
+four chains. The partition's sign-off is thereby reproduced by make from a clean checkout. Its margins are
+thinner than the signed-off part-eco-7's (setup +0.9 ps, hold +5.0 ps): hold at FF is +2.6 ps, and flat timing
+has read hold inside a block 4 to 6 ps worse than the block alone, which the top's flat timing will show.

@@ -57,3 +57,4 @@ part-clean-eco-3,btu_part,clean make: first ECO round with no flop trials; swaps
 part-clean-eco-4,btu_part,clean make: first ECO round with 14792 nets routed again (neighbours within 1 um); the router stalled at 2143 violations for 55 passes twice and the flow went on; stopped in the second round,200.88 x 170.64,,,,+6.1 (func; in session),,-19.9 before (func; in session),,2143 (router),part_macro_clock.rst
 part-clean-eco-5,btu_part,clean make: first ECO round without neighbours (842 nets); two restarts on DRT-1231; the router stalled at 3229 violations after three passes; stopped,200.88 x 170.64,,,,+6.1 (func; in session),,-19.9 before (func; in session),,3229 (router),part_macro_clock.rst
 part-clean-eco-6,btu_part,clean make: ECO round 1 routed whole from the guides (0 violations; 70 minutes) and round 2 swaps; round 3 repair (41 buffers) stopped before its route,200.88 x 170.64,,,,+7.7 (func; in session),,+3.2 (func; in session),,0 (router),part_macro_clock.rst
+part-clean-eco-7,btu_part,clean make: ECO rounds 3 and 4 (round 3 routed whole from the guides to 0 violations in 78 minutes); make signoff-part gives SIGNOFF PASS (28 checks),200.88 x 170.64,77930,11727,53.5,+1.9 (sign-off),,+2.6 (sign-off FF),,0,part_macro_clock.rst

@@ -94,9 +94,12 @@ Closed in this round:
 Open:
 
 - Release 1.0 is not declared. A clean `make signoff` (`FLOW_CORES=8`) is under way in a folder of its own:
-  from a clean checkout the partition has passed synthesis, floorplan, placement, the tree, global route,
-  detailed route (0 violations) and the first two of its four ECO rounds (round 1 routed to 0 violations);
-  the top's synthesis is done, and the rest of the top (about eight hours) waits for the partition's views.
+  from a clean checkout the partition has passed every stage and its four ECO rounds (rounds 1 and 3 each
+  routed whole to 0 violations), and `make signoff-part` gives **SIGNOFF PASS** (28 checks; setup +1.9 ps at
+  SS, hold +2.6 ps at FF, IR 0.46%, utilization 53.5%; record "Rounds 3 and 4 and the partition's sign-off by
+  make", part-clean-eco-7, commit `07441df`'s flow); its floorplan, SLVT (6.7%) and scan shift checks pass.
+  The top has passed synthesis and the partition's views are written; the top's route and three ECO rounds
+  (about seven hours) go on.
   Five flow changes came out of it: the SRAM clock buffers stand beside their macros' clock pins, since the
   partition's global route had stopped on GRT-0232 while buffering the table macros' write data for hold;
   the swap script puts no launching flop on trial in the partition's first round and at most 10 in a later
