@@ -44,10 +44,15 @@ if {[llength $::btu_detached_part_pins] > 0} {
     error "cts_post: no tree net under clk_core to drive the partitions from"
   }
 
-  # Each feed is a chain of BUFx12 from the source net to the pin, one at the source and one every 60 um of the
-  # straight line to the pin. A single BUFx12 at the source drove 150 to 250 um of wire, which took 210 ps at the
-  # slow corner, and the top's tree was then delayed at its root by 208 ps to meet the partitions. A stage of
-  # the chain, with its 60 um of wire, takes about 30 ps.
+  # Each feed is a chain of BUFx12 from the source net to the pin, one at the source, one beside the pin and
+  # the rest evenly between, at most 60 um apart. A single BUFx12 at the source drove 150 to 250 um of wire,
+  # which took 210 ps at the slow corner, and the top's tree was then delayed at its root by 208 ps to meet the
+  # partitions. A stage of the chain, with its 60 um of wire, takes about 30 ps.
+  # The last stage stands beside the pin, so that the pin sees about the drive that the partition's own timing
+  # assumes at its port. With the last stage one step short of the pin (43 um from the northern partitions'
+  # pins), the wire's delay and slew reached the partition's first clock buffers unequally, and flat timing read
+  # hold inside those two partitions up to 4.5 ps worse than the partition alone (u_outbuf.link_frc[129] at FF:
+  # +3.34 ps alone, -1.15 ps flat), with no such loss in the two southern ones, fed over 5 to 25 um.
   # Every feed starts at the earliest tree net: the target lies below what any chain can reach, and the rest of
   # the tree is delayed below that net further on.
   set earliest [lindex [lsort -real -index 2 $sources] 0]
@@ -62,7 +67,7 @@ if {[llength $::btu_detached_part_pins] > 0} {
     set pin_x [expr {([$box xMin] + [$box xMax]) / 2}]
     set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
     lassign $earliest driver parent arrival x y
-    set stages [expr {max(1, int(ceil((abs($x - $pin_x) + abs($y - $pin_y)) / $step)))}]
+    set stages [expr {max(2, int(ceil((abs($x - $pin_x) + abs($y - $pin_y)) / $step)) + 1)}]
     set name [string map {. _ \\ "" [ _ ] _ / _} $inst_name]_clk_core
     set input $parent
     for {set stage 0} {$stage < $stages} {incr stage} {
@@ -77,8 +82,8 @@ if {[llength $::btu_detached_part_pins] > 0} {
       $net setSigType CLOCK
       [$buffer findITerm A] connect $input
       [$buffer findITerm Y] connect $net
-      $buffer setLocation [expr {round($x + ($pin_x - $x) * double($stage) / $stages)}] \
-        [expr {round($y + ($pin_y - $y) * double($stage) / $stages)}]
+      $buffer setLocation [expr {round($x + ($pin_x - $x) * double($stage) / ($stages - 1))}] \
+        [expr {round($y + ($pin_y - $y) * double($stage) / ($stages - 1))}]
       $buffer setPlacementStatus PLACED
       set input $net
     }
@@ -89,6 +94,20 @@ if {[llength $::btu_detached_part_pins] > 0} {
   }
   detailed_placement
   estimate_parasitics -placement
+
+  # The last stage must stand beside its pin after legalization: at most 10 um away (Manhattan).
+  foreach feed $::btu_part_feeds {
+    lassign $feed inst_name parent name
+    set box [[[$block findInst $inst_name] findITerm clk_core] getBBox]
+    set last [$block findInst clkbuf_part_$name]
+    set last_box [$last getBBox]
+    set gap [expr {(abs(([$box xMin] + [$box xMax]) / 2 - ([$last_box xMin] + [$last_box xMax]) / 2) \
+      + abs(([$box yMin] + [$box yMax]) / 2 - ([$last_box yMin] + [$last_box yMax]) / 2)) / double($dbu)}]
+    puts [format "cts_post: clkbuf_part_%s stands %.1f um from %s/clk_core" $name $gap $inst_name]
+    if {$gap > 10.0} {
+      error "cts_post: clkbuf_part_$name stands $gap um from $inst_name/clk_core, more than 10 um"
+    }
+  }
 
   # The feeds differ in length, so the earlier pins get delay buffers at the head of their chain until each is
   # within 10 ps of the latest. The top's registers exchange data with all four partitions.
