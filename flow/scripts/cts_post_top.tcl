@@ -110,7 +110,9 @@ if {[llength $::btu_detached_part_pins] > 0} {
   }
 
   # The feeds differ in length, so the earlier pins get delay buffers at the head of their chain until each is
-  # within 10 ps of the latest. The top's registers exchange data with all four partitions.
+  # within 12 ps of the latest. The top's registers exchange data with all four partitions. A pad adds about
+  # 22 ps at the slow corner, so the window is a little over half of it: with a window of 10 ps, two feeds
+  # 11.5 ps apart took a pad in turn for eight rounds and left the pins 47 ps apart and 90 ps late.
   proc btu_part_pin_arrival {inst_name name} {
     set vertex [lindex [[sta::find_pin $inst_name/clk_core] vertices] 0]
     set arrivals [::clock_arrival::at_vertex $vertex rise]
@@ -123,7 +125,8 @@ if {[llength $::btu_detached_part_pins] > 0} {
     }
     return [dict get $arrivals clk_core slow]
   }
-  for {set round 0} {$round < 8} {incr round} {
+  set balanced 0
+  for {set round 0} {$round < 12} {incr round} {
     btu_leaf_latencies
     set arrivals {}
     foreach feed $::btu_part_feeds {
@@ -134,7 +137,7 @@ if {[llength $::btu_detached_part_pins] > 0} {
     puts "cts_post: partition pins at [join [lmap a $arrivals {format %.1f [expr {$a * 1e12}]}] {, }] ps"
     set padded 0
     foreach feed $::btu_part_feeds arrival $arrivals {
-      if {$arrival >= $latest - 10e-12} continue
+      if {$arrival >= $latest - 12e-12} continue
       lassign $feed inst_name parent name
       set head_net $parent
       set found 0
@@ -162,9 +165,15 @@ if {[llength $::btu_detached_part_pins] > 0} {
       $buffer setPlacementStatus PLACED
       incr padded
     }
-    if {$padded == 0} break
+    if {$padded == 0} {
+      set balanced 1
+      break
+    }
     detailed_placement
     estimate_parasitics -placement
+  }
+  if {!$balanced} {
+    error "cts_post: the partitions' clock pins are not within 12 ps of each other after 12 rounds of pads"
   }
 
   # The pins cannot arrive as early as the target, because the tree's root is already 75 ps in at the slow
