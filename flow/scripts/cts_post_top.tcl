@@ -109,10 +109,12 @@ if {[llength $::btu_detached_part_pins] > 0} {
     }
   }
 
-  # The feeds differ in length, so the earlier pins get delay buffers at the head of their chain until each is
-  # within 12 ps of the latest. The top's registers exchange data with all four partitions. A pad adds about
-  # 22 ps at the slow corner, so the window is a little over half of it: with a window of 10 ps, two feeds
-  # 11.5 ps apart took a pad in turn for eight rounds and left the pins 47 ps apart and 90 ps late.
+  # The feeds differ in length, so the earlier pins get delay buffers (pads) at the head of their chain. The
+  # target is the latest pin at the start and stays fixed: a feed more than 12 ps ahead of it gets a BUFx12 pad
+  # (about 22 ps at the slow corner), and a pad that carries its feed more than 6 ps past the target becomes a
+  # BUFx6f (about 5 ps faster). The feeds then end within about 12 ps ahead and 6 ps behind the target. With the
+  # target moving to the latest pin of each round and a window of 10 ps, two feeds 11.5 ps apart took a pad in
+  # turn for all eight rounds, which ended with the pins 47 ps apart and 90 ps late.
   proc btu_part_pin_arrival {inst_name name} {
     set vertex [lindex [[sta::find_pin $inst_name/clk_core] vertices] 0]
     set arrivals [::clock_arrival::at_vertex $vertex rise]
@@ -125,19 +127,25 @@ if {[llength $::btu_detached_part_pins] > 0} {
     }
     return [dict get $arrivals clk_core slow]
   }
-  set balanced 0
-  for {set round 0} {$round < 12} {incr round} {
+  proc btu_part_pin_arrivals {} {
     btu_leaf_latencies
     set arrivals {}
     foreach feed $::btu_part_feeds {
       lassign $feed inst_name parent name
       lappend arrivals [btu_part_pin_arrival $inst_name $name]
     }
-    set latest [tcl::mathfunc::max {*}$arrivals]
     puts "cts_post: partition pins at [join [lmap a $arrivals {format %.1f [expr {$a * 1e12}]}] {, }] ps"
-    set padded 0
+    return $arrivals
+  }
+  set fast_pad_master [[ord::get_db] findMaster BUFx6f_ASAP7_75t_L]
+  set arrivals [btu_part_pin_arrivals]
+  set target [tcl::mathfunc::max {*}$arrivals]
+  puts [format "cts_post: partition pins due at %.1f ps" [expr {$target * 1e12}]]
+  set balanced 0
+  for {set round 0} {$round < 12} {incr round} {
+    set padded {}
     foreach feed $::btu_part_feeds arrival $arrivals {
-      if {$arrival >= $latest - 12e-12} continue
+      if {$arrival >= $target - 12e-12} continue
       lassign $feed inst_name parent name
       set head_net $parent
       set found 0
@@ -163,22 +171,40 @@ if {[llength $::btu_detached_part_pins] > 0} {
       [$buffer findITerm Y] connect $net
       $buffer setLocation $x $y
       $buffer setPlacementStatus PLACED
-      incr padded
+      dict set padded $inst_name $buffer
     }
-    if {$padded == 0} {
+    if {[dict size $padded] == 0} {
       set balanced 1
       break
     }
     detailed_placement
     estimate_parasitics -placement
+    set arrivals [btu_part_pin_arrivals]
+    set resized 0
+    foreach feed $::btu_part_feeds arrival $arrivals {
+      set inst_name [lindex $feed 0]
+      if {![dict exists $padded $inst_name] || $arrival <= $target + 6e-12} continue
+      set pad [dict get $padded $inst_name]
+      $pad swapMaster $fast_pad_master
+      puts [format "cts_post: %s %.1f ps past the target, its new pad is a BUFx6f" $inst_name \
+        [expr {($arrival - $target) * 1e12}]]
+      incr resized
+    }
+    if {$resized > 0} {
+      detailed_placement
+      estimate_parasitics -placement
+      set arrivals [btu_part_pin_arrivals]
+    }
   }
   if {!$balanced} {
-    error "cts_post: the partitions' clock pins are not within 12 ps of each other after 12 rounds of pads"
+    error "cts_post: a partition's clock pin is still over 12 ps ahead of its target after 12 rounds of pads"
   }
 
   # The pins cannot arrive as early as the target, because the tree's root is already 75 ps in at the slow
   # corner and the partitions' pins lie 150 to 250 um from it. The rest of the tree is then delayed at its root
-  # by a chain of BUFx12, one at a time, until the partitions' registers are within 10 ps of the top's.
+  # by a chain of BUFx12, one at a time, until the partitions' mean register latency is within 11 ps (half a
+  # buffer) of the top's. The mean over the partitions, not the latest, leaves each partition as near the top
+  # as the pins' spread allows.
   set root $parent
   set chain_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
   set added 0
@@ -186,7 +212,7 @@ if {[llength $::btu_detached_part_pins] > 0} {
     # The latencies are read first, because they bring the timing graph up to date with the new buffers.
     btu_leaf_latencies
     set top_mean [dict get $::btu_clock_mean clk_core]
-    set latest 0.0
+    set pin_arrivals {}
     foreach entry $::btu_detached_part_pins {
       # The arrival at the partition's pin, or else at the output of the buffer that drives it.
       set vertex [lindex [[sta::find_pin [lindex $entry 0]/clk_core] vertices] 0]
@@ -199,12 +225,14 @@ if {[llength $::btu_detached_part_pins] > 0} {
       if {![dict exists $arrivals clk_core slow]} {
         error "cts_post: no clk_core arrival at [lindex $entry 0]/clk_core"
       }
-      set latest [expr {max($latest, [dict get $arrivals clk_core slow])}]
+      lappend pin_arrivals [dict get $arrivals clk_core slow]
     }
-    set excess [expr {$latest + $part_mean - $top_mean}]
-    puts [format "cts_post: partition registers at %.1f ps, top registers at %.1f ps" \
-      [expr {($latest + $part_mean) * 1e12}] [expr {$top_mean * 1e12}]]
-    if {$excess <= 10e-12 || $added >= 12} break
+    set mean_pin [expr {[tcl::mathop::+ {*}$pin_arrivals] / [llength $pin_arrivals]}]
+    set excess [expr {$mean_pin + $part_mean - $top_mean}]
+    puts [format "cts_post: partition registers at %s ps (mean %.1f), top registers at %.1f ps" \
+      [join [lmap a $pin_arrivals {format %.1f [expr {($a + $part_mean) * 1e12}]}] {, }] \
+      [expr {($mean_pin + $part_mean) * 1e12}] [expr {$top_mean * 1e12}]]
+    if {$excess <= 11e-12 || $added >= 12} break
     set driver [$root getFirstOutput]
     lassign [[$driver getInst] getLocation] x y
     set buffer [odb::dbInst_create $block $chain_master clkbuf_root_delay_$added]
