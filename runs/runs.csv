@@ -58,3 +58,7 @@ part-clean-eco-4,btu_part,clean make: first ECO round with 14792 nets routed aga
 part-clean-eco-5,btu_part,clean make: first ECO round without neighbours (842 nets); two restarts on DRT-1231; the router stalled at 3229 violations after three passes; stopped,200.88 x 170.64,,,,+6.1 (func; in session),,-19.9 before (func; in session),,3229 (router),part_macro_clock.rst
 part-clean-eco-6,btu_part,clean make: ECO round 1 routed whole from the guides (0 violations; 70 minutes) and round 2 swaps; round 3 repair (41 buffers) stopped before its route,200.88 x 170.64,,,,+7.7 (func; in session),,+3.2 (func; in session),,0 (router),part_macro_clock.rst
 part-clean-eco-7,btu_part,clean make: ECO rounds 3 and 4 (round 3 routed whole from the guides to 0 violations in 78 minutes); make signoff-part gives SIGNOFF PASS (28 checks),200.88 x 170.64,77930,11727,53.5,+1.9 (sign-off),,+2.6 (sign-off FF),,0,part_macro_clock.rst
+flat-preview-clean-part,btu,probe: flat timing func FF of the signed-off top (top-eco-t6-e) with the clean partition's netlist and SPEF; 44 of 60 hold misses inside u_part0 and u_part1 behind a feed buffer 43 um from their clock pins,486.00 x 373.68,,,,+173.2 (flat FF),,-5.2 (flat FF),,,top_clock_feed.rst
+top-clean-cts-1,btu,clean make: feed's last stage beside the partition pins (1.8 um); the pad loop leapfrogged for eight rounds (pins 47 ps apart; partition registers 714 ps against 616); stopped,486.00 x 373.68,,,,,,,,,top_clock_feed.rst
+top-clean-cts-2,btu,clean make: pad window 12 ps still leapfrogged; the new balance check stopped CTS after 12 rounds,486.00 x 373.68,,,,,,,,,top_clock_feed.rst
+top-clean-cts-3,btu,clean make: pads to a fixed target with a BUFx6f on overshoot; pins 11.9 ps apart; partitions' registers within 9 ps of the top's (SS; placement parasitics); 7 root delay buffers; 2929 hold buffers at CTS,486.00 x 373.68,,,,,,,,,top_clock_feed.rst
