@@ -98,23 +98,31 @@ Open:
   routed whole to 0 violations), and `make signoff-part` gives **SIGNOFF PASS** (28 checks; setup +1.9 ps at
   SS, hold +2.6 ps at FF, IR 0.46%, utilization 53.5%; record "Rounds 3 and 4 and the partition's sign-off by
   make", part-clean-eco-7, commit `07441df`'s flow); its floorplan, SLVT (6.7%) and scan shift checks pass.
-  The top has passed synthesis and the partition's views are written; the top's route and three ECO rounds
-  (about seven hours) go on.
-  Five flow changes came out of it: the SRAM clock buffers stand beside their macros' clock pins, since the
+  The top has passed synthesis, floorplan, placement, the clock tree and global route (no overflow) on the
+  clean partition's views; its detailed route, three ECO rounds and sign-off (about eight hours) go on.
+  Six flow changes came out of it: the SRAM clock buffers stand beside their macros' clock pins, since the
   partition's global route had stopped on GRT-0232 while buffering the table macros' write data for hold;
   the swap script puts no launching flop on trial in the partition's first round and at most 10 in a later
   one, since trials of every flop within the margin grew the session to 49 GB, when the kernel stopped it;
   the partition's routed ECO rounds route the whole partition from the kept guides, as the top's do, since
   routed around the kept wires the router stalled at 2,143 and 3,229 violations; an ECO route that leaves
   any violation stops the flow, where the stalled route had gone on to the next round (all in record
-  "Partition clean build: the table macros' clock buffers"); and the ring gets four repeaters a leg (record
-  "Top ring with four repeaters a leg"). The committed flow therefore differs from the one that made the
-  signed-off databases, and neither level's sign-off has yet been reproduced by make. Each ECO round has its
+  "Partition clean build: the table macros' clock buffers"); the ring gets four repeaters a leg (record
+  "Top ring with four repeaters a leg"); and the last buffer of each partition's clock feed stands beside
+  the partition's clock pin, with the feeds balanced to a fixed target, since a flat preview of the clean
+  partition in the signed-off top read hold inside the two northern partitions up to 4.5 ps worse than the
+  partition alone, behind a feed buffer 43 um from their pins (record "Top clock feeds beside the partitions'
+  pins"). The committed flow therefore differs from the one that made the signed-off databases; the
+  partition's sign-off has been reproduced by make, the top's not yet. Each ECO round has its
   own stamp, so that the clean build can span sessions.
 - Margins are thin on the signed-off top: hold +0.85 ps at FF in sign-off and +0.7 ps flat, setup +0.9 ps
   flat (a partition's own path), and the worst ring repeater input at 315.6 ps against 320. The committed
   flow now places four repeaters on each ring leg, which leaves no repeater input over 200 ps at global
   route; no routed top has them yet.
+- The ECO route's restart after DRT-1231 (a pin without access point) collects the failing cells from every
+  log in the ECO's log folder, including logs of stopped earlier runs, since the rounds do not clear them.
+  With every net routed again from the guides the extra cells do no harm; the logic is not yet narrowed to
+  the round's own logs.
 - `scan_en` misses its at-speed flow budget by up to 394.8 ps into the band and 347 ps at the partitions'
   pins at global route. The flow SDC gives it 40% of each period at the top's port and the partition's SDC
   40% at its pin, which leaves the top's wire nothing. Sign-off holds `scan_en` by case analysis; the scan
