@@ -62,3 +62,4 @@ flat-preview-clean-part,btu,probe: flat timing func FF of the signed-off top (to
 top-clean-cts-1,btu,clean make: feed's last stage beside the partition pins (1.8 um); the pad loop leapfrogged for eight rounds (pins 47 ps apart; partition registers 714 ps against 616); stopped,486.00 x 373.68,,,,,,,,,top_clock_feed.rst
 top-clean-cts-2,btu,clean make: pad window 12 ps still leapfrogged; the new balance check stopped CTS after 12 rounds,486.00 x 373.68,,,,,,,,,top_clock_feed.rst
 top-clean-cts-3,btu,clean make: pads to a fixed target with a BUFx6f on overshoot; pins 11.9 ps apart; partitions' registers within 9 ps of the top's (SS; placement parasitics); 7 root delay buffers; 2929 hold buffers at CTS,486.00 x 373.68,,,,,,,,,top_clock_feed.rst
+top-clean-grt-1,btu,clean make: global route of top-clean-cts-3 with no overflow (252 hold buffers); detailed route stopped at the landing after four passes (2899 violations),486.00 x 373.68,,,,,,,0,2899 (router; stopped),top_clock_feed.rst

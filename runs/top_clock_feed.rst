@@ -74,3 +74,12 @@ Result (top-clean-cts-3)
 The pins are 11.9 ps apart (the trial's flow: 10.2 ps) and each partition's registers within 9 ps of the
 top's at the slow corner on placement parasitics (trial: 616.2 against 609.2, 6 root buffers). The effect on
 flat hold inside the partitions is measured on the routed top.
+
+Global route and the stopped detailed route
+-------------------------------------------
+
+The same make went on: global route with no overflow (0 / 0 / 0), 9 slew buffers and 252 hold buffers in its
+repair (the trial's flow: 359). The detailed route began at 03:14 and was stopped at the landing of this work
+after four passes (26,138, 3,633, 2,899 violations; the signed-off top's route top-route-t3 went 26,743,
+4,177, 2,974, 162, 26, 9, 9, 0). The stamps keep the global-route database, so the next build starts at the
+detailed route.
