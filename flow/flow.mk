@@ -326,10 +326,15 @@ $(TOP_STAMPS)/final.done: $(TOP_STAMPS)/route.done
 # legs between a stage and its first repeater (top-eco-t5). Its hold repair gives the partitions' clock pins
 # 35 ps of hold uncertainty, since the partition's views read the top's paths into its input registers 25 ps
 # better than flat timing does (-4.6 ps flat on top-eco-t5).
+# Each round routes the whole top again from the guides, which took 2 h or more at 8 threads (the clean build's
+# first detailed route: passes of 26, 39 and 28 minutes). It needs about 30 GB, so no other detailed route runs
+# beside it, and its sessions run at a pinned TOP_ECO_ROUTE_CORES threads instead of FLOW_CORES: the router's
+# result depends on the thread count, so a rebuild at the same count repeats it.
+TOP_ECO_ROUTE_CORES := 12
 TOP_ECO_FLOW = $(TOP_FLOW) FLOW_VARIANT=eco
 define top_eco_route
 	ok=0; for try in 1 2 3; do \
-		if $(TOP_ECO_FLOW) BTU_ECO_REROUTE_ALL=1 RUN_SCRIPT=$(abspath flow/scripts/eco_droute.tcl) \
+		if $(TOP_ECO_FLOW) NUM_CORES=$(TOP_ECO_ROUTE_CORES) BTU_ECO_REROUTE_ALL=1 RUN_SCRIPT=$(abspath flow/scripts/eco_droute.tcl) \
 			RUN_LOG_NAME_STEM=6_0_eco_droute$(1)_$$try run; then ok=1; break; fi; \
 	done; test $$ok = 1
 endef
