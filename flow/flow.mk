@@ -359,9 +359,16 @@ $(TOP_STAMPS)/eco1.done: $(TOP_STAMPS)/eco.inputs
 	$(call eco_round_end,$(TOP_ECO_RESULTS),$(TOP_ECO_ROUNDS),1)
 
 # Round 2, on the first round's extraction, then the routed top read again with the partition's current
-# abstract (eco_abstract.tcl).
-$(TOP_STAMPS)/eco2.done: $(TOP_STAMPS)/eco1.done
+# abstract (eco_abstract.tcl). It starts by hanging registers far from their clock leaf on a near one
+# (eco_clock_sinks.tcl): the clean build's tree left u_ring/ring_out[0] on a leaf 436 um away, and the first
+# round's repair could not mend its scan hop to scan_out[21] (-208 ps at SS). The step's script is an input of
+# this round alone, so that the first round stands.
+$(TOP_STAMPS)/eco2.inputs: $(TOP_STAMPS)/eco1.done flow/scripts/eco_clock_sinks.tcl FORCE
+	$(write_stamp)
+
+$(TOP_STAMPS)/eco2.done: $(TOP_STAMPS)/eco2.inputs
 	$(call eco_round_start,$(TOP_ECO_RESULTS),$(TOP_ECO_ROUNDS),1)
+	$(TOP_ECO_FLOW) RUN_SCRIPT=$(abspath flow/scripts/eco_clock_sinks.tcl) RUN_LOG_NAME_STEM=6_0_eco_clock_sinks run
 	$(TOP_ECO_FLOW) $(TOP_ECO_ARGS) BTU_ECO_REPAIR_SETUP=1 BTU_ECO_SPLIT=1 BTU_ECO_SDC_LATE=1 \
 		BTU_ECO_SOURCE=$(TOP_ECO_RESULTS) RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) \
 		RUN_LOG_NAME_STEM=6_0_eco_route2 run
