@@ -63,3 +63,6 @@ top-clean-cts-1,btu,clean make: feed's last stage beside the partition pins (1.8
 top-clean-cts-2,btu,clean make: pad window 12 ps still leapfrogged; the new balance check stopped CTS after 12 rounds,486.00 x 373.68,,,,,,,,,top_clock_feed.rst
 top-clean-cts-3,btu,clean make: pads to a fixed target with a BUFx6f on overshoot; pins 11.9 ps apart; partitions' registers within 9 ps of the top's (SS; placement parasitics); 7 root delay buffers; 2929 hold buffers at CTS,486.00 x 373.68,,,,,,,,,top_clock_feed.rst
 top-clean-grt-1,btu,clean make: global route of top-clean-cts-3 with no overflow (252 hold buffers); detailed route stopped at the landing after four passes (2899 violations),486.00 x 373.68,,,,,,,0,2899 (router; stopped),top_clock_feed.rst
+top-clean-route-1,btu,clean make: detailed route of top-clean-grt-1 at 8 threads in six passes (0 violations); fill and final report (flow SDC with scan_en at speed: setup -545.0; hold -6.3; 21 slew pins),486.00 x 373.68,63822,,,-545.0 (flow SDC),,-6.3 (flow SDC),0,0 (router),top_clean_eco.rst
+top-clean-eco-1,btu,clean make: ECO round 1 (26 slew and 188 hold buffers; setup left -208.3 at scan_out[21] behind ring_out[0] on a clock leaf 436 um away); whole top routed at 12 threads in 71 minutes (0 violations),486.00 x 373.68,64039,,,-267.0 before; -208.3 after repair (func; in session),,+5.0 after repair (func; in session),,0 (router),top_clean_eco.rst
+top-clean-eco-2,btu,clean make: ECO round 2 (ring_out[0] moved to a leaf 6.5 um away; 5 slew and 18 hold buffers; scan-out repeaters); whole top routed at 12 threads in 73 minutes (0 violations); abstract refreshed; stopped as round 3 began,486.00 x 373.68,64045,,,+6.8 (func SS; sta on the routed top),,+3.8 (func FF; sta on the routed top),,0 (router),top_clean_eco.rst

@@ -98,9 +98,13 @@ Open:
   routed whole to 0 violations), and `make signoff-part` gives **SIGNOFF PASS** (28 checks; setup +1.9 ps at
   SS, hold +2.6 ps at FF, IR 0.46%, utilization 53.5%; record "Rounds 3 and 4 and the partition's sign-off by
   make", part-clean-eco-7, commit `07441df`'s flow); its floorplan, SLVT (6.7%) and scan shift checks pass.
-  The top has passed synthesis, floorplan, placement, the clock tree and global route (no overflow) on the
-  clean partition's views; its detailed route, three ECO rounds and sign-off (about eight hours) go on.
-  Six flow changes came out of it: the SRAM clock buffers stand beside their macros' clock pins, since the
+  The top has passed synthesis, floorplan, placement, the clock tree, global route (no overflow), detailed
+  route (six passes to 0 violations) and two of its three ECO rounds, each routed whole to 0 violations, on
+  the clean partition's views; read in sta after the second round with the functional SDC it gives setup
+  +6.8 ps and hold +7.5 ps at SS, hold +3.8 ps at FF, and one pin over the slew limit (378.7 ps at a ring
+  gate's input, which the third round's slew cut is for; record "Clean top: detailed route, first ECO round
+  and a register on a far clock leaf", top-clean-eco-2). Its third ECO round (about 1.5 hours), sign-off,
+  own checks and hand-off views go on. Eight flow changes came out of the clean build: the SRAM clock buffers stand beside their macros' clock pins, since the
   partition's global route had stopped on GRT-0232 while buffering the table macros' write data for hold;
   the swap script puts no launching flop on trial in the partition's first round and at most 10 in a later
   one, since trials of every flop within the margin grew the session to 49 GB, when the kernel stopped it;
@@ -112,9 +116,15 @@ Open:
   the partition's clock pin, with the feeds balanced to a fixed target, since a flat preview of the clean
   partition in the signed-off top read hold inside the two northern partitions up to 4.5 ps worse than the
   partition alone, behind a feed buffer 43 um from their pins (record "Top clock feeds beside the partitions'
-  pins"). The committed flow therefore differs from the one that made the signed-off databases; the
+  pins"); the top's second ECO round starts by hanging each register more than 60 um from its clock leaf on
+  the nearest leaf of the same branch, since the tree builder had put `u_ring/ring_out[0]` on a leaf 436 um
+  away and the first round left its scan hop to `scan_out[21]` 208 ps short (`eco_clock_sinks.tcl`); and the
+  top's ECO routes run at a pinned 12 threads (`TOP_ECO_ROUTE_CORES`), which took a whole-top route from
+  over two hours at 8 threads to 71 and 73 minutes (same record). The committed flow therefore differs from the one that made the signed-off databases; the
   partition's sign-off has been reproduced by make, the top's not yet. Each ECO round has its
   own stamp, so that the clean build can span sessions.
+- The tree builder's clustering is not checked at CTS: a register on a far leaf, as `ring_out[0]` was, is
+  found and moved only at the top's second ECO round, and the partition's ECO has no such step.
 - Margins are thin on the signed-off top: hold +0.85 ps at FF in sign-off and +0.7 ps flat, setup +0.9 ps
   flat (a partition's own path), and the worst ring repeater input at 315.6 ps against 320. The committed
   flow now places four repeaters on each ring leg, which leaves no repeater input over 200 ps at global
@@ -145,7 +155,7 @@ ImageMagick (`convert`). Nothing else is fetched.
 | `make test` | the CI run (17.6 minutes in a clean clone of `64fd7f8` with an empty HOME, alone on the machine; four targets side by side): model check, both levels' benches, mutants, the lookup unit bench, the four-state reset simulation, the partition through placement, the top's synthesis, the memory-shape checks (and their failing case), `signoff run --early` on each level, and the floorplan and scan check |
 | `make part-place`, `make top-place` | one level through placement, each stage redone when its inputs' content changes |
 | `make part-final`, `make top-final` | one level to GDS (clock tree, global and detailed route, fill, final report, GDS) |
-| `make part-eco`, `make top-eco` | the ECO stage on a level's routed database, in the ORFS variant `eco`, which sign-off, the views and the top read (the partition's ECO has four rounds: swaps and repair with a route of the whole partition from the kept guides, swaps, a second repair and route, and last swaps; the top's ECO has three rounds, each a repair session with the functional SDC read after the parasitics and a route of the whole top from the kept guides in a session of its own; the second adds the scan-out repeaters and reads the top again with the partition's current abstract, restoring the routing layers and supply connections that the DEF round trip loses; the third cuts nets by their slew on the extraction and repairs hold into the partitions with the views' missing margin; each round has its own stamp and starts from a copy of the round before, so a stopped ECO resumes at its round) |
+| `make part-eco`, `make top-eco` | the ECO stage on a level's routed database, in the ORFS variant `eco`, which sign-off, the views and the top read (the partition's ECO has four rounds: swaps and repair with a route of the whole partition from the kept guides, swaps, a second repair and route, and last swaps; the top's ECO has three rounds, each a repair session with the functional SDC read after the parasitics and a route of the whole top from the kept guides in a session of its own at 12 threads; the second first moves registers far from their clock leaf to a near leaf, and adds the scan-out repeaters and reads the top again with the partition's current abstract, restoring the routing layers and supply connections that the DEF round trip loses; the third cuts nets by their slew on the extraction and repairs hold into the partitions with the views' missing margin; each round has its own stamp and starts from a copy of the round before, so a stopped ECO resumes at its round) |
 | `make signoff` | both levels to GDS, `signoff run` at each level, our own checks and the hand-off views in `build/handoff` (hours; run with `FLOW_CORES=8`) |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, and a stand-alone SDC per mode and corner that is admitted only if it times every endpoint as the project's SDC does |
 | `python3 tests/cases/gen_top_vectors.py` | regenerates the top bench's vectors from the model |
