@@ -102,3 +102,20 @@ The routed top after the second round, read in sta with its SPEF and the functio
 
 The third round cuts nets over 270 ps of slew on the extraction (``eco_slew.tcl``) and repairs hold into the
 partitions with their views' missing margin; flat timing and sign-off come after it.
+
+Flat preview after the second round
+-----------------------------------
+
+``scripts/flat_timing.sh`` (``FLAT_MODES=func``) on the same top with the clean partition's netlist and SPEF
+in every instance::
+
+    mode   corner  setup WNS    setup TNS   hold WNS     setup      hold  unconstrained   result
+    func   fast        147.8          0.0       -4.4         0        12              2   NOT MET
+    func   slow          1.9          0.0       -4.4         0         6              2   NOT MET
+
+The failing endpoints are the top's result registers ``g_part[3].u_results/...`` fed by the partition's
+output registers (``u_part3/u_outbuf.link_energy[6]`` and the like). The same path through the partition's
+view reads +7.2 ps at FF: there the partition's clock pin is at 140.1 ps and its output arrives 288.6 ps
+later; flat, the launching register's clock is at 346.0 ps and the output arrives at 420.0 ps, 11.7 ps earlier
+than the view has it. This is the mirror of the inputs' 25 ps that the third round's hold uncertainty at the
+partitions' clock pins allows for; nothing in the third round yet allows for it on the partitions' outputs.

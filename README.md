@@ -103,8 +103,10 @@ Open:
   the clean partition's views; read in sta after the second round with the functional SDC it gives setup
   +6.8 ps and hold +7.5 ps at SS, hold +3.8 ps at FF, and one pin over the slew limit (378.7 ps at a ring
   gate's input, which the third round's slew cut is for; record "Clean top: detailed route, first ECO round
-  and a register on a far clock leaf", top-clean-eco-2). Its third ECO round (about 1.5 hours), sign-off,
-  own checks and hand-off views go on. Eight flow changes came out of the clean build: the SRAM clock buffers stand beside their macros' clock pins, since the
+  and a register on a far clock leaf", top-clean-eco-2). Flat timing of that top misses hold by 4.4 ps at
+  FF and SS on 12 top registers fed by the partitions' outputs, which the views read 11.7 ps later than flat
+  timing does; the third round's hold repair allows for the views' error on the partitions' inputs only (same
+  record). Its third ECO round (about 1.5 hours), sign-off, own checks and hand-off views go on. Eight flow changes came out of the clean build: the SRAM clock buffers stand beside their macros' clock pins, since the
   partition's global route had stopped on GRT-0232 while buffering the table macros' write data for hold;
   the swap script puts no launching flop on trial in the partition's first round and at most 10 in a later
   one, since trials of every flop within the margin grew the session to 49 GB, when the kernel stopped it;
