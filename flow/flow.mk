@@ -384,9 +384,20 @@ $(TOP_STAMPS)/eco2.done: $(TOP_STAMPS)/eco2.inputs
 	$(TOP_ECO_FLOW) do-6_report
 	$(call eco_round_end,$(TOP_ECO_RESULTS),$(TOP_ECO_ROUNDS),2)
 
-# Round 3, on the second round's extraction (eco.mk, TOP_ECO_ROUND3_ARGS).
-$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco2.done
+# Round 3, on the second round's extraction (eco.mk, TOP_ECO_ROUND3_ARGS). It starts with hold on the paths from
+# the partitions' outputs (eco_part_hold.tcl), read with an early derate of 0.91 on the partitions' arcs: after
+# the second round, flat timing missed hold by 4.4 ps at FF and SS on top registers fed by u_part3's outputs,
+# where the partition's view gave +7.2 ps; the view's arc with that derate gives what flat timing gives. The
+# step's script is an input of this round alone, so that the first two rounds stand.
+TOP_ECO_PART_EARLY_DERATE := 0.91
+$(TOP_STAMPS)/eco3.inputs: $(TOP_STAMPS)/eco2.done flow/scripts/eco_part_hold.tcl FORCE
+	$(write_stamp)
+
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco3.inputs
 	$(call eco_round_start,$(TOP_ECO_RESULTS),$(TOP_ECO_ROUNDS),2)
+	$(TOP_ECO_FLOW) $(TOP_ECO_ARGS) BTU_ECO_PART_EARLY_DERATE=$(TOP_ECO_PART_EARLY_DERATE) \
+		BTU_ECO_SOURCE=$(TOP_ECO_RESULTS) RUN_SCRIPT=$(abspath flow/scripts/eco_part_hold.tcl) \
+		RUN_LOG_NAME_STEM=6_0_eco_part_hold run
 	$(TOP_ECO_FLOW) $(TOP_ECO_ARGS) $(TOP_ECO_ROUND3_ARGS) BTU_ECO_REPAIR_SETUP=1 BTU_ECO_SPLIT=1 \
 		BTU_ECO_SDC_LATE=1 BTU_ECO_SOURCE=$(TOP_ECO_RESULTS) RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) \
 		RUN_LOG_NAME_STEM=6_0_eco_route3 run
