@@ -393,7 +393,7 @@ TOP_ECO_PART_EARLY_DERATE := 0.91
 $(TOP_STAMPS)/eco3.inputs: $(TOP_STAMPS)/eco2.done flow/scripts/eco_part_hold.tcl FORCE
 	$(write_stamp)
 
-$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco3.inputs
+$(TOP_STAMPS)/eco3.done: $(TOP_STAMPS)/eco3.inputs
 	$(call eco_round_start,$(TOP_ECO_RESULTS),$(TOP_ECO_ROUNDS),2)
 	$(TOP_ECO_FLOW) $(TOP_ECO_ARGS) BTU_ECO_PART_EARLY_DERATE=$(TOP_ECO_PART_EARLY_DERATE) \
 		BTU_ECO_SOURCE=$(TOP_ECO_RESULTS) RUN_SCRIPT=$(abspath flow/scripts/eco_part_hold.tcl) \
@@ -403,6 +403,21 @@ $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco3.inputs
 		RUN_LOG_NAME_STEM=6_0_eco_route3 run
 	rm -f $(TOP_ECO_RESULTS)/eco_access.txt
 	$(call top_eco_route,3)
+	$(TOP_ECO_FLOW) do-6_report
+	$(TOP_ECO_FLOW) do-gds
+	$(call eco_round_end,$(TOP_ECO_RESULTS),$(TOP_ECO_ROUNDS),3)
+
+# Round 4: ring wires off the partitions (eco_ring_wires.tcl). The clean build's third round routed two ring legs
+# out of the band and back over u_part1's north-west corner, 0.3 um inside its edge, through a gcell column that
+# global routing leaves open; the floorplan check failed on both. Each ring net over a partition is routed again
+# inside the band, around the kept wires of all others. The step's script is an input of this round alone.
+$(TOP_STAMPS)/eco4.inputs: $(TOP_STAMPS)/eco3.done flow/scripts/eco_ring_wires.tcl FORCE
+	$(write_stamp)
+
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco4.inputs
+	$(call eco_round_start,$(TOP_ECO_RESULTS),$(TOP_ECO_ROUNDS),3)
+	$(TOP_ECO_FLOW) NUM_CORES=$(TOP_ECO_ROUTE_CORES) RUN_SCRIPT=$(abspath flow/scripts/eco_ring_wires.tcl) \
+		RUN_LOG_NAME_STEM=6_0_eco_ring_wires run
 	$(TOP_ECO_FLOW) do-6_report
 	$(TOP_ECO_FLOW) do-gds
 	sha256sum $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds > $@
