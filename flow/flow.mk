@@ -409,15 +409,18 @@ $(TOP_STAMPS)/eco3.done: $(TOP_STAMPS)/eco3.inputs
 
 # Round 4: ring wires off the partitions (eco_ring_wires.tcl). The clean build's third round routed two ring legs
 # out of the band and back over u_part1's north-west corner, 0.3 um inside its edge, through a gcell column that
-# global routing leaves open; the floorplan check failed on both. Each ring net over a partition is routed again
-# inside the band, around the kept wires of all others. The step's script is an input of this round alone.
+# global routing leaves open; the floorplan check failed on both. Each ring net over a partition gets guides
+# inside the band, and the whole top is routed again from the guides, as in the other rounds: routed around the
+# kept wires in the step's own session, it stopped on DRT-1231 at an untouched register's pin. The step's script
+# is an input of this round alone.
 $(TOP_STAMPS)/eco4.inputs: $(TOP_STAMPS)/eco3.done flow/scripts/eco_ring_wires.tcl FORCE
 	$(write_stamp)
 
 $(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco4.inputs
 	$(call eco_round_start,$(TOP_ECO_RESULTS),$(TOP_ECO_ROUNDS),3)
-	$(TOP_ECO_FLOW) NUM_CORES=$(TOP_ECO_ROUTE_CORES) RUN_SCRIPT=$(abspath flow/scripts/eco_ring_wires.tcl) \
-		RUN_LOG_NAME_STEM=6_0_eco_ring_wires run
+	$(TOP_ECO_FLOW) RUN_SCRIPT=$(abspath flow/scripts/eco_ring_wires.tcl) RUN_LOG_NAME_STEM=6_0_eco_ring_wires run
+	rm -f $(TOP_ECO_RESULTS)/eco_access.txt
+	$(call top_eco_route,4)
 	$(TOP_ECO_FLOW) do-6_report
 	$(TOP_ECO_FLOW) do-gds
 	sha256sum $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds > $@

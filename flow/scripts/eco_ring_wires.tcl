@@ -9,9 +9,8 @@
 #
 # A ring net is one with a pin on a ring stage or repeater (u_ring/*, ring_repeater_*) or on the clk_ring tree.
 # Each whose wires come within a partition's outline, 0.1 um in from its edges as the floorplan check reads
-# them, loses its wires and gets guides drawn inside the band (below); the router then routes those nets around
-# the kept wires of all others. The step stops if any ring net still runs over a partition, or if the route
-# leaves a violation.
+# them, loses its wires and gets guides drawn inside the band (below). The step stops if a guide of such a net
+# still lies over a partition; the floorplan check reads the routed wires.
 
 source $::env(SCRIPTS_DIR)/load.tcl
 set handle [open $::env(RESULTS_DIR)/eco_none.sdc w]
@@ -184,29 +183,22 @@ if {[dict size $over] > 0} {
     }
   }
 
-  # DETAILED ROUTE
-  source [file join [file dirname [info script]] route_drc.tcl]
-  set drc_report $::env(REPORTS_DIR)/6_eco_ring_route_drc.rpt
-  btu_route_drc_reset $drc_report
-  set route_args [list -output_drc $drc_report -verbose 1]
-  if {[info exists ::env(VIA_IN_PIN_MIN_LAYER)]} {
-    lappend route_args -via_in_pin_bottom_layer $::env(VIA_IN_PIN_MIN_LAYER)
-  }
-  if {[info exists ::env(VIA_IN_PIN_MAX_LAYER)]} {
-    lappend route_args -via_in_pin_top_layer $::env(VIA_IN_PIN_MAX_LAYER)
-  }
-  detailed_route {*}$route_args
-  if {![design_is_routed]} {
-    error "eco_ring_wires: the design has unrouted nets after the route"
-  }
-  puts "eco_ring_wires: [btu_route_drc_clean $drc_report]"
-  set over [btu_ring_nets_over $ring_nets $parts $margin]
   dict for {name where} $over {
-    puts "eco_ring_wires: $name still runs over $where"
+    set net [dict get $ring_nets $name]
+    foreach guide [$net getGuides] {
+      set rect [$guide getBox]
+      foreach part $parts {
+        set box [$part getBBox]
+        if {[$rect xMax] > [$box xMin] + $margin && [$rect xMin] < [$box xMax] - $margin
+            && [$rect yMax] > [$box yMin] + $margin && [$rect yMin] < [$box yMax] - $margin} {
+          error "eco_ring_wires: $name has a guide over [$part getName]"
+        }
+      }
+    }
   }
-  if {[dict size $over] > 0} {
-    error "eco_ring_wires: [dict size $over] ring nets still run over a partition"
-  }
-  puts "eco_ring_wires: no ring net runs over a partition"
 }
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# The route runs in a session of its own (eco_droute.tcl), from every net's guides, as the other rounds' do:
+# routed around the kept wires of all others in this session, the clean top stopped at DRT-1231 on an untouched
+# register's pin 40% into the first pass. The fillers go, as the round's route places them again.
+remove_fillers
+write_db $::env(RESULTS_DIR)/6_1_eco_pre_route.odb
