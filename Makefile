@@ -90,11 +90,15 @@ clean:
 
 # SIGN-OFF
 # make signoff rebuilds both levels to GDS, runs the command at each level, the project's own checks and the
-# hand-off views. It goes on past a failing step (-k), so that one run reports every miss.
+# hand-off views. It goes on past a failing step (-k), so that one run reports every miss. The top's run starts
+# only after the partition's has ended: it judges each partition by the partition's own run and counts that
+# run's power. Run beside it from the start, the top's run found no report of the partition's (levels: "no run
+# of its own has judged this GDS") and recorded 95.1 mW against 350.6, the top without its four partitions.
 .PHONY: signoff signoff-part signoff-top own-checks final-checks-part final-checks-top scan-shift flat-timing scan-timing handoff
 
 signoff:
-	$(MAKE) -k signoff-part signoff-top own-checks handoff
+	$(MAKE) -k signoff-part own-checks handoff; part=$$?; $(MAKE) signoff-top; top=$$?; \
+		test $$part = 0 && test $$top = 0
 
 signoff-part: part-eco
 	$(SIGNOFF) signoff/btu_part.toml --out build/signoff/btu_part
