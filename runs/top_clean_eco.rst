@@ -119,3 +119,39 @@ view reads +7.2 ps at FF: there the partition's clock pin is at 140.1 ps and its
 later; flat, the launching register's clock is at 346.0 ps and the output arrives at 420.0 ps, 11.7 ps earlier
 than the view has it. This is the mirror of the inputs' 25 ps that the third round's hold uncertainty at the
 partitions' clock pins allows for; nothing in the third round yet allows for it on the partitions' outputs.
+
+Third round (top-clean-eco-3)
+-----------------------------
+
+Fix for the partitions' outputs: the round now starts with ``eco_part_hold.tcl`` (commit ``b87ad0d``). Set
+from the view's clock-to-output arc alone, the early derate moved the failing path's slack by about 15.2 ps
+per 0.05 (+22.4 ps at 1.0, +7.2 ps at the SDC's 0.95, -8.0 ps at 0.90), so near 0.91 the view reads what
+flat timing reads. The step gives the four partitions an early cell-delay derate of 0.91
+(``TOP_ECO_PART_EARLY_DERATE``), repairs hold with the rounds' 5 ps margin, legalizes the new cells with
+every other cell locked, and leaves their nets to the round's route. Only the partitions' early arcs change:
+the checks at their inputs keep the repair session's 35 ps clock-pin uncertainty, and setup is untouched.
+The first two rounds stand, since the script is an input of the third round alone (``eco3.inputs``).
+
+``make top-eco FLOW_CORES=8`` ran the round from the second round's copy, from 11:40 to 13:21. From its
+logs::
+
+    eco_part_hold: setup 6.8 ps, hold 3.8 ps before
+    eco_part_hold: SDC derate: hold 18.5 ps at slow, 7.2 ps at fast through the partitions' outputs
+    eco_part_hold: early derate 0.91 on the partitions: hold -1.9 ps at slow, -5.0 ps at fast
+    [INFO RSZ-0032] Inserted 51 hold buffers.
+    eco_part_hold: after repair, SDC derate: hold 28.3 ps at slow, 17.2 ps at fast through the outputs
+    eco_part_hold: setup 6.8 ps, hold 5.0 ps after
+    eco_slew: 125638 load pins read, 22 nets over 270 ps on the extraction   (net10360, 378.7 ps: repeater)
+    eco_slew: 45 buffers inserted
+    [INFO RSZ-0098] No setup violations found
+    eco_route: hold 1.5 ps with 35 ps of hold uncertainty at the partitions' clock pins
+    [INFO RSZ-0032] Inserted 16 hold buffers.
+    eco_route: 61 cells new, moved or resized, 2659 nets to route again
+
+The whole top was routed again from the guides at 12 threads: pin access 3 minutes, then 26,205, 3,721,
+2,748, 107, 4 and 0 violations, done at 13:12 (83 minutes with pin access); the final report and the GDS
+followed.
+
+Flat timing after the third round, in the clean checkout's ``make -k signoff`` (run release-1, record "Release
+1.0: make signoff of a clean checkout"): ``func`` setup +1.9 ps at SS, hold +7.7 ps at SS and +3.3 ps at FF,
+every endpoint met, where the second round had left hold at -4.4 ps on 12 endpoints.

@@ -93,20 +93,21 @@ Closed in this round:
 
 Open:
 
-- Release 1.0 is not declared. A clean `make signoff` (`FLOW_CORES=8`) is under way in a folder of its own:
-  from a clean checkout the partition has passed every stage and its four ECO rounds (rounds 1 and 3 each
-  routed whole to 0 violations), and `make signoff-part` gives **SIGNOFF PASS** (28 checks; setup +1.9 ps at
-  SS, hold +2.6 ps at FF, IR 0.46%, utilization 53.5%; record "Rounds 3 and 4 and the partition's sign-off by
-  make", part-clean-eco-7, commit `07441df`'s flow); its floorplan, SLVT (6.7%) and scan shift checks pass.
-  The top has passed synthesis, floorplan, placement, the clock tree, global route (no overflow), detailed
-  route (six passes to 0 violations) and two of its three ECO rounds, each routed whole to 0 violations, on
-  the clean partition's views; read in sta after the second round with the functional SDC it gives setup
-  +6.8 ps and hold +7.5 ps at SS, hold +3.8 ps at FF, and one pin over the slew limit (378.7 ps at a ring
-  gate's input, which the third round's slew cut is for; record "Clean top: detailed route, first ECO round
-  and a register on a far clock leaf", top-clean-eco-2). Flat timing of that top misses hold by 4.4 ps at
-  FF and SS on 12 top registers fed by the partitions' outputs, which the views read 11.7 ps later than flat
-  timing does; the third round's hold repair allows for the views' error on the partitions' inputs only (same
-  record). Its third ECO round (about 1.5 hours), sign-off, own checks and hand-off views go on. Eight flow changes came out of the clean build: the SRAM clock buffers stand beside their macros' clock pins, since the
+- Release 1.0 is not declared. The clean build (a clone of the repository, built by `make` from synthesis
+  on, across sessions, each stage and ECO round behind a stamp of its inputs' content) has both levels
+  routed and through their ECO rounds, and its first `make -k signoff` (run release-1, commit `2d6c1e9`;
+  record "Release 1.0: make signoff of a clean checkout") gave: partition **SIGNOFF PASS** (28 checks;
+  setup +1.873 ps at SS, hold +2.619 ps at FF, IR 0.460%, utilization 53.5%); flat timing met in `func`
+  and `shift` at SS and FF (`func` setup +1.9 ps, hold +7.7 ps at SS and +3.3 ps at FF, after the third
+  round's repair on the partitions' output paths took flat hold from -4.4 ps); scan timing met; scan shift,
+  memory shapes, four-state reset, the partition's floorplan and SLVT checks and all twelve hand-off SDC
+  files pass. Two misses: the top's floorplan check, on two ring legs that run 0.3 um into u_part1's
+  north-west corner on M6 and M7 (fixed by a fourth top ECO round, `eco_ring_wires.tcl`, whose route was
+  under way at this landing), and the top's sign-off, which failed `levels` and `record` because make had
+  started it beside the partition's run, before the partition's report existed (fixed in the Makefile;
+  the same database judged again as run release-1b, below). The next step is the fourth round and one
+  `make signoff` of the clean build with it. Nine flow changes came out of the clean build before the fourth
+  round: the SRAM clock buffers stand beside their macros' clock pins, since the
   partition's global route had stopped on GRT-0232 while buffering the table macros' write data for hold;
   the swap script puts no launching flop on trial in the partition's first round and at most 10 in a later
   one, since trials of every flop within the margin grew the session to 49 GB, when the kernel stopped it;
@@ -114,17 +115,19 @@ Open:
   routed around the kept wires the router stalled at 2,143 and 3,229 violations; an ECO route that leaves
   any violation stops the flow, where the stalled route had gone on to the next round (all in record
   "Partition clean build: the table macros' clock buffers"); the ring gets four repeaters a leg (record
-  "Top ring with four repeaters a leg"); and the last buffer of each partition's clock feed stands beside
+  "Top ring with four repeaters a leg"); the last buffer of each partition's clock feed stands beside
   the partition's clock pin, with the feeds balanced to a fixed target, since a flat preview of the clean
   partition in the signed-off top read hold inside the two northern partitions up to 4.5 ps worse than the
   partition alone, behind a feed buffer 43 um from their pins (record "Top clock feeds beside the partitions'
   pins"); the top's second ECO round starts by hanging each register more than 60 um from its clock leaf on
   the nearest leaf of the same branch, since the tree builder had put `u_ring/ring_out[0]` on a leaf 436 um
-  away and the first round left its scan hop to `scan_out[21]` 208 ps short (`eco_clock_sinks.tcl`); and the
+  away and the first round left its scan hop to `scan_out[21]` 208 ps short (`eco_clock_sinks.tcl`); the
   top's ECO routes run at a pinned 12 threads (`TOP_ECO_ROUTE_CORES`), which took a whole-top route from
-  over two hours at 8 threads to 71 and 73 minutes (same record). The committed flow therefore differs from the one that made the signed-off databases; the
-  partition's sign-off has been reproduced by make, the top's not yet. Each ECO round has its
-  own stamp, so that the clean build can span sessions.
+  over two hours at 8 threads to 71 and 73 minutes (same record); and the top's third round starts with hold
+  on the partitions' output paths, read with an early derate of 0.91 on the partitions' arcs, since the views
+  read those paths 11.7 ps later than flat timing (`eco_part_hold.tcl`, 51 buffers; record "Clean top:
+  detailed route, first ECO round and a register on a far clock leaf"). The committed flow therefore differs
+  from the one that made the signed-off databases named in the table.
 - The tree builder's clustering is not checked at CTS: a register on a far leaf, as `ring_out[0]` was, is
   found and moved only at the top's second ECO round, and the partition's ECO has no such step.
 - Margins are thin on the signed-off top: hold +0.85 ps at FF in sign-off and +0.7 ps flat, setup +0.9 ps
