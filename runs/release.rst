@@ -125,4 +125,7 @@ rounds 1 to 3 do (commit ``a94ac4c``). Its step's log::
     eco_ring_wires: ring_repeater_36_2_net: 13 guides, run 197.22 352.83 292.98 354.54 um
     eco_ring_wires: ring_repeater_51_2_net: 13 guides, run 197.79 353.97 290.70 355.68 um
 
-The route started at 14:36 (first pass 26,236 violations).
+The route started at 14:36 (first pass 26,236 violations). Beside the sign-off run release-1b its second
+pass ran for 40 minutes without ending, against 26 minutes alone in the third round, and it was stopped at
+15:38 so that the sign-off run and CI could end before the landing. The round starts again from the third
+round's copy (``eco_rounds/3``).

@@ -68,3 +68,4 @@ top-clean-eco-1,btu,clean make: ECO round 1 (26 slew and 188 hold buffers; setup
 top-clean-eco-2,btu,clean make: ECO round 2 (ring_out[0] moved to a leaf 6.5 um away; 5 slew and 18 hold buffers; scan-out repeaters); whole top routed at 12 threads in 73 minutes (0 violations); abstract refreshed; stopped as round 3 began,486.00 x 373.68,64045,,,+6.8 (func SS; sta on the routed top),,+3.8 (func FF; sta on the routed top),,0 (router),top_clean_eco.rst
 top-clean-eco-3,btu,clean make: ECO round 3 (51 hold buffers on the partitions' output paths with an early derate of 0.91 on the partitions; 45 slew and 16 hold buffers); whole top routed at 12 threads in 83 minutes with pin access (0 violations),486.00 x 373.68,,,,+6.8 before (func; in session),,+5.0 after the output-path repair (func; in session),,0 (router),top_clean_eco.rst
 release-1,both,make -k -j3 signoff of the clean build at 2d6c1e9: partition SIGNOFF PASS (28 checks); top SIGNOFF FAIL (levels and record: started beside the partition's run); flat and scan timing met; top floorplan check failed on two ring legs over u_part1,486.00 x 373.68,,,,+1.9 (flat func SS),0.0,+3.3 (flat func FF),,0 (partition drc),release.rst
+top-clean-eco-4,btu,clean make: ECO round 4 (two ring nets over u_part1 get guides inside the band); routed around the kept wires it stopped on DRT-1231 at an untouched register; whole-top route from the guides stopped at the landing in its second pass,486.00 x 373.68,,,,,,,,26236 (router; first pass; stopped),release.rst

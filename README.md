@@ -102,8 +102,8 @@ Open:
   round's repair on the partitions' output paths took flat hold from -4.4 ps); scan timing met; scan shift,
   memory shapes, four-state reset, the partition's floorplan and SLVT checks and all twelve hand-off SDC
   files pass. Two misses: the top's floorplan check, on two ring legs that run 0.3 um into u_part1's
-  north-west corner on M6 and M7 (fixed by a fourth top ECO round, `eco_ring_wires.tcl`, whose route was
-  under way at this landing), and the top's sign-off, which failed `levels` and `record` because make had
+  north-west corner on M6 and M7 (a fourth top ECO round, `eco_ring_wires.tcl`, draws their guides inside
+  the band and routes the top again; its route was stopped at this landing, not finished), and the top's sign-off, which failed `levels` and `record` because make had
   started it beside the partition's run, before the partition's report existed (fixed in the Makefile;
   the same database judged again as run release-1b, below). The next step is the fourth round and one
   `make signoff` of the clean build with it. Nine flow changes came out of the clean build before the fourth
@@ -160,8 +160,8 @@ ImageMagick (`convert`). Nothing else is fetched.
 | `make test` | the CI run (17.6 minutes in a clean clone of `64fd7f8` with an empty HOME, alone on the machine; four targets side by side): model check, both levels' benches, mutants, the lookup unit bench, the four-state reset simulation, the partition through placement, the top's synthesis, the memory-shape checks (and their failing case), `signoff run --early` on each level, and the floorplan and scan check |
 | `make part-place`, `make top-place` | one level through placement, each stage redone when its inputs' content changes |
 | `make part-final`, `make top-final` | one level to GDS (clock tree, global and detailed route, fill, final report, GDS) |
-| `make part-eco`, `make top-eco` | the ECO stage on a level's routed database, in the ORFS variant `eco`, which sign-off, the views and the top read (the partition's ECO has four rounds: swaps and repair with a route of the whole partition from the kept guides, swaps, a second repair and route, and last swaps; the top's ECO has three rounds, each a repair session with the functional SDC read after the parasitics and a route of the whole top from the kept guides in a session of its own at 12 threads; the second first moves registers far from their clock leaf to a near leaf, and adds the scan-out repeaters and reads the top again with the partition's current abstract, restoring the routing layers and supply connections that the DEF round trip loses; the third first repairs hold on the paths from the partitions' outputs with an early derate on the partitions' arcs that makes the views read as flat timing does, then cuts nets by their slew on the extraction and repairs hold into the partitions with the views' missing margin; each round has its own stamp and starts from a copy of the round before, so a stopped ECO resumes at its round) |
-| `make signoff` | both levels to GDS, `signoff run` at each level, our own checks and the hand-off views in `build/handoff` (hours; run with `FLOW_CORES=8`) |
+| `make part-eco`, `make top-eco` | the ECO stage on a level's routed database, in the ORFS variant `eco`, which sign-off, the views and the top read (the partition's ECO has four rounds: swaps and repair with a route of the whole partition from the kept guides, swaps, a second repair and route, and last swaps; the top's ECO has four rounds, the first three each a repair session with the functional SDC read after the parasitics and a route of the whole top from the kept guides in a session of its own at 12 threads; the second first moves registers far from their clock leaf to a near leaf, and adds the scan-out repeaters and reads the top again with the partition's current abstract, restoring the routing layers and supply connections that the DEF round trip loses; the third first repairs hold on the paths from the partitions' outputs with an early derate on the partitions' arcs that makes the views read as flat timing does, then cuts nets by their slew on the extraction and repairs hold into the partitions with the views' missing margin; the fourth gives ring nets that run over a partition guides inside the band and routes the top again; each round has its own stamp and starts from a copy of the round before, so a stopped ECO resumes at its round) |
+| `make signoff` | both levels to GDS, `signoff run` at each level (the top's after the partition's), our own checks and the hand-off views in `build/handoff` (hours; run with `FLOW_CORES=8`) |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, and a stand-alone SDC per mode and corner that is admitted only if it times every endpoint as the project's SDC does |
 | `python3 tests/cases/gen_top_vectors.py` | regenerates the top bench's vectors from the model |
 
