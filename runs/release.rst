@@ -77,7 +77,19 @@ Fix: ``make signoff`` now runs the top's sign-off after the partition's has ende
 top's sign-off was run again on the same database (``6_final.odb`` ``f4d1033f...``, ``6_final.gds``
 ``0aeb9fbc...``), copied to a folder of its own since the fourth round (below) was rewriting the build's
 results: ``signoff run -j 4 signoff/btu.toml -D top_work=build/flow_top_r3 --out build/signoff/btu``
-(run release-1b).
+(run release-1b), from 15:01 to 16:27, with the fourth round's route beside it until 15:38::
+
+    PASS  levels       1 of 1 items passed, 0 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       24 of 24 items passed, 0 s
+    SIGNOFF PASS btu: 29 passed; not applicable: lock, frozen, antenna, rebuilt, faults
+
+Its figures: setup +5.931 ps (func, SS), hold +4.352 ps (FF; +10.1 ps at SS), static IR drop 1.33%
+(9.31 mV), power 350.59 mW with the four partitions, DRC clean on the 373 windows the command samples, gate-level
+simulation 24 of 24, mutants 96.7% and 95.0% (control), 64,444 timed endpoints. Against the signed-off top of
+the stage-by-stage runs (top-eco-t6-e: setup +5.2 ps, hold +0.85 ps, IR 1.28% and 1.36%), hold has 3.5 ps
+more margin. This database is the one whose floorplan check failed (above), so release 1.0 is not declared on
+it.
 
 Ring wires over a partition
 ---------------------------

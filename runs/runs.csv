@@ -69,3 +69,4 @@ top-clean-eco-2,btu,clean make: ECO round 2 (ring_out[0] moved to a leaf 6.5 um 
 top-clean-eco-3,btu,clean make: ECO round 3 (51 hold buffers on the partitions' output paths with an early derate of 0.91 on the partitions; 45 slew and 16 hold buffers); whole top routed at 12 threads in 83 minutes with pin access (0 violations),486.00 x 373.68,,,,+6.8 before (func; in session),,+5.0 after the output-path repair (func; in session),,0 (router),top_clean_eco.rst
 release-1,both,make -k -j3 signoff of the clean build at 2d6c1e9: partition SIGNOFF PASS (28 checks); top SIGNOFF FAIL (levels and record: started beside the partition's run); flat and scan timing met; top floorplan check failed on two ring legs over u_part1,486.00 x 373.68,,,,+1.9 (flat func SS),0.0,+3.3 (flat func FF),,0 (partition drc),release.rst
 top-clean-eco-4,btu,clean make: ECO round 4 (two ring nets over u_part1 get guides inside the band); routed around the kept wires it stopped on DRT-1231 at an untouched register; whole-top route from the guides stopped at the landing in its second pass,486.00 x 373.68,,,,,,,,26236 (router; first pass; stopped),release.rst
+release-1b,btu,signoff run of the clean build's third-round top (the database of release-1) after the partition's run had ended: SIGNOFF PASS (29 checks); IR 1.33%; power 350.59 mW with the partitions,486.00 x 373.68,,,,+5.9 (sign-off func SS),,+4.35 (sign-off FF),,0 (drc deck; 373 sampled windows),release.rst

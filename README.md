@@ -20,8 +20,11 @@ Both levels are signed off, each by its own whole `signoff run --record`: the pa
 **SIGNOFF PASS** (28 checks; run "Partition closure, third round", part-eco-7) and the top `btu` gives
 **SIGNOFF PASS** (29 checks; run "Top ECO, third round", top-eco-t6-e). Flat timing of the whole block
 (the partition's netlist and SPEF in each instance) meets setup and hold in `func` and `shift` at SS and FF,
-and so does the scan timing run of review row S1. Release 1.0 is not declared: the results come from runs
-made stage by stage, not from one `make signoff` of a clean checkout (below). The RTL is frozen at `0164538`,
+and so does the scan timing run of review row S1. Release 1.0 is not declared: the results in the table come
+from runs made stage by stage, not from one `make signoff` of a clean checkout. The clean build (below) has
+reproduced both sign-offs, the partition's by `make signoff` (release-1) and the top's by the same command run
+after it (release-1b: **SIGNOFF PASS**, 29 checks, setup +5.9 ps at SS, hold +4.35 ps at FF, IR 1.33%), with
+flat timing met; its top still fails our floorplan check on two ring wires. The RTL is frozen at `0164538`,
 with one change since: the partition's assertions wait for a full reset (run "Top gate-level simulation").
 Partition figures come from the partition flow of commit `da87f24` through detailed routing and the ECO
 scripts of the commit that records run part-eco-7, run stage by stage through ORFS. Top figures come from the
@@ -104,9 +107,12 @@ Open:
   files pass. Two misses: the top's floorplan check, on two ring legs that run 0.3 um into u_part1's
   north-west corner on M6 and M7 (a fourth top ECO round, `eco_ring_wires.tcl`, draws their guides inside
   the band and routes the top again; its route was stopped at this landing, not finished), and the top's sign-off, which failed `levels` and `record` because make had
-  started it beside the partition's run, before the partition's report existed (fixed in the Makefile;
-  the same database judged again as run release-1b, below). The next step is the fourth round and one
-  `make signoff` of the clean build with it. Nine flow changes came out of the clean build before the fourth
+  started it beside the partition's run, before the partition's report existed (fixed in the Makefile).
+  The same top database, judged again by `signoff run signoff/btu.toml` once the partition's run had ended
+  (run release-1b, the flow of commit `b87ad0d` and the configuration of commit `5e55231`), gives
+  **SIGNOFF PASS** (29 checks): setup +5.931 ps at SS, hold +4.352 ps at FF, IR drop 1.33% (9.31 mV), power
+  350.59 mW with the four partitions, DRC clean on the 373 windows the command samples. The next step is
+  the fourth round and one `make signoff` of the clean build with it. Nine flow changes came out of the clean build before the fourth
   round: the SRAM clock buffers stand beside their macros' clock pins, since the
   partition's global route had stopped on GRT-0232 while buffering the table macros' write data for hold;
   the swap script puts no launching flop on trial in the partition's first round and at most 10 in a later
@@ -128,6 +134,11 @@ Open:
   read those paths 11.7 ps later than flat timing (`eco_part_hold.tcl`, 51 buffers; record "Clean top:
   detailed route, first ECO round and a register on a far clock leaf"). The committed flow therefore differs
   from the one that made the signed-off databases named in the table.
+- The ring's global-route strip (`top_grt_pre.tcl`) closes every layer over the upper partitions' top
+  10.8 um but leaves open the gcell column across each partition's west and east edge, through which the
+  clean build's route took two ring legs 0.3 um over u_part1. The fourth top ECO round mends the routed top;
+  the strip itself is unchanged, since widening it repeats the top's routes and ECO rounds (about seven
+  hours).
 - The tree builder's clustering is not checked at CTS: a register on a far leaf, as `ring_out[0]` was, is
   found and moved only at the top's second ECO round, and the partition's ECO has no such step.
 - Margins are thin on the signed-off top: hold +0.85 ps at FF in sign-off and +0.7 ps flat, setup +0.9 ps
