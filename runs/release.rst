@@ -29,9 +29,8 @@ Run release-1
 -------------
 
 ``make -k -j3 signoff FLOW_CORES=4`` at commit ``2d6c1e9``, from 13:21. Every stage stamp was current, so it
-ran the two sign-off runs, the project's own checks and the hand-off views. The clone has no ``../shared``
-beside it, so sign-off's ``lock`` check read N/A there; ``signoff lock`` in the working checkout gives LOCK
-PASS.
+ran the two sign-off runs, the project's own checks and the hand-off views. In the clone's folder sign-off found no lock to compare with, so its ``lock`` check read N/A there;
+``signoff lock`` in the working checkout gives LOCK PASS.
 
 - ``signoff run signoff/btu_part.toml``: **SIGNOFF PASS** (28 passed; not applicable: lock, frozen, antenna,
   rebuilt, levels, faults). Setup +1.873 ps (func, SS), hold +2.619 ps (FF), IR drop 0.460%, utilization
