@@ -187,7 +187,10 @@ def dihedral_detail(positions):
     n3, s3 = normalize(b3)
     m = cross(n1, n2)
     n = cross(n2, n3)
-    degenerate = not any(m) or not any(n)
+    # Collinear beads or a zero vector: b1 x b2 or b2 x b3 is zero on the differences themselves. Normalization
+    # floors a long vector, so M or N of such a term need not be zero; a zero M or N is degenerate too.
+    exact_zero = not any(cross(b1, b2)) or not any(cross(b2, b3))
+    degenerate = exact_zero or not any(m) or not any(n)
     mn, tm = normalize(m)
     nn, tn = normalize(n)
     d22 = dot(n2, n2)

@@ -6,6 +6,7 @@ module btu_core_dihedral
   input  logic [D_II-1:0]     phase_clk,
   input  logic signed [17:0]  vec [3][3],       // front end: b1, b2, b3
   input  logic signed [7:0]   vec_shift [3],
+  input  logic [2:0]          vec_low [3][3],   // front end: bits dropped by the normalization
   input  logic [3:0]          term_type,        // depth 1
   input  logic signed [35:0]  product [UNITS],
   output logic signed [17:0]  op_x [D_OPS],
@@ -158,12 +159,92 @@ module btu_core_dihedral
     );
   end
 
-  // Collinear beads or a zero vector leave m or n exactly zero.
+  // A zero m or n (normalized operands) is degenerate.
   assign cross_zero[0] = cross_value[0][0] == '0 && cross_value[0][1] == '0 && cross_value[0][2] == '0;
   assign cross_zero[1] = cross_value[1][0] == '0 && cross_value[1][1] == '0 && cross_value[1][2] == '0;
 
+  // EXACT COLLINEARITY
+  // Collinear beads or a zero vector make b1 x b2 or b2 x b3 zero on the differences themselves, but a vector
+  // shifted right by r keeps only B = b >> r, so m = B1 x B2 of such a term need not be zero. With the dropped
+  // bits L = b - B * 2^r (zero for a left shift, which is exact), each component of a cross product is
+  //   E1 x E2 = 2^(r1+r2) (B1 x B2) + K,   K = 2^r1 (B1 x L2) + 2^r2 (L1 x B2) + L1 x L2,
+  // where Ev = b for a right shift and B for a left one, so E1 x E2 is zero exactly when b1 x b2 is. It is zero
+  // exactly when K is a multiple of 2^(r1+r2) and the 37-bit product equals -K / 2^(r1+r2), which is compared
+  // once the product is registered. |K| < 2^26.
+  logic [1:0] exact_zero;
+
+  for (genvar s = 0; s < 2; s++) begin : g_exact
+    logic [1:0]         right_shift [2];
+    logic signed [21:0] term_p [3];          // B1 x L2
+    logic signed [21:0] term_q [3];          // L1 x B2
+    logic signed [6:0]  term_r [3];          // L1 x L2
+    logic [1:0]         right_shift_h [2];
+    logic signed [21:0] term_p_h [3];
+    logic signed [21:0] term_q_h [3];
+    logic signed [6:0]  term_r_h [3];
+    logic signed [27:0] k_sum [3];
+    logic [2:0]         k_shift;
+    logic signed [28:0] k_quotient [3];
+    logic [2:0]         k_whole;
+    logic signed [28:0] k_quotient_h [3];
+    logic [2:0]         k_whole_h;
+    logic [2:0]         component_zero;
+
+    for (genvar v = 0; v < 2; v++) begin : g_shift
+      assign right_shift[v] = vec_shift[s+v] < 0 ? 2'(-vec_shift[s+v]) : 2'd0;
+    end
+
+    // Depth FRONT_DEPTH: the small products.
+    for (genvar c = 0; c < 3; c++) begin : g_small
+      localparam int I = (c + 1) % 3;
+      localparam int J = (c + 2) % 3;
+
+      assign term_p[c] = 22'(vec[s][I] * $signed({1'b0, vec_low[s+1][J]}))
+                       - 22'(vec[s][J] * $signed({1'b0, vec_low[s+1][I]}));
+      assign term_q[c] = 22'($signed({1'b0, vec_low[s][I]}) * vec[s+1][J])
+                       - 22'($signed({1'b0, vec_low[s][J]}) * vec[s+1][I]);
+      assign term_r[c] = 7'($signed({1'b0, vec_low[s][I]}) * $signed({1'b0, vec_low[s+1][J]}))
+                       - 7'($signed({1'b0, vec_low[s][J]}) * $signed({1'b0, vec_low[s+1][I]}));
+
+      btu_core_hold #(.WIDTH(22 + 22 + 7), .FROM(FRONT_DEPTH), .TO(FRONT_DEPTH + 1), .II(II)) u_small (
+        .phase_clk (phase_clk),
+        .data_in   ({term_p[c], term_q[c], term_r[c]}),
+        .data_out  ({term_p_h[c], term_q_h[c], term_r_h[c]})
+      );
+    end
+
+    btu_core_hold #(.WIDTH(4), .FROM(FRONT_DEPTH), .TO(FRONT_DEPTH + 1), .II(II)) u_right_shift (
+      .phase_clk (phase_clk),
+      .data_in   ({right_shift[1], right_shift[0]}),
+      .data_out  ({right_shift_h[1], right_shift_h[0]})
+    );
+
+    // Depth FRONT_DEPTH + 1: K, and the quotient that the product must equal.
+    assign k_shift = 3'(right_shift_h[0]) + 3'(right_shift_h[1]);
+
+    for (genvar c = 0; c < 3; c++) begin : g_sum
+      assign k_sum[c] = (28'(term_p_h[c]) <<< right_shift_h[0]) + (28'(term_q_h[c]) <<< right_shift_h[1])
+                      + 28'(term_r_h[c]);
+      assign k_whole[c] = (k_sum[c] & ~(28'hfffffff << k_shift)) == '0;
+      assign k_quotient[c] = -(29'(k_sum[c]) >>> k_shift);
+    end
+
+    btu_core_hold #(.WIDTH(3 * 29 + 3), .FROM(FRONT_DEPTH + 1), .TO(D_S_CROSS + 1), .II(II)) u_quotient (
+      .phase_clk (phase_clk),
+      .data_in   ({k_quotient[2], k_quotient[1], k_quotient[0], k_whole}),
+      .data_out  ({k_quotient_h[2], k_quotient_h[1], k_quotient_h[0], k_whole_h})
+    );
+
+    // Depth D_S_CROSS + 1, beside cross_zero.
+    for (genvar c = 0; c < 3; c++) begin : g_compare
+      assign component_zero[c] = k_whole_h[c] && cross_value[s][c] == 37'(k_quotient_h[c]);
+    end
+
+    assign exact_zero[s] = &component_zero;
+  end
+
   always_ff @(posedge clk) begin
-    degenerate <= cross_zero != 2'b00;
+    degenerate <= cross_zero != 2'b00 || exact_zero != 2'b00;
   end
 
   // MIDDLE BOND

@@ -104,13 +104,15 @@ module btu_part_core
   // FRONT END
   logic signed [17:0] vec [3][3];
   logic signed [7:0]  vec_shift [3];
+  logic [2:0]         vec_low [3][3];
 
   btu_core_front u_front (
     .clk       (clk),
     .mode      (mode),
     .pos       (pos),
     .vec       (vec),
-    .vec_shift (vec_shift)
+    .vec_shift (vec_shift),
+    .vec_low   (vec_low)
   );
 
   // DATAPATHS
@@ -163,6 +165,7 @@ module btu_part_core
     .phase_clk   (dihedral_clk),
     .vec         (vec),
     .vec_shift   (vec_shift),
+    .vec_low     (vec_low),
     .term_type   (type_q),
     .product     (product),
     .op_x        (dihedral_x),

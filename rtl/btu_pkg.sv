@@ -2,7 +2,7 @@
 package btu_pkg;
 
   // SIZING
-  parameter int LANES = 4;              // multiplier lanes per partition: 4, 6 or 8
+  parameter int LANES = 4;              // multiplier lanes per partition: 4 or 6, each with its generated schedule
   parameter int PARTS = 4;
 
   // BEADS AND COORDINATES
