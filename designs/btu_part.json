@@ -26,7 +26,8 @@
       "+test=credits",
       "+test=kinds",
       "+test=reset",
-      "+test=degenerate"
+      "+test=degenerate",
+      "+test=collinear"
     ]
   },
   "spec": "doc/plan.rst",

@@ -174,6 +174,79 @@ def check_degenerate(table):
     return fails
 
 
+def long_bond(rng, multiple, step):
+    """A bond on a grid of step with a component of 2^17 or more, and the index of that component."""
+    limit = ((1 << 20) - 2) // multiple // step
+    vector = [step * rng.randrange(-limit, limit + 1) for _ in range(3)]
+    dominant = rng.randrange(3)
+    vector[dominant] = rng.choice((-1, 1)) * step * rng.randrange((1 << 17) // step, limit + 1)
+    return vector, dominant
+
+
+def check_collinear(table):
+    """Exact lines with long bonds are degenerate, and the same lines one LSB off are not."""
+    rng = random.Random(11)
+
+    def move(point, vector):
+        return tuple((p + v) % BOX for p, v in zip(point, vector))
+
+    def times(vector, factor):
+        return [factor * v for v in vector]
+
+    def minor(dominant, value):
+        vector = [0, 0, 0]
+        vector[(dominant + 1) % 3] = value
+        return vector
+
+    # Lines from any long bond, and lines one LSB short in a minor component from a bond on a grid of 8. The
+    # normalization drops at most three bits, so it keeps every bit of such a bond, and the missing LSB then
+    # always survives in the normalized vectors and in their cross product.
+    lines = []
+    near = []
+    for step, off, cases in ((1, 0, lines), (8, -1, near)):
+        for _ in range(6):
+            for multiple in (3, 4, 5):
+                first, dominant = long_bond(rng, multiple, step)
+                i = tuple(rng.randrange(BOX) for _ in range(3))
+                j = move(i, first)
+                k = move(move(j, times(first, multiple)), minor(dominant, off))
+                cases.append([i, j, k, move(k, random_bond(rng, 11, 16))])
+
+            middle, dominant = long_bond(rng, 3, step)
+            j = tuple(rng.randrange(BOX) for _ in range(3))
+            k = move(j, middle)
+            cases.append([move(j, random_bond(rng, 11, 16)), j, k,
+                          move(move(k, times(middle, 3)), minor(dominant, off))])
+
+            first, dominant = long_bond(rng, 1, step)
+            i = tuple(rng.randrange(BOX) for _ in range(3))
+            cases.append([i, move(i, first), move(i, minor(dominant, off)), move(i, random_bond(rng, 11, 16))])
+
+    # A long line with a short last bond
+    i = (1000000, 1000000, 1000000)
+    first = [-270493, 25844, 48176]
+    j = move(i, first)
+    k = move(j, times(first, 3))
+    lines.append([i, j, k, move(k, (1000, 2000, -500))])
+
+    fails = 0
+    for number, positions in enumerate(lines):
+        type_ = number % 16
+        forces, energy = bt.term_result(bt.KIND_DIHEDRAL, type_, positions, table)
+        expected = table[(type_ << 6) | 32][0] & 0xFFFFFFFF
+        if any(any(f) for f in forces) or energy != expected:
+            print('FAIL collinear', type_, positions, forces, energy, expected)
+            fails += 1
+    for number, positions in enumerate(near):
+        type_ = number % 16
+        d = bt.term_detail(bt.KIND_DIHEDRAL, type_, positions, table)
+        if d['degenerate'] or not any(any(f) for f in d['forces']):
+            print('FAIL near collinear', type_, positions, d['forces'], d['energy'])
+            fails += 1
+    print('collinear: %d lines, %d one LSB off, %d failed' % (len(lines), len(near), fails))
+    return fails
+
+
 def check_gradients():
     """Reference forces against central differences of the reference energy."""
     rng = random.Random(7)
@@ -270,6 +343,7 @@ def main():
     rng = random.Random(args.seed)
     table = bt.make_table(args.seed)
     failures += check_degenerate(table)
+    failures += check_collinear(table)
     runs = ((bt.KIND_ANGLE, 'angle', 11, 16), (bt.KIND_DIHEDRAL, 'dihedral', 11, 16),
             (bt.KIND_ANGLE, 'angle, bonds 2^6 to 2^19.9', 6, 19.9),
             (bt.KIND_DIHEDRAL, 'dihedral, bonds 2^6 to 2^19.9', 6, 19.9))

@@ -173,6 +173,13 @@ module btu_core_dihedral
   // once the product is registered. |K| < 2^26.
   logic [1:0] exact_zero;
 
+  // Three shifted copies, since a multiply would be built at the width of its sum.
+  function automatic logic signed [20:0] times_low(input logic signed [17:0] value, input logic [2:0] low);
+    logic signed [20:0] wide;
+    wide = 21'(value);
+    return (low[0] ? wide : 21'sd0) + (low[1] ? wide <<< 1 : 21'sd0) + (low[2] ? wide <<< 2 : 21'sd0);
+  endfunction
+
   for (genvar s = 0; s < 2; s++) begin : g_exact
     logic [1:0]         right_shift [2];
     logic signed [21:0] term_p [3];          // B1 x L2
@@ -199,12 +206,9 @@ module btu_core_dihedral
       localparam int I = (c + 1) % 3;
       localparam int J = (c + 2) % 3;
 
-      assign term_p[c] = 22'(vec[s][I] * $signed({1'b0, vec_low[s+1][J]}))
-                       - 22'(vec[s][J] * $signed({1'b0, vec_low[s+1][I]}));
-      assign term_q[c] = 22'($signed({1'b0, vec_low[s][I]}) * vec[s+1][J])
-                       - 22'($signed({1'b0, vec_low[s][J]}) * vec[s+1][I]);
-      assign term_r[c] = 7'($signed({1'b0, vec_low[s][I]}) * $signed({1'b0, vec_low[s+1][J]}))
-                       - 7'($signed({1'b0, vec_low[s][J]}) * $signed({1'b0, vec_low[s+1][I]}));
+      assign term_p[c] = 22'(times_low(vec[s][I], vec_low[s+1][J])) - 22'(times_low(vec[s][J], vec_low[s+1][I]));
+      assign term_q[c] = 22'(times_low(vec[s+1][J], vec_low[s][I])) - 22'(times_low(vec[s+1][I], vec_low[s][J]));
+      assign term_r[c] = 7'(6'(vec_low[s][I]) * 6'(vec_low[s+1][J])) - 7'(6'(vec_low[s][J]) * 6'(vec_low[s+1][I]));
 
       btu_core_hold #(.WIDTH(22 + 22 + 7), .FROM(FRONT_DEPTH), .TO(FRONT_DEPTH + 1), .II(II)) u_small (
         .phase_clk (phase_clk),

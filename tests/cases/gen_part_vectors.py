@@ -201,6 +201,61 @@ def degenerate_terms(rng):
     return terms
 
 
+def long_bond(rng, multiple=1):
+    # One component of 2^17 or more, so normalization shifts the bond right and drops its low bits. The
+    # limit keeps multiple times the bond, one LSB added, inside the minimum image.
+    limit = ((1 << 20) - 2) // multiple
+    vector = [rng.randrange(-limit, limit + 1) for _ in range(3)]
+    vector[rng.randrange(3)] = rng.choice((-1, 1)) * rng.randrange(1 << 17, limit + 1)
+    return tuple(vector)
+
+
+def scale(vector, factor):
+    return tuple(factor * value for value in vector)
+
+
+def one_lsb(rng):
+    step = [0, 0, 0]
+    step[rng.randrange(3)] = rng.choice((-1, 1))
+    return tuple(step)
+
+
+def collinear_terms(rng, count):
+    terms = []
+    for number in range(count):
+        # Odd rounds move each line one LSB off. Most such terms are proper dihedrals, but a zero normalized
+        # cross product, usual for b2 = 4 b1, keeps the term degenerate.
+        off = one_lsb(rng) if number % 2 else (0, 0, 0)
+
+        # i, j and k on a line
+        for multiple in (3, 4, 5):
+            first = long_bond(rng, multiple)
+            i = near_edge_point(rng) if rng.random() < 0.25 else random_point(rng)
+            j = add(i, first)
+            k = add(add(j, scale(first, multiple)), off)
+            terms.append([i, j, k, add(k, bond(rng))])
+
+        # j, k and l on a line
+        middle = long_bond(rng, 3)
+        j = random_point(rng)
+        k = add(j, middle)
+        terms.append([add(j, bond(rng)), j, k, add(add(k, scale(middle, 3)), off)])
+
+        # k back on i
+        i = random_point(rng)
+        j = add(i, long_bond(rng))
+        terms.append([i, j, add(i, off), add(i, bond(rng))])
+
+    # A long line with a short last bond, exact and one LSB off
+    i = (1000000, 1000000, 1000000)
+    first = (-270493, 25844, 48176)
+    j = add(i, first)
+    for off in ((0, 0, 0), (0, 0, 1)):
+        k = add(add(j, scale(first, 3)), off)
+        terms.append([i, j, k, add(k, (1000, 2000, -500))])
+    return terms
+
+
 # RECORDS
 def record(op, kind=0, type_=0, index=0, a=0, b=0, c=0):
     value = (op << 564) | (kind << 560) | (type_ << 556) | (index << 544) | (a << 288) | (b << 256) | c
@@ -362,6 +417,12 @@ def test_degenerate(rng, table):
     return stream
 
 
+def test_collinear(rng, table):
+    stream = Stream()
+    stream.section(table, [(1, rng.randrange(16), beads) for beads in collinear_terms(rng, 16)])
+    return stream
+
+
 TESTS = {
     "table": test_table,
     "angle": lambda rng, table: test_kind(rng, table, 0, 144),
@@ -371,6 +432,7 @@ TESTS = {
     "kinds": test_kinds,
     "reset": test_reset,
     "degenerate": test_degenerate,
+    "collinear": test_collinear,
 }
 
 
