@@ -27,7 +27,8 @@ TOP_FLOW = $(MAKE) -C $(FLOW_HOME) DESIGN_CONFIG=$(abspath flow/btu/config.mk) W
 	NUM_CORES=$(FLOW_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
 RTL_FILES := $(sort $(wildcard rtl/*.sv))
-TOP_RTL_FILES := $(filter-out rtl/btu_part% rtl/btu_core_%,$(RTL_FILES)) flow/btu/btu_part_ports.sv
+TOP_RTL_FILES := $(filter-out rtl/btu_part% rtl/btu_core_%,$(RTL_FILES)) rtl/btu_core_schedule_pkg.sv \
+	flow/btu/btu_part_ports.sv
 PART_RTL_FILES := rtl/btu_pkg.sv $(sort $(wildcard rtl/btu_part*.sv rtl/btu_core_*.sv)) rtl/btu_sram_sp256x64.sv \
 	rtl/btu_icg.sv
 

@@ -1,6 +1,7 @@
 // Bonded-term unit: term streamer, four term partitions, force accumulation and the register port.
 module btu
   import btu_pkg::*;
+  import btu_core_schedule_pkg::*;
 (
   input  logic                clk_core,
   input  logic                rst_core_n,
@@ -54,6 +55,15 @@ module btu
     .sync_out (reg_rst_n)
   );
 
+  // The front end's own view of the core reset, to refuse an acknowledge from a core in reset.
+  logic core_run_reg;
+
+  btu_sync u_core_reset_reg_sync (
+    .clk      (clk_reg),
+    .async_in (rst_core_n),
+    .sync_out (core_run_reg)
+  );
+
   // RING
   btu_ring u_ring (
     .clk      (clk_ring),
@@ -73,6 +83,7 @@ module btu
   btu_regif u_regif (
     .clk        (clk_reg),
     .rst_n      (reg_rst_n),
+    .core_run   (core_run_reg),
     .reg_req    (reg_req),
     .reg_we     (reg_we),
     .reg_addr   (reg_addr),
@@ -149,7 +160,20 @@ module btu
   logic [39:0]            disp_beads;
   logic [PARTS-1:0]       part_retire;
 
-  btu_stream u_stream (
+  // RECORDS PER PARTITION
+  // A term holds its record from its reservation to its retirement. At full rate the partition's input buffer is
+  // full, so the records cover the buffer and the longest round trip of either kind counted in that kind's
+  // interval: the result depth plus the link, buffer and gather stages outside the engine.
+  localparam int INPUT_SLOTS = 4;
+  localparam int LINK_CYCLES = 18;
+  localparam int ANGLE_TRIP = (A_END + LINK_CYCLES + A_II - 1) / A_II;
+  localparam int DIHEDRAL_TRIP = (D_END + LINK_CYCLES + D_II - 1) / D_II;
+  localparam int RECORD_SLOTS = INPUT_SLOTS + (ANGLE_TRIP > DIHEDRAL_TRIP ? ANGLE_TRIP : DIHEDRAL_TRIP);
+
+  btu_stream #(
+    .INPUT_SLOTS  (INPUT_SLOTS),
+    .RECORD_SLOTS (RECORD_SLOTS)
+  ) u_stream (
     .clk          (clk_core),
     .rst_n        (core_rst_n),
     .scan_en      (scan_en),
@@ -235,7 +259,7 @@ module btu
       .empty        (results_empty[p])
     );
 
-    btu_records u_records (
+    btu_records #(.DEPTH(RECORD_SLOTS)) u_records (
       .clk        (clk_core),
       .rst_n      (core_rst_n),
       .scan_en    (scan_en),

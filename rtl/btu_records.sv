@@ -1,5 +1,7 @@
 // Dispatch records of one partition: the beads, kind and type of every term in flight.
-module btu_records (
+module btu_records #(
+  parameter int DEPTH = 16                // as many as the streamer lets a partition have outstanding
+) (
   input  logic         clk,
   input  logic         rst_n,
   input  logic         scan_en,
@@ -17,12 +19,11 @@ module btu_records (
   output logic         empty
 );
 
-  // Sixteen entries, as many as the streamer lets a partition have outstanding.
-  localparam int DEPTH = 16;
+  localparam int COUNT_W = $clog2(DEPTH + 1);
 
   logic [DEPTH-1:0]        tail;             // one-hot
   logic [DEPTH-1:0]        head;             // one-hot
-  logic [4:0]              count;
+  logic [COUNT_W-1:0]      count;
   logic [DEPTH-1:0][44:0]  entry;            // {kind, type, beads}
 
   for (genvar i = 0; i < DEPTH; i++) begin : g_entry
@@ -47,13 +48,13 @@ module btu_records (
     if (!rst_n) begin
       tail <= DEPTH'(1);
       head <= DEPTH'(1);
-      count <= 5'd0;
+      count <= '0;
     end else begin
       if (push)
         tail <= {tail[DEPTH-2:0], tail[DEPTH-1]};
       if (pop)
         head <= {head[DEPTH-2:0], head[DEPTH-1]};
-      count <= count + 5'(push) - 5'(pop);
+      count <= count + COUNT_W'(push) - COUNT_W'(pop);
     end
   end
 
@@ -67,13 +68,13 @@ module btu_records (
   end
 
   assign {head_kind, head_type, head_beads} = head_entry;
-  assign empty = count == 5'd0;
+  assign empty = count == '0;
 
   // OVERFLOW CHECKS
   always_ff @(posedge clk) begin
     if (rst_n) begin
-      assert (!(push && count == 5'(DEPTH) && !pop));
-      assert (!(pop && count == 5'd0));
+      assert (!(push && count == COUNT_W'(DEPTH) && !pop));
+      assert (!(pop && count == '0));
     end
   end
 

@@ -4,6 +4,7 @@ module btu_regif
 (
   input  logic         clk,               // clk_reg
   input  logic         rst_n,             // synchronous, register domain
+  input  logic         core_run,          // rst_core_n synchronized to clk_reg
 
   input  logic         reg_req,
   input  logic         reg_we,
@@ -42,13 +43,21 @@ module btu_regif
   );
 
   // HANDSHAKE
+  // An acknowledge is taken only while the core is seen out of reset. One that the core raised before its reset
+  // acted can still arrive in the first edges of the reset, ahead of core_run, and is answered with its old
+  // result. A drain so answered would be lost in the reset, so it is owed and sent again once the core runs.
   logic accept;                           // access sampled, not yet performed or sent
   logic answer;                           // register-domain access performed
+  logic replay;                           // the request in flight is an owed drain
+  logic drain_owed;
+  logic [1:0] watch;                      // edges left to see a reset after a drain's acknowledge
   logic idle;
   logic start;
   logic perform;
   logic raise;
+  logic resend;
   logic answered;
+  logic drain_answered;
   logic release_ack;
 
   assign idle = !(accept || answer || xreq || reg_ack);
@@ -56,8 +65,10 @@ module btu_regif
   assign perform = accept && !core_access;
 
   // A new request waits for the acknowledge of the previous one to fall, so it can never take an old acknowledge.
-  assign raise = accept && core_access && !xack_sync;
-  assign answered = xreq && xack_sync;
+  assign resend = drain_owed && core_run && !xreq && !xack_sync;
+  assign raise = accept && core_access && !xack_sync && !xreq && !drain_owed && watch == 2'd0 && !resend;
+  assign answered = xreq && xack_sync && core_run;
+  assign drain_answered = answered && xreq_we && xreq_addr == REG_CONTROL && xreq_wdata[0];
   assign release_ack = reg_ack && !reg_req;
 
   always_ff @(posedge clk) begin
@@ -65,12 +76,22 @@ module btu_regif
       accept <= 1'b0;
       answer <= 1'b0;
       xreq <= 1'b0;
+      replay <= 1'b0;
+      drain_owed <= 1'b0;
+      watch <= 2'd0;
       reg_ack <= 1'b0;
     end else begin
       accept <= start || (accept && !perform && !raise);
       answer <= perform;
-      xreq <= raise || (xreq && !answered);
-      reg_ack <= answer || answered || (reg_ack && !release_ack);
+      xreq <= raise || resend || (xreq && !answered);
+      replay <= resend || (replay && !answered);
+      drain_owed <= (drain_owed && !resend) || (watch != 2'd0 && !core_run);
+      if (drain_answered) begin
+        watch <= 2'd3;
+      end else if (watch != 2'd0) begin
+        watch <= watch - 2'd1;
+      end
+      reg_ack <= answer || (answered && !replay) || (reg_ack && !release_ack);
     end
   end
 
@@ -101,7 +122,7 @@ module btu_regif
 
   // The core's read data is held while xack is high, so it is taken on the edge that sees the synchronized acknowledge.
   always_ff @(posedge clk) begin
-    if (answered) begin
+    if (answered && !replay) begin
       reg_rdata <= xack_rdata;
     end else if (perform) begin
       reg_rdata <= local_rdata;
@@ -116,6 +137,10 @@ module btu_regif
       xreq_addr <= reg_addr;
       xreq_wdata <= reg_wdata;
       xreq_entry <= {table_data[3], table_data[2], table_data[1], table_data[0]};
+    end else if (resend) begin
+      xreq_we <= 1'b1;
+      xreq_addr <= REG_CONTROL;
+      xreq_wdata <= 32'h1;
     end
   end
 

@@ -1,7 +1,10 @@
 // Term streamer: accepts terms, gathers their bead positions and sends them to the partitions.
 module btu_stream
   import btu_pkg::*;
-(
+#(
+  parameter int INPUT_SLOTS = 4,
+  parameter int RECORD_SLOTS = 16
+) (
   input  logic               clk,
   input  logic               rst_n,             // synchronous, core domain
   input  logic               scan_en,
@@ -111,7 +114,10 @@ module btu_stream
   // DISPATCH
   logic parts_idle;
 
-  btu_stream_dispatch u_dispatch (
+  btu_stream_dispatch #(
+    .INPUT_SLOTS  (INPUT_SLOTS),
+    .RECORD_SLOTS (RECORD_SLOTS)
+  ) u_dispatch (
     .clk          (clk),
     .rst_n        (rst_n),
     .issue_valid  (issue_valid),

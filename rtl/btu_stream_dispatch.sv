@@ -1,7 +1,10 @@
 // Credits, outstanding terms and the running kind of each partition, with kind-aware round robin.
 module btu_stream_dispatch
   import btu_pkg::*;
-(
+#(
+  parameter int INPUT_SLOTS = 4,               // partition input buffer
+  parameter int RECORD_SLOTS = 16              // bead-index FIFO per partition on the result side
+) (
   input  logic                  clk,
   input  logic                  rst_n,
 
@@ -18,12 +21,11 @@ module btu_stream_dispatch
   output logic                  idle
 );
 
-  localparam int INPUT_SLOTS = 4;               // partition input buffer
-  localparam int RECORD_SLOTS = 16;             // bead-index FIFO per partition on the result side
+  localparam int COUNT_W = $clog2(RECORD_SLOTS + 1);
 
   logic [PARTS-1:0]        part_kind;
   logic [PARTS-1:0][2:0]   credit;
-  logic [PARTS-1:0][4:0]   outstanding;         // reserved and not yet retired
+  logic [PARTS-1:0][COUNT_W-1:0] outstanding;         // reserved and not yet retired
   logic [PARTS-1:0]        closing;             // takes no terms until empty, then changes kind
   logic [1:0]              last_part;
 
@@ -33,7 +35,7 @@ module btu_stream_dispatch
 
   always_comb begin
     for (int p = 0; p < PARTS; p++) begin
-      open[p] = credit[p] != 3'd0 && outstanding[p] != 5'(RECORD_SLOTS) && !closing[p];
+      open[p] = credit[p] != 3'd0 && outstanding[p] != COUNT_W'(RECORD_SLOTS) && !closing[p];
       candidate[0][p] = open[p] && part_kind[p] == KIND_ANGLE;
       candidate[1][p] = open[p] && part_kind[p] == KIND_DIHEDRAL;
     end
@@ -90,7 +92,7 @@ module btu_stream_dispatch
       start[p] = need && !(|closing) && victim == 2'(p);
       keep_closing[p] = need && closing[p] && part_kind[p] != head_kind;
       unused_kind[p] = !waiting_kind[part_kind[p]] && waiting_kind[!part_kind[p]];
-      flip[p] = outstanding[p] == 5'd0 && (keep_closing[p] || unused_kind[p]);
+      flip[p] = outstanding[p] == '0 && (keep_closing[p] || unused_kind[p]);
     end
   end
 
@@ -114,7 +116,7 @@ module btu_stream_dispatch
       for (int p = 0; p < PARTS; p++) begin
         part_kind[p] <= part_kind[p] ^ flip[p];
         credit[p] <= credit[p] + 3'(plink_credit[p]) - 3'(reserve[p]);
-        outstanding[p] <= outstanding[p] + 5'(reserve[p]) - 5'(part_retire[p]);
+        outstanding[p] <= outstanding[p] + COUNT_W'(reserve[p]) - COUNT_W'(part_retire[p]);
         closing[p] <= !flip[p] && (start[p] || keep_closing[p]);
       end
       if (issue_valid) begin
@@ -130,7 +132,7 @@ module btu_stream_dispatch
     if (rst_n) begin
       for (int p = 0; p < PARTS; p++) begin
         assert (!(plink_credit[p] && credit[p] == 3'(INPUT_SLOTS)));
-        assert (!(part_retire[p] && outstanding[p] == 5'd0));
+        assert (!(part_retire[p] && outstanding[p] == '0));
         assert (!(reserve[p] && flip[p]));
       end
     end

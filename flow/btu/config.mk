@@ -7,8 +7,10 @@ export DESIGN_NICKNAME = btu
 
 # SOURCES
 # btu_part comes from its placed views. Synthesis reads its fixed port list in place of its RTL and takes it as a
-# black box, because slang mishandles the generate blocks of a black-boxed module.
-export TOP_RTL = $(REPO_DIR)/rtl/btu_pkg.sv $(filter-out $(REPO_DIR)/rtl/btu_pkg.sv $(REPO_DIR)/rtl/btu_part% \
+# black box, because slang mishandles the generate blocks of a black-boxed module. The schedule package sizes the
+# streamer's records.
+export TOP_RTL = $(REPO_DIR)/rtl/btu_pkg.sv $(REPO_DIR)/rtl/btu_core_schedule_pkg.sv \
+	$(filter-out $(REPO_DIR)/rtl/btu_pkg.sv $(REPO_DIR)/rtl/btu_part% \
 	$(REPO_DIR)/rtl/btu_core_%,$(wildcard $(REPO_DIR)/rtl/*.sv)) $(REPO_DIR)/flow/btu/btu_part_ports.sv
 export VERILOG_FILES ?= $(TOP_RTL)
 export SDC_FILE = $(REPO_DIR)/sdc/btu_flow.sdc
