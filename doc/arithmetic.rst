@@ -141,6 +141,10 @@ With B1, B2, B3 = norm(b1), norm(b2), norm(b3) (shifts s1, s2, s3):
    PX = Xn * R2,  ex = -tx - 32 - k2
    PY = B1.Nn,    ey = tm
 
+A right shift floors each vector on its own, so exactly collinear beads with a
+bond component of 2^17 or more can leave M and N non-zero. The collinearity test
+is therefore made on b1 x b2 and b2 x b3 themselves (Degenerate terms).
+
 The angle is ``φ = atan2(|b2| b1.(b2 x b3), (b1 x b2).(b2 x b3))``. Both
 operands are divided by ``|b2|``, which leaves PX 2^ex and PY 2^ey. The operand with the
 smaller exponent is shifted right by the difference, and the pair is normalized
@@ -211,8 +215,10 @@ beads of a dihedral have defined results:
 - Angle with a = 0 or b = 0. The reciprocal root of zero is zero, so cos θ = 0,
   every force is exactly zero, and the energy is ``v_lo`` of interval 32 of the
   type.
-- Dihedral with b1 x b2 = 0 or b2 x b3 = 0 (any zero vector, or collinear beads).
-  φ is forced to 0, every force is zero, and the energy is ``v_lo`` of interval 32.
+- Dihedral with b1 x b2 = 0 or b2 x b3 = 0 (any zero vector, or collinear beads),
+  decided exactly on the minimum-image differences, or with M = 0 or N = 0 after
+  normalization. φ is forced to 0, every force is zero, and the energy is ``v_lo``
+  of interval 32.
 - A collinear angle is not degenerate and takes the normal steps. Its forces
   vanish with the gradient of cos θ, up to rounding.
 
@@ -266,6 +272,10 @@ Units per partition:
 - The arctangent pipeline of eighteen stages, one rotation each, followed by two
   cycles that sum the arctangents of the steps.
 - Five seed tables (three reciprocal root, two reciprocal) and the normalizers.
+- The dihedral's collinearity test. The front end keeps the bits that each right
+  shift dropped (at most three a component), and the test adds their products with
+  the normalized components (shifted copies, no multiplier) to the lanes' M and N,
+  so that b1 x b2 and b2 x b3 are compared with zero exactly.
 
 Every multiplier registers its operands. Its first stage forms radix-4 Booth
 rows and reduces them in a carry-save tree, the second adds the low 18 bits of

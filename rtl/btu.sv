@@ -163,9 +163,9 @@ module btu
   // RECORDS PER PARTITION
   // A term holds its record from its reservation to its retirement. At full rate the partition's input buffer is
   // full, so the records cover the buffer and the longest round trip of either kind counted in that kind's
-  // interval: the result depth plus the link, buffer and gather stages outside the engine.
+  // interval. A round trip past the buffer is the result depth plus six cycles of links, buffers and retirement.
   localparam int INPUT_SLOTS = 4;
-  localparam int LINK_CYCLES = 18;
+  localparam int LINK_CYCLES = 6;
   localparam int ANGLE_TRIP = (A_END + LINK_CYCLES + A_II - 1) / A_II;
   localparam int DIHEDRAL_TRIP = (D_END + LINK_CYCLES + D_II - 1) / D_II;
   localparam int RECORD_SLOTS = INPUT_SLOTS + (ANGLE_TRIP > DIHEDRAL_TRIP ? ANGLE_TRIP : DIHEDRAL_TRIP);
