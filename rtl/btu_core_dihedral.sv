@@ -4,6 +4,7 @@ module btu_core_dihedral
 (
   input  logic                clk,
   input  logic [D_II-1:0]     phase_clk,
+  input  logic [D_II-1:0]     phase,            // one-hot, phase_clk's enables without the in-flight term
   input  logic signed [17:0]  vec [3][3],       // front end: b1, b2, b3
   input  logic signed [7:0]   vec_shift [3],
   input  logic [2:0]          vec_low [3][3],   // front end: bits dropped by the normalization
@@ -169,9 +170,13 @@ module btu_core_dihedral
   // bits L = b - B * 2^r (zero for a left shift, which is exact), each component of a cross product is
   //   E1 x E2 = 2^(r1+r2) (B1 x B2) + K,   K = 2^r1 (B1 x L2) + 2^r2 (L1 x B2) + L1 x L2,
   // where Ev = b for a right shift and B for a left one, so E1 x E2 is zero exactly when b1 x b2 is. It is zero
-  // exactly when K is a multiple of 2^(r1+r2) and the 37-bit product equals -K / 2^(r1+r2), which is compared
-  // once the product is registered. |K| < 2^26.
-  logic [1:0] exact_zero;
+  // exactly when K is a multiple of 2^(r1+r2) and the 37-bit product equals -K / 2^(r1+r2). One datapath makes
+  // K of the six components in turn, m then n, one a cycle from FRONT_DEPTH on, in two stages. |K| < 2^26.
+  localparam int EXACT_STEPS = 6;
+
+  if (FRONT_DEPTH + EXACT_STEPS + 1 > D_S_CROSS + 1 || D_S_CROSS + 1 > FRONT_DEPTH + 1 + II) begin : g_exact_depth
+    $error("btu_core_dihedral: the collinearity quotients are not all held at the cross products' depth");
+  end
 
   // Three shifted copies, since a multiply would be built at the width of its sum.
   function automatic logic signed [20:0] times_low(input logic signed [17:0] value, input logic [2:0] low);
@@ -180,68 +185,100 @@ module btu_core_dihedral
     return (low[0] ? wide : 21'sd0) + (low[1] ? wide <<< 1 : 21'sd0) + (low[2] ? wide <<< 2 : 21'sd0);
   endfunction
 
+  logic [1:0]         exact_zero;
+  logic [1:0]         right_shift [3];
+  logic signed [17:0] held_vec [3][3];
+  logic [2:0]         held_low [3][3];
+  logic [1:0]         held_shift [3];
+
+  for (genvar v = 0; v < 3; v++) begin : g_exact_hold
+    assign right_shift[v] = vec_shift[v] < 0 ? 2'(-vec_shift[v]) : 2'd0;
+
+    btu_core_hold #(.WIDTH(3 * 18 + 3 * 3 + 2), .FROM(FRONT_DEPTH), .TO(FRONT_DEPTH + EXACT_STEPS - 1), .II(II)) u_hold (
+      .phase_clk (phase_clk),
+      .data_in   ({vec[v][2], vec[v][1], vec[v][0], vec_low[v][2], vec_low[v][1], vec_low[v][0], right_shift[v]}),
+      .data_out  ({held_vec[v][2], held_vec[v][1], held_vec[v][0], held_low[v][2], held_low[v][1], held_low[v][0],
+                   held_shift[v]})
+    );
+  end
+
+  // Step operands: step 0 takes the front end's outputs, the later steps their held copies.
+  logic signed [17:0] left_i, left_j, right_i, right_j;
+  logic [2:0]         left_low_i, left_low_j, right_low_i, right_low_j;
+  logic [1:0]         left_shift, right_shift_step;
+
+  always_comb begin
+    left_i = '0;
+    left_j = '0;
+    right_i = '0;
+    right_j = '0;
+    left_low_i = '0;
+    left_low_j = '0;
+    right_low_i = '0;
+    right_low_j = '0;
+    left_shift = '0;
+    right_shift_step = '0;
+    for (int k = 0; k < EXACT_STEPS; k++) begin
+      if (phase[(FRONT_DEPTH + k) % II]) begin
+        left_i = left_i | (k == 0 ? vec[k / 3][(k + 1) % 3] : held_vec[k / 3][(k + 1) % 3]);
+        left_j = left_j | (k == 0 ? vec[k / 3][(k + 2) % 3] : held_vec[k / 3][(k + 2) % 3]);
+        right_i = right_i | (k == 0 ? vec[k / 3 + 1][(k + 1) % 3] : held_vec[k / 3 + 1][(k + 1) % 3]);
+        right_j = right_j | (k == 0 ? vec[k / 3 + 1][(k + 2) % 3] : held_vec[k / 3 + 1][(k + 2) % 3]);
+        left_low_i = left_low_i | (k == 0 ? vec_low[k / 3][(k + 1) % 3] : held_low[k / 3][(k + 1) % 3]);
+        left_low_j = left_low_j | (k == 0 ? vec_low[k / 3][(k + 2) % 3] : held_low[k / 3][(k + 2) % 3]);
+        right_low_i = right_low_i | (k == 0 ? vec_low[k / 3 + 1][(k + 1) % 3] : held_low[k / 3 + 1][(k + 1) % 3]);
+        right_low_j = right_low_j | (k == 0 ? vec_low[k / 3 + 1][(k + 2) % 3] : held_low[k / 3 + 1][(k + 2) % 3]);
+        left_shift = left_shift | (k == 0 ? right_shift[k / 3] : held_shift[k / 3]);
+        right_shift_step = right_shift_step | (k == 0 ? right_shift[k / 3 + 1] : held_shift[k / 3 + 1]);
+      end
+    end
+  end
+
+  // Small products
+  logic signed [21:0] term_p;                // B1 x L2
+  logic signed [21:0] term_q;                // L1 x B2
+  logic signed [6:0]  term_r;                // L1 x L2
+  logic signed [21:0] term_p_q, term_q_q;
+  logic signed [6:0]  term_r_q;
+  logic [1:0]         left_shift_q, right_shift_q;
+
+  assign term_p = 22'(times_low(left_i, right_low_j)) - 22'(times_low(left_j, right_low_i));
+  assign term_q = 22'(times_low(right_j, left_low_i)) - 22'(times_low(right_i, left_low_j));
+  assign term_r = 7'(6'(left_low_i) * 6'(right_low_j)) - 7'(6'(left_low_j) * 6'(right_low_i));
+
+  always_ff @(posedge clk) begin
+    term_p_q <= term_p;
+    term_q_q <= term_q;
+    term_r_q <= term_r;
+    left_shift_q <= left_shift;
+    right_shift_q <= right_shift_step;
+  end
+
+  // K and the quotient that the product must equal
+  logic signed [27:0] k_sum;
+  logic [2:0]         k_shift;
+  logic               k_whole;
+  logic signed [28:0] k_quotient;
+
+  assign k_shift = 3'(left_shift_q) + 3'(right_shift_q);
+  assign k_sum = (28'(term_p_q) <<< left_shift_q) + (28'(term_q_q) <<< right_shift_q) + 28'(term_r_q);
+  assign k_whole = (k_sum & ~(28'hfffffff << k_shift)) == '0;
+  assign k_quotient = -(29'(k_sum) >>> k_shift);
+
+  // One register a component, loaded in its step's second stage and compared beside cross_zero.
   for (genvar s = 0; s < 2; s++) begin : g_exact
-    logic [1:0]         right_shift [2];
-    logic signed [21:0] term_p [3];          // B1 x L2
-    logic signed [21:0] term_q [3];          // L1 x B2
-    logic signed [6:0]  term_r [3];          // L1 x L2
-    logic [1:0]         right_shift_h [2];
-    logic signed [21:0] term_p_h [3];
-    logic signed [21:0] term_q_h [3];
-    logic signed [6:0]  term_r_h [3];
-    logic signed [27:0] k_sum [3];
-    logic [2:0]         k_shift;
-    logic signed [28:0] k_quotient [3];
-    logic [2:0]         k_whole;
-    logic signed [28:0] k_quotient_h [3];
-    logic [2:0]         k_whole_h;
-    logic [2:0]         component_zero;
+    logic [2:0] component_zero;
 
-    for (genvar v = 0; v < 2; v++) begin : g_shift
-      assign right_shift[v] = vec_shift[s+v] < 0 ? 2'(-vec_shift[s+v]) : 2'd0;
-    end
+    for (genvar c = 0; c < 3; c++) begin : g_component
+      logic signed [28:0] quotient;
+      logic               whole;
 
-    // Depth FRONT_DEPTH: the small products.
-    for (genvar c = 0; c < 3; c++) begin : g_small
-      localparam int I = (c + 1) % 3;
-      localparam int J = (c + 2) % 3;
+      always_ff @(posedge phase_clk[(FRONT_DEPTH + 1 + 3 * s + c) % II]) begin
+        quotient <= k_quotient;
+        whole <= k_whole;
+      end
 
-      assign term_p[c] = 22'(times_low(vec[s][I], vec_low[s+1][J])) - 22'(times_low(vec[s][J], vec_low[s+1][I]));
-      assign term_q[c] = 22'(times_low(vec[s+1][J], vec_low[s][I])) - 22'(times_low(vec[s+1][I], vec_low[s][J]));
-      assign term_r[c] = 7'(6'(vec_low[s][I]) * 6'(vec_low[s+1][J])) - 7'(6'(vec_low[s][J]) * 6'(vec_low[s+1][I]));
-
-      btu_core_hold #(.WIDTH(22 + 22 + 7), .FROM(FRONT_DEPTH), .TO(FRONT_DEPTH + 1), .II(II)) u_small (
-        .phase_clk (phase_clk),
-        .data_in   ({term_p[c], term_q[c], term_r[c]}),
-        .data_out  ({term_p_h[c], term_q_h[c], term_r_h[c]})
-      );
-    end
-
-    btu_core_hold #(.WIDTH(4), .FROM(FRONT_DEPTH), .TO(FRONT_DEPTH + 1), .II(II)) u_right_shift (
-      .phase_clk (phase_clk),
-      .data_in   ({right_shift[1], right_shift[0]}),
-      .data_out  ({right_shift_h[1], right_shift_h[0]})
-    );
-
-    // Depth FRONT_DEPTH + 1: K, and the quotient that the product must equal.
-    assign k_shift = 3'(right_shift_h[0]) + 3'(right_shift_h[1]);
-
-    for (genvar c = 0; c < 3; c++) begin : g_sum
-      assign k_sum[c] = (28'(term_p_h[c]) <<< right_shift_h[0]) + (28'(term_q_h[c]) <<< right_shift_h[1])
-                      + 28'(term_r_h[c]);
-      assign k_whole[c] = (k_sum[c] & ~(28'hfffffff << k_shift)) == '0;
-      assign k_quotient[c] = -(29'(k_sum[c]) >>> k_shift);
-    end
-
-    btu_core_hold #(.WIDTH(3 * 29 + 3), .FROM(FRONT_DEPTH + 1), .TO(D_S_CROSS + 1), .II(II)) u_quotient (
-      .phase_clk (phase_clk),
-      .data_in   ({k_quotient[2], k_quotient[1], k_quotient[0], k_whole}),
-      .data_out  ({k_quotient_h[2], k_quotient_h[1], k_quotient_h[0], k_whole_h})
-    );
-
-    // Depth D_S_CROSS + 1, beside cross_zero.
-    for (genvar c = 0; c < 3; c++) begin : g_compare
-      assign component_zero[c] = k_whole_h[c] && cross_value[s][c] == 37'(k_quotient_h[c]);
+      assign component_zero[c] = whole && cross_value[s][c] == 37'(quotient);
     end
 
     assign exact_zero[s] = &component_zero;

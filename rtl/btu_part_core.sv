@@ -163,6 +163,7 @@ module btu_part_core
   btu_core_dihedral u_dihedral (
     .clk         (clk),
     .phase_clk   (dihedral_clk),
+    .phase       (dihedral_phase),
     .vec         (vec),
     .vec_shift   (vec_shift),
     .vec_low     (vec_low),

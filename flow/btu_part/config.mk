@@ -43,8 +43,8 @@ export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 # The outline is derived in the constraints note (Floorplan). Both sides are whole multiples of 2.16 um, which
 # holds rows, sites and the M4 and M5 tracks on the same grid in R0 and MY.
 # The core is inset by 2.16 um on every side.
-export DIE_AREA = 0 0 200.88 170.64
-export CORE_AREA = 2.16 2.16 198.72 168.48
+export DIE_AREA = 0 0 200.88 172.80
+export CORE_AREA = 2.16 2.16 198.72 170.64
 export POST_FLOORPLAN_TCL = $(REPO_DIR)/flow/scripts/scan_swap.tcl
 export MACRO_PLACEMENT_TCL = $(REPO_DIR)/flow/scripts/part_macros.tcl
 export MACRO_PLACE_HALO = 2 2
