@@ -13,9 +13,10 @@ Clocks and resets
 - ``rst_core_n`` and ``rst_reg_n`` are active low and may be asserted and
   released at any time, alone or together. Each is synchronized into its own
   domain by two flops inside the block and then acts synchronously.
-- A core reset clears the accumulators after it ends, so ``term_ready`` and
-  ``pos_ready`` rise 128 ``clk_core`` cycles later. Neither reset clears the
-  position cache or the tables.
+- A core reset clears the accumulators after it ends. ``term_ready`` and
+  ``pos_ready`` rise on the 131st ``clk_core`` edge after ``rst_core_n`` is
+  released (two synchronizer stages, the 128-cycle clear and the ready register).
+  Neither reset clears the position cache or the tables.
 
 .. list-table::
    :header-rows: 1
@@ -278,8 +279,9 @@ fourth top ECO round routes inside the band.
   in the scan timing run.
 - Size: the partition synthesizes to 72,789 cells against an estimate of 28,000,
   and the top to 45,863 against 18,000.
-- Mixed batches run at 208.3 terms per 1,000 cycles, because dispatch settles at
-  three partitions of one kind.
+- At 4 lanes the A A A D D batch (A an angle, D a dihedral) runs at 208.3 terms
+  per 1,000 cycles, because dispatch settles at three partitions of one kind. The
+  lowest rate measured for a mix is 166.5, for A A A D D D.
 
 Programming sequence
 --------------------

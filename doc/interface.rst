@@ -60,7 +60,12 @@ Term port
      - term descriptor
 
 A descriptor is accepted on a rising edge of ``clk_core`` where ``term_valid`` and
-``term_ready`` are both high. The descriptor format:
+``term_ready`` are both high. No other edge transfers, so a descriptor that has not
+been taken may be changed or withdrawn. The position port works the same way with
+``pos_valid`` and ``pos_ready``. Both ready outputs are registered and do not depend
+combinationally on ``term_valid`` or ``pos_valid``.
+
+The descriptor format:
 
 .. list-table::
    :header-rows: 1
@@ -91,8 +96,14 @@ A descriptor is accepted on a rising edge of ``clk_core`` where ``term_valid`` a
      - ignored
 
 A term may name the same bead twice. Its beads are then gathered over more than
-one cycle, like any beads that share a bank, and its geometry is degenerate (the
-arithmetic note gives the result).
+one cycle, like any beads that share a bank. The term is degenerate (the arithmetic
+note gives the result) only where the repeat makes a vector zero or the beads
+collinear, as in an angle (i, i, k) or (i, j, j) and a dihedral (i, i, k, l),
+(i, j, j, l), (i, j, k, k), (i, j, i, l) or (i, j, k, j). Other repeats take the
+normal steps. For example an angle (i, j, i) gives cos θ = 1, and a dihedral
+(i, j, k, i) is an ordinary dihedral. A bond component of exactly 2^20 (half the
+box) keeps its sign when the bond is reversed, so (i, j, i, l) or (i, j, k, j) with
+such a bond need not be degenerate.
 
 ``term_ready`` is low while the core domain is in reset, during the accumulator
 clear that follows a core reset (128 cycles), from the arrival of a drain request
@@ -126,12 +137,16 @@ taken modulo 2^21 and read as a signed 21-bit value (minimum image). One positio
 is written per accepted transfer, and a later write to the same bead replaces the
 earlier one. Reset never clears the position cache.
 
-Positions belong to a batch of terms. ``pos_ready`` is high only between batches:
-after the accumulator clear that follows a core reset, and after each drain
-completes, until the first term of the next batch is accepted. It falls in the
-cycle after that acceptance and stays low until the next drain completes. A
+Positions belong to a batch of terms. A batch opens when its first term is
+accepted and closes when the drain that follows it completes. ``pos_ready`` is low
+only while the core domain is in reset, during the accumulator clear and while a
+batch is open. A table commit or a drain leaves it high when no batch is open. A
 position accepted on the same edge as the first term of a batch is part of that
 batch. A pause in the term stream does not end a batch.
+
+When a drain completes, ``term_ready`` and ``pos_ready`` rise on the ``clk_core``
+edge after the one that takes the last beat (``term_ready`` stays low while a
+table commit waits).
 
 Force port
 ----------
@@ -162,7 +177,9 @@ A drain returns beads 0 to 1023 in order, one per accepted transfer, and clears
 each bead's sum as it goes. Each force component is the sum, modulo 2^21, of the
 contributions of every term accepted before ``term_ready`` fell for the drain, so
 the order in which terms retire does not change the result. ``frc_valid`` is low
-outside a drain. The host may hold ``frc_ready`` low for any time.
+outside a drain. The host may hold ``frc_ready`` low for any time. The offered
+beat then stays on the port, with ``frc_valid`` high and ``frc_bead``, ``frc_data``
+and ``frc_last`` held, until it is taken.
 
 Register port
 -------------
@@ -221,8 +238,11 @@ Register map
      - ``STATUS``
      - R
      - core
-     - bit 0 idle, bit 1 drain in progress, bit 2 accumulator clear in progress,
-       bit 3 batch open (``pos_ready`` low because terms were accepted); other bits 0
+     - Bit 0 idle, which is 0 during the accumulator clear. Bit 1 drain in
+       progress, set from the drain request's arrival in the core until the drain
+       completes, including while it waits for terms to retire. Bit 2 accumulator
+       clear in progress. Bit 3 batch open (``pos_ready`` low because terms were
+       accepted). Other bits 0.
    * - 0x0002
      - ``CONTROL``
      - W
@@ -243,8 +263,8 @@ Register map
      - ``ENERGY_LO[t]``
      - R
      - core
-     - copies the 48-bit energy sum of type t into the snapshot register and
-       returns its bits 31:0
+     - copies the 48-bit energy sum of type t, which wraps modulo 2^48, into the
+       snapshot register and returns its bits 31:0
    * - 0x0101 + 2t
      - ``ENERGY_HI[t]``
      - R
@@ -351,29 +371,38 @@ Resets
      - What it does
    * - ``rst_core_n``
      - 16 ``clk_core`` cycles or 3 ``clk_reg`` cycles, whichever is longer
-     - clears the core domain: streamer, dispatch, partitions' control, scatter,
-       accumulator pipelines, energy sums, drain and the core side of the register
-       crossing; then clears the accumulators (128 cycles) before ``term_ready`` and
-       ``pos_ready`` rise
+     - clears the core domain (streamer, dispatch, partitions' control, scatter,
+       accumulator pipelines, energy sums, the ``ENERGY`` snapshot register, drain
+       and the core side of the register crossing), then clears the accumulators
+       (128 cycles) before ``term_ready`` and ``pos_ready`` rise. An ``ENERGY_HI``
+       read returns 0 until an ``ENERGY_LO`` read has been performed.
    * - ``rst_reg_n``
      - 8 ``clk_reg`` cycles or 5 ``clk_core`` cycles, whichever is longer
      - clears the register front end and ``TBL_DATA0`` to ``TBL_DATA3``; an access
        in progress is dropped without an acknowledge
 
 The minimum lengths cover both clocks because each side of the register crossing
-must see the other side's handshake settle. A core reset must outlast the front
-end's reaction to an acknowledge raised just before it (two synchronizer stages of
-``clk_reg`` and the core's own stages), and a register-port reset must outlast the
-core's withdrawal of an old acknowledge.
+must see the other side's handshake settle. A core reset must last until the
+register front end has seen it through its own two synchronizer stages of
+``clk_reg``, and a register-port reset must outlast the core's withdrawal of an old
+acknowledge.
 
 Reset never clears the position cache or the tables. ``ID`` and ``TBL_DATA``
 accesses need only the register domain, and are acknowledged while the core
 domain is in reset.
 
-A core-domain access is not acknowledged while the core domain is in reset. If
-``rst_core_n`` acts while such an access is pending or in progress, the access is
-performed again in full after the reset ends (a table commit is repeated from the
-staged words, which the core reset does not touch), and only then acknowledged.
+The register front end takes a core-domain acknowledge only while its own
+synchronized copy of ``rst_core_n`` is high. An access that the core performed
+before its reset acted can therefore still be acknowledged, with its result from
+before the reset, up to the third ``clk_reg`` edge after ``rst_core_n`` is
+asserted. It is not performed again. A drain so acknowledged is sent to the core
+again by the front end, without a second acknowledge, and starts after the
+accumulator clear, so it returns zero for every bead. A drain acknowledged less than
+one ``clk_reg`` cycle before ``rst_core_n`` is asserted may be sent again as well. Any
+other core-domain access that meets a core reset is performed again in full after
+the reset ends (a table commit is repeated from the staged words, which the core
+reset does not touch), and only then acknowledged. A host request that arrives
+while the front end sends such a drain waits for it.
 
 If ``rst_reg_n`` acts while a core-domain access is pending, the core sees the
 synchronized request fall. A request that is still waiting (a table commit behind
@@ -423,7 +452,10 @@ the table gives, or the order is free and every order gives the same result.
        additions is free and does not change the sum.
    * - A register access and a core reset
      - ``ID`` and ``TBL_DATA`` accesses are unaffected. A core-domain access is
-       performed again in full after the reset, as the Resets section gives.
+       either acknowledged with its result from before the reset, up to the third
+       ``clk_reg`` edge after ``rst_core_n`` is asserted, or performed again in full
+       after the reset, as the Resets section gives. A drain acknowledged across the
+       reset runs after the accumulator clear.
    * - A register access and a register reset
      - An access in progress is dropped without an acknowledge. A core-domain
        request that still waits is cancelled, and one being performed finishes,

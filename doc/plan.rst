@@ -35,7 +35,7 @@ Levels
 
 The partition is hardened once and placed four times from one GDS. The east
 partitions are mirrored (MY). The sizing parameter is ``LANES`` in ``btu_pkg``
-(4, 6 or 8).
+(4 or 6).
 
 Clocks, resets and modes
 ------------------------
@@ -137,8 +137,7 @@ Partition data flow
   operands.
 - ``LANES`` signed 18x18 multipliers, each pipelined in three stages, run a
   static modulo schedule. An angle starts every 36/``LANES`` cycles and a
-  dihedral every 48/``LANES`` cycles. At 8 lanes the angle schedule starts two
-  angles every 9 cycles. Multiplies beyond the lane budget run on a few dedicated
+  dihedral every 48/``LANES`` cycles. Multiplies beyond the lane budget run on a few dedicated
   multipliers. The arithmetic note lists every multiply with its lane and cycle.
 - An angle gives cos theta through a reciprocal square root. A dihedral gives phi
   through a pipelined shift-add arctangent on its own adders.

@@ -154,7 +154,7 @@ Open:
   40% at its pin, which leaves the top's wire nothing. Sign-off holds `scan_en` by case analysis; the scan
   timing run (S1) times it against the 10 ns shift clocks.
 - Size: the partition synthesizes to 72,789 cells against 28,000 and the top to 45,863 against 18,000.
-- The mixed batch runs at 208.3 terms per 1,000 cycles: dispatch settles at three partitions of one kind.
+- The A A A D D batch runs at 208.3 terms per 1,000 cycles: dispatch settles at three partitions of one kind.
 - Mutant survivors, each shown equivalent or unreachable by lockstep runs (evidence, not proofs):
   partition 8, 27, 90 and 108; top 28 (a CORDIC bit on a branch where it cannot change) and 104
   (`u_part0.advance` stuck at 1, never reached from the top's ports; the partition bench catches it).
