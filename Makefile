@@ -29,7 +29,7 @@ test:
 
 .PHONY: ci-targets
 ci-targets: part-place mutants bench model-check lookup four-state top-synth memory-check early check-floorplan-part \
-	check-vt-part
+	check-vt-part bench-lanes6
 
 # MODEL
 model-check:
@@ -43,6 +43,11 @@ bench-part:
 
 bench-top:
 	$(SIGNOFF) signoff/btu.toml --only lock,design,bench --out build/signoff/btu.bench
+
+# The workload on a copy of the design with six lanes and their schedule, which the sign-off's own bench never sees.
+.PHONY: bench-lanes6
+bench-lanes6:
+	scripts/bench_lanes.sh 6
 
 mutants:
 	$(SIGNOFF) signoff/btu_part.toml --only mutants --out build/signoff/btu_part.mutants

@@ -394,15 +394,17 @@ domain is in reset.
 The register front end takes a core-domain acknowledge only while its own
 synchronized copy of ``rst_core_n`` is high. An access that the core performed
 before its reset acted can therefore still be acknowledged, with its result from
-before the reset, up to the third ``clk_reg`` edge after ``rst_core_n`` is
-asserted. It is not performed again. A drain so acknowledged is sent to the core
+before the reset. ``reg_ack`` then rises no later than the third ``clk_reg`` edge
+after ``rst_core_n`` is asserted (the second when the assertion meets the
+synchronizer's setup time). The access is not performed again. A drain so acknowledged is sent to the core
 again by the front end, without a second acknowledge, and starts after the
 accumulator clear, so it returns zero for every bead. A drain acknowledged less than
 one ``clk_reg`` cycle before ``rst_core_n`` is asserted may be sent again as well. Any
 other core-domain access that meets a core reset is performed again in full after
 the reset ends (a table commit is repeated from the staged words, which the core
 reset does not touch), and only then acknowledged. A host request that arrives
-while the front end sends such a drain waits for it.
+while the front end sends such a drain waits for it, and a register-port reset
+cancels it.
 
 If ``rst_reg_n`` acts while a core-domain access is pending, the core sees the
 synchronized request fall. A request that is still waiting (a table commit behind

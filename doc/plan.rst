@@ -426,7 +426,8 @@ Verification
 - The top bench checks every drained force and energy, and prints the lane count,
   the sustained angle and dihedral rates, the mixed-batch rate and the ring
   latency. Its workload run gives the activity for power.
-- The partition bench checks each result bit for bit and measures the initiation
+- The partition bench checks each result bit for bit, degenerate and exactly
+  collinear terms with long bonds included, and measures the initiation
   intervals at the partition's ports. A unit bench of the table measures the
   lookup at its ports and fails above three cycles.
 - The review's hazards each have a directed test (design review note).
@@ -515,6 +516,17 @@ the results of the last sign-off run of the top bench.
      - ``test=sweep``, ``test=resets``, ``test=directed``
      - As in the reset rows, and a commit waiting behind a drain is cancelled by
        a register reset. Pass.
+   * - Drain request across a core reset, the reset started in each eighth of a
+       ``clk_reg`` cycle from before the request to the host's sampling of the
+       acknowledge, at the minimum length and two ``clk_reg`` cycles longer, with
+       ``clk_reg`` at 10 ns
+     - ``test=drain_resets``
+     - Every acknowledged drain is followed by 1,024 zero beats after the clear,
+       and STATUS then reads idle. ``reg_ack`` rises no later than the second
+       ``clk_reg`` edge after ``rst_core_n`` falls. Pass.
+   * - Sustained dihedrals at 6 lanes
+     - ``test=workload`` of ``make bench-lanes6``
+     - 500.0 dihedrals and 666.7 angles per 1,000 cycles. Pass.
    * - Closing partition reopens when another partition takes its kind first
      - ``test=dispatch``
      - Played from each of the nine start cycles of the angle interval. The

@@ -85,6 +85,7 @@ module btu_tb;
 
   // RUN SETTINGS
   string test = "";
+  string tests [$];
   string vector_name = "";
   real   core_period = 1.0;
   real   ring_period = 0.9091;
@@ -112,7 +113,7 @@ module btu_tb;
   task automatic fail(input string message);
     errors++;
     if (errors <= MAX_ERRORS)
-      $display("ERROR at %0t ns: %s", $time, message);
+      $display("ERROR at %0t ns: %s", $realtime, message);
     if (errors == MAX_ERRORS) begin
       $display("BENCH FAIL: %0d errors, stopping", errors);
       $finish;
@@ -298,6 +299,8 @@ module btu_tb;
   longint last_position_cycle = -1;
   longint position_log [$];
   int     positions_accepted = 0;
+  int     beats_taken = 0;
+  int     beats_nonzero = 0;
 
   // A commit in mid-traffic is split at the start of the longest term_ready low run between its request
   // and its acknowledge; terms accepted inside that span wait here until the split is known.
@@ -355,6 +358,11 @@ module btu_tb;
       end
 
       // Drain
+      if (frc_valid && frc_ready) begin
+        beats_taken++;
+        if (frc_data[62:0] != 0)
+          beats_nonzero++;
+      end
       if (frc_valid && !drain_requested)
         fail($sformatf("frc_valid is high outside a drain (bead %0d)", frc_bead));
       if (frc_valid && !drain_running) begin
@@ -515,6 +523,8 @@ module btu_tb;
   bit     reg_ack_before = 0;
   realtime core_fall_time = 0;
   int     reg_limit = 4000;
+  realtime reg_raise_time = 0;
+  realtime reg_seen_time = 0;
 
   always @(posedge clk_reg) begin
     if (!rst_reg_n) begin
@@ -528,6 +538,21 @@ module btu_tb;
       fail("reg_ack rose with no request");
     reg_req_before <= reg_req;
     reg_ack_before <= reg_ack;
+  end
+
+  // Acknowledge timing against the last fall of rst_core_n
+  int      edges_since_core_fall = 0;
+  realtime ack_rise_time = 0;
+  int      ack_rise_edge = 0;
+  bit      ack_rise_in_reset = 0;
+
+  always @(posedge clk_reg)
+    edges_since_core_fall++;
+
+  always @(posedge reg_ack) begin
+    ack_rise_time = $realtime;
+    ack_rise_edge = edges_since_core_fall;
+    ack_rise_in_reset = !rst_core_n;
   end
 
   // PORTS IN RESET
@@ -577,6 +602,7 @@ module btu_tb;
     reg_we = write;
     reg_addr = address;
     reg_wdata = data;
+    reg_raise_time = $realtime;
     core_held = !rst_core_n && ($realtime - core_fall_time) > 4.0 * core_period;
     reg_core_blocked = core_domain(address) && core_held;
     quiet = rst_reg_n && reg_high_edges >= 4;
@@ -589,6 +615,7 @@ module btu_tb;
       if (reg_ack && rst_reg_n && !reg_abort) begin
         acknowledged = 1;
         read_data = reg_rdata;
+        reg_seen_time = $realtime;
       end
     end
     if (reg_edges > reg_limit)
@@ -644,6 +671,7 @@ module btu_tb;
     #(offset_ns);
     rst_core_n = 1'b0;
     core_fall_time = $realtime;
+    edges_since_core_fall = 0;
     #(cycles * core_period);
     rst_core_n = 1'b1;
     core_released();
@@ -847,13 +875,27 @@ module btu_tb;
   endtask
 
   // START
+  // +test= may name several runs, played in order after one start.
+  function automatic void split_tests();
+    int first = 0;
+    for (int i = 0; i <= test.len(); i++)
+      if (i == test.len() || test[i] == ",") begin
+        tests.push_back(test.substr(first, i - 1));
+        first = i + 1;
+      end
+  endfunction
+
   task automatic start_run();
     logic [31:0] word;
     int waited = 0;
     if (!$value$plusargs("test=%s", test))
       test = "";
+    split_tests();
+    $timeformat(-9, 2, "", 0);
+
+    // The drain sweep runs on the reset vectors, alone or after the reset run.
     if (!$value$plusargs("vectors=%s", vector_name))
-      vector_name = test;
+      vector_name = tests[0] == "drain_resets" ? "resets" : tests[0];
     if ($value$plusargs("period_ns=%f", core_period) == 0)
       core_period = 1.0;
     if ($value$plusargs("reg_ns=%f", reg_period) == 0)
@@ -1490,6 +1532,151 @@ module btu_tb;
     check_energies();
   endtask
 
+  // DRAIN WRITE ACROSS A CORE RESET
+  // Terms spread over the first group, so that a drain that misses the clear after a reset returns a force.
+  task automatic load_sums();
+    int count = group_terms[0].size();
+    for (int i = 0; i < 8; i++)
+      term_queue.push_back(group_terms[0][i * count / 8]);
+    wait_sent(2000);
+    wait_idle(200);
+  endtask
+
+  // A core reset at its minimum length, and two clk_reg cycles longer, falls at each eighth of a clk_reg cycle from
+  // one cycle before a drain write until the host would take the write's undisturbed acknowledge. The host holds
+  // frc_ready low until the reset ends, so every beat it takes comes after the reset and must be zero. An
+  // acknowledge that rises while rst_core_n is low answers an access that the core performed before its reset.
+  task automatic run_drain_resets();
+    logic [31:0] word;
+    bit          acknowledged;
+    real         step = reg_period / 8.0;
+    // Each fall comes a tenth of a step late, so that it never meets a clock edge.
+    real         nudge = step / 10.0;
+    real         ack_span, seen_span;
+    int          lengths [2];
+    int          window_limit;
+    int          drain_limit = CLEAR_CYCLES + BEADS + 64;
+    int          window_edges = 0;
+    int          answered_in_reset = 0;
+    int          points = 0;
+    int          forces = 0;
+
+    reg_limit = 200;
+    lengths[0] = core_reset_min();
+    lengths[1] = core_reset_min() + $rtoi($ceil(2.0 * reg_period / core_period));
+    window_limit = $rtoi($floor(lengths[0] * core_period / reg_period));
+
+    // Undisturbed drain write
+    load_sums();
+    for (int b = 0; b < BEADS; b++)
+      if (expect_a[b] != 0)
+        forces++;
+    if (forces == 0)
+      fail("the terms ahead of the drain sweep leave no force to clear");
+    drain_requested = 1;
+    drain_acknowledged = 0;
+    reg_access(1, REG_CONTROL, 32'h1, word, acknowledged);
+    drain_acknowledged = 1;
+    if (!acknowledged) begin
+      fail("the undisturbed drain write was not acknowledged");
+      return;
+    end
+    ack_span = ack_rise_time - reg_raise_time;
+    seen_span = reg_seen_time - reg_raise_time;
+    finish_drain(4000);
+    $display("undisturbed drain write: reg_ack rose %.2f ns after the request and was taken at %.2f ns", ack_span, seen_span);
+
+    // Sweep
+    foreach (lengths[l])
+      for (int n = -8; n * step + nudge < seen_span; n++) begin
+        real     offset = n * step + nudge;
+        realtime released;
+        realtime due;
+        realtime drain_from;
+        int      drains_before;
+        int      beats_before;
+        int      nonzero_before;
+        int      beats;
+        string   answer;
+
+        load_sums();
+        frc_policy = FRC_HOLD;
+        drains_before = drains_done;
+        drain_requested = 1;
+        drain_acknowledged = 0;
+        @(negedge clk_reg);
+        beats_before = beats_taken;
+        nonzero_before = beats_nonzero;
+        fork
+          reg_access(1, REG_CONTROL, 32'h1, word, acknowledged);
+          begin
+            core_reset(reg_period + offset, lengths[l]);
+            released = $realtime;
+            frc_policy = FRC_ALWAYS;
+          end
+        join
+        points++;
+
+        // Acknowledge and its timing
+        answer = "none";
+        if (!acknowledged) begin
+          fail($sformatf("a drain write with a core reset at %.2f ns was not acknowledged", offset));
+        end else begin
+          due = (released > reg_raise_time ? released : reg_raise_time) + seen_span + 2.0 * reg_period;
+          if (reg_seen_time > due)
+            fail($sformatf("a drain write with a core reset at %.2f ns was acknowledged %.2f ns after the release",
+                           offset, reg_seen_time - released));
+          if (ack_rise_time < core_fall_time)
+            answer = $sformatf("%.2f ns from the fall, before it", ack_rise_time - core_fall_time);
+          else if (ack_rise_in_reset)
+            answer = $sformatf("%.2f ns from the fall, clk_reg edge %0d of the reset", ack_rise_time - core_fall_time,
+                               ack_rise_edge);
+          else
+            answer = $sformatf("%.2f ns from the fall, %.2f ns after the release", ack_rise_time - core_fall_time,
+                               ack_rise_time - released);
+          if (ack_rise_in_reset && ack_rise_time >= core_fall_time) begin
+            answered_in_reset++;
+            if (ack_rise_edge > window_edges)
+              window_edges = ack_rise_edge;
+            if (offset < 0.0)
+              fail($sformatf("a drain write requested %.2f ns into a core reset was acknowledged inside it", -offset));
+            else if (ack_rise_edge > window_limit)
+              fail($sformatf("reg_ack rose on clk_reg edge %0d of a core reset, past the %0d of its minimum length",
+                             ack_rise_edge, window_limit));
+          end
+        end
+
+        // Drain after the clear
+        drain_from = acknowledged && reg_seen_time > released ? reg_seen_time : released;
+        while (drains_done == drains_before && $realtime < drain_from + drain_limit * core_period)
+          @(posedge clk_core);
+        beats = beats_taken - beats_before;
+        $display("drain write, %0d-cycle core reset at %.2f ns: acknowledge %s; %0d beats, %0d with a force, %.0f ns after the release",
+                 lengths[l], offset, answer, beats, beats_nonzero - nonzero_before, $realtime - released);
+        if (drains_done == drains_before) begin
+          fail($sformatf("no whole drain within %0d cycles of a drain write cut by a core reset at %.2f ns (%0d beats)",
+                         drain_limit, offset, beats));
+          drain_requested = 0;
+          drain_running = 0;
+          drain_next = 0;
+        end else if (beats != BEADS) begin
+          fail($sformatf("%0d beats followed a drain write cut by a core reset at %.2f ns", beats, offset));
+        end
+        if (beats_nonzero != nonzero_before)
+          fail($sformatf("%0d beats with a force after a core reset at %.2f ns", beats_nonzero - nonzero_before, offset));
+
+        // Nothing more
+        check_status(32'h1, $sformatf("after a drain write with a core reset at %.2f ns", offset));
+        if (beats_taken != beats_before + beats)
+          fail($sformatf("%0d beats after the drain that followed a core reset at %.2f ns", beats_taken - beats_before - beats,
+                         offset));
+      end
+
+    $display("drain sweep: %0d points, %0d acknowledged inside the reset", points, answered_in_reset);
+    $display("FIGURE reset_ack_window_edges %0d", window_edges);
+    check_energies();
+  endtask
+
   // Partition 0 takes the last angle of the block and closes on a tie when the dihedrals reach the head of the
   // window, and another partition that empties first takes their kind. Partition 0 must then reopen for angles,
   // so once the dihedrals have their partition no angle waits longer than two angle intervals. Which partition
@@ -1670,20 +1857,22 @@ module btu_tb;
 
   initial begin
     start_run();
-    case (test)
-      "workload": run_workload();
-      "random": run_random();
-      "mixed": run_mixed();
-      "energy": run_energy();
-      "midtraffic": run_midtraffic();
-      "repeats": run_repeats();
-      "credits": run_credits();
-      "resets": run_resets();
-      "sweep": run_sweep();
-      "directed": run_directed();
-      "dispatch": run_dispatch();
-      default: fail($sformatf("unknown test '%s'", test));
-    endcase
+    foreach (tests[i])
+      case (tests[i])
+        "workload": run_workload();
+        "random": run_random();
+        "mixed": run_mixed();
+        "energy": run_energy();
+        "midtraffic": run_midtraffic();
+        "repeats": run_repeats();
+        "credits": run_credits();
+        "resets": run_resets();
+        "sweep": run_sweep();
+        "directed": run_directed();
+        "dispatch": run_dispatch();
+        "drain_resets": run_drain_resets();
+        default: fail($sformatf("unknown test '%s'", tests[i]));
+      endcase
     wait_core(20);
     finish_run();
   end
