@@ -70,3 +70,6 @@ top-clean-eco-3,btu,clean make: ECO round 3 (51 hold buffers on the partitions' 
 release-1,both,make -k -j3 signoff of the clean build at 2d6c1e9: partition SIGNOFF PASS (28 checks); top SIGNOFF FAIL (levels and record: started beside the partition's run); flat and scan timing met; top floorplan check failed on two ring legs over u_part1,486.00 x 373.68,,,,+1.9 (flat func SS),0.0,+3.3 (flat func FF),,0 (partition drc),release.rst
 top-clean-eco-4,btu,clean make: ECO round 4 (two ring nets over u_part1 get guides inside the band); routed around the kept wires it stopped on DRT-1231 at an untouched register; whole-top route from the guides stopped at the landing in its second pass,486.00 x 373.68,,,,,,,,26236 (router; first pass; stopped),release.rst
 release-1b,btu,signoff run of the clean build's third-round top (the database of release-1) after the partition's run had ended: SIGNOFF PASS (29 checks); IR 1.33%; power 350.59 mW with the partitions,486.00 x 373.68,,,,+5.9 (sign-off func SS),,+4.35 (sign-off FF),,0 (drc deck; 373 sampled windows),release.rst
+rtl-repairs-bench,both,benches on the repaired RTL: partition 12 of 12 (collinear fails before the repair); top 17 of 17 (drain_resets fails before); 6-lane workload 500.0 dihedrals per 1000 cycles (470.6 before); mutants partition 28 of 30 and 18 of 20; top 29 of 30 and 19 of 20,,,,,,,,,,rtl_repairs.rst
+mix-variants-1,btu,probe: top bench mixed test with the generator changed in a scratch copy to A A A D D D (166.5 terms per 1000 cycles); A D D D D D D D (285.8) and A D (333.3); A A A D D gives 208.3,,,,,,,,,,rtl_repairs.rst
+part-repair-synth,btu_part,synthesis of the repaired RTL: collinearity test on six datapaths 83166 cells (16900 um2 with macros) against 72797 (15569) before; on one datapath 74102 (15795),,74102,,,,,,,,rtl_repairs.rst

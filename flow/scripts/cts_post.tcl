@@ -348,3 +348,17 @@ estimate_parasitics -placement
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+
+# DEAD SCAN-HOP BUFFERS
+# Deleted after the last repair and report: deleted before the repair, a chain of three made repair_design stop
+# on a stale pin (ORD-2018).
+set block [ord::get_db_block]
+foreach name $::btu_dead_buffers {
+  set inst [$block findInst $name]
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  if {$net ne "NULL"} {
+    odb::dbNet_destroy $net
+  }
+}
+puts "cts_post: [llength $::btu_dead_buffers] buffers on the old scan hops deleted"

@@ -66,6 +66,7 @@ foreach entry $::env(SCAN_CHAINS) {
 
 set crossings_before 0
 set removed 0
+set ::btu_dead_buffers {}
 set crossings_after 0
 dict for {port names} $chains {
   set flops {}
@@ -141,18 +142,19 @@ dict for {port names} $chains {
   $out_buffer disconnect
   $out_buffer connect $previous
 
-  # Buffers that placement repair put on the old hops now drive nothing.
+  # Buffers that placement repair put on the old hops now drive nothing. A chain of them is followed upstream
+  # as far as each buffer drives only the next; cts_post.tcl deletes them after its last repair.
   foreach name [lsort -unique $old_nets] {
     set net [$block findNet $name]
-    while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == 1} {
+    set loads 0
+    while {$net ne "NULL" && [llength [$net getBTerms]] == 0 && [llength [$net getITerms]] == $loads + 1} {
       set driver [$net getFirstOutput]
       if {$driver eq "NULL" || ![regexp {^(BUF|HB)} [[[$driver getInst] getMaster] getName]]} break
       set inst [$driver getInst]
-      set upstream [[$inst findITerm A] getNet]
-      odb::dbInst_destroy $inst
-      odb::dbNet_destroy $net
+      lappend ::btu_dead_buffers [$inst getName]
       incr removed
-      set net $upstream
+      set net [[$inst findITerm A] getNet]
+      set loads 1
     }
   }
   dict set chains $port [lmap inst $order {$inst getName}]
@@ -168,4 +170,4 @@ dict for {port names} $chains {
 }
 close $handle
 utl::info FLW 917 "Scan hops between leaves: $crossings_before before and $crossings_after after stitching by leaf."
-utl::info FLW 918 "Removed $removed buffers left on the old hops."
+utl::info FLW 918 "$removed buffers left on the old hops drive nothing."

@@ -10,58 +10,50 @@ hooks, with 44 SRAM macros.
 
 ![routed top](doc/figures/btu_route.png)
 
-The top after its three ECO rounds (drawn from top-eco-t6-d, whose layout top-eco-t6-e keeps): the ring band along the north edge, the four
-partitions (abstracts, dark) below it, and the spine between them with the position cache (upper four macros)
-and the accumulator banks (lower eight). The placed top is in doc/figures/btu_place.png and the signed-off
-partition (part-eco-7) in doc/figures/btu_part_route.png: its eight table macros on the west edge, the logic
-to the east.
+The top after its three ECO rounds, drawn from top-eco-t6-d of the earlier RTL (below): the ring band along
+the north edge, the four partitions (abstracts, dark) below it, and the spine between them with the position
+cache (upper four macros) and the accumulator banks (lower eight). The placed top is in
+doc/figures/btu_place.png and the partition of part-eco-7 in doc/figures/btu_part_route.png: its eight table
+macros on the west edge, the logic to the east.
 
-Both levels are signed off, each by its own whole `signoff run --record`: the partition `btu_part` gives
-**SIGNOFF PASS** (28 checks; run "Partition closure, third round", part-eco-7) and the top `btu` gives
-**SIGNOFF PASS** (29 checks; run "Top ECO, third round", top-eco-t6-e). Flat timing of the whole block
-(the partition's netlist and SPEF in each instance) meets setup and hold in `func` and `shift` at SS and FF,
-and so does the scan timing run of review row S1. Release 1.0 is not declared: the results in the table come
-from runs made stage by stage, not from one `make signoff` of a clean checkout. The clean build (below) has
-reproduced both sign-offs, the partition's by `make signoff` (release-1) and the top's by the same command run
-after it (release-1b: **SIGNOFF PASS**, 29 checks, setup +5.9 ps at SS, hold +4.35 ps at FF, IR 1.33%), with
-flat timing met; its top still fails our floorplan check on two ring wires. The RTL is frozen at `0164538`,
-with one change since: the partition's assertions wait for a full reset (run "Top gate-level simulation").
-Partition figures come from the partition flow of commit `da87f24` through detailed routing and the ECO
-scripts of the commit that records run part-eco-7, run stage by stage through ORFS. Top figures come from the
-flow of commit `192ddba` on the placed database of run "Top ring band, first global route", routed in detail
-with ORFS at 8 threads (top-route-t3), then the ECO scripts of commit `4ab0087` (top-eco-t4, top-eco-t5) and
-the third round's ECO scripts of commit `82d7bb5` (repair and route, top-eco-t6-d) and `8d2ff57` (supply
-connection, top-eco-t6-e), run stage by stage through ORFS. Flat timing, scan timing, scan shift, the floorplan
-and SLVT checks and the clock latencies were measured on top-eco-t6-d, whose netlist top-eco-t6-e keeps byte
-for byte and whose SPEF it keeps but for the date line.
+The current RTL is not signed off. It differs from the RTL of the last signed-off layouts (commit `07f5aee`
+and earlier) in the dihedral's collinearity test, the register front end across a core reset and the
+streamer's records per partition (record "RTL repairs"), and the partition is 2.16 um taller for the
+collinearity test's area (200.88 x 172.80 um), which makes the top 486.00 x 378.00 um. Both levels are being
+laid out again from synthesis by `make`: at this landing the partition is through placement and in its clock
+tree, and the top is synthesized. The table gives each target's figure for the current RTL where it has been
+measured (source in **bold**), and otherwise the figure of the last signed-off layouts of the earlier RTL,
+which the new layouts must reproduce: the partition of part-eco-7 and the top of top-eco-t6-e, both
+**SIGNOFF PASS** (28 and 29 checks), whose sign-offs the clean build reproduced at commit `2d6c1e9`
+(release-1, release-1b). Current-RTL figures come from commit `e068ad8` and later, earlier-RTL figures from
+the commits that the run records name.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Function, top bench (12 runs) | all pass | all pass | `signoff run --only design,bench`, top |
-| Function, partition bench (8 runs) | all pass | all pass | partition sign-off run |
-| Lanes | 4 to 8 | 4 | top bench `workload` |
-| Angle rate | angles/kcycle x 9 / lanes >= 990 | 444.4/kcycle, 1000 | top bench `workload` |
-| Dihedral rate | dihedrals/kcycle x 12 / lanes >= 990 | 333.3/kcycle, 1000 | top bench `workload` |
-| Mixed batch (A A A D D) | reported | 208.3/kcycle | top bench `mixed` |
-| Ring latency | exactly 2 cycles | 2 | top bench, every run |
+| Function, top bench (17 runs in 12 entries) | all pass | all pass | **rtl-repairs-bench** |
+| Function, partition bench (9 runs) | all pass | all pass | **rtl-repairs-bench** |
+| Lanes | 4 or 6 | 4; 6 in `make bench-lanes6` | **top bench `workload`** |
+| Angle rate | angles/kcycle x 9 / lanes >= 990 | 444.4/kcycle at 4 lanes, 666.7 at 6: 1000 | **top bench `workload`, `make bench-lanes6`** |
+| Dihedral rate | dihedrals/kcycle x 12 / lanes >= 990 | 333.3/kcycle at 4 lanes, 500.0 at 6: 1000 | **top bench `workload`, `make bench-lanes6`** |
+| Mixed batches | reported | A A A D D 208.3/kcycle; lowest A A A D D D 166.5 | **top bench `mixed`; mix-variants-1** |
+| Ring latency | exactly 2 cycles | 2 | **top bench, every run** |
 | Table lookup | at most 3 cycles | 3 | lookup unit bench |
-| Mutants, all and control | 26 of 30, 14 of 20 | top 29 and 19, partition 28 and 18 | `signoff run --only mutants` |
+| Mutants, all and control | 26 of 30, 14 of 20 | top 29 and 19, partition 28 and 18 | **rtl-repairs-bench** |
 | RTL against netlist (rtl check) | every register | partition passes; top passes | part-eco-7; top-eco-t6-e |
 | Gate-level simulation | all pass | partition 16 of 16 (part-eco-7); top 24 of 24 | sign-off runs; top-eco-t6-e |
 | Memory shapes of the release | every instance | 8 per partition, 12 at the top; fails on a netlist with `fakeram_256x128` | `scripts/check_memories.py` |
-| Partition cells | estimate 28,000 | 72,789 synthesized, 78,796 placed after the ECO (fillers and taps aside) | part-eco-7 |
-| Top cells of its own | estimate 18,000 | 45,863 synthesized; 64,417 placed after the third ECO round (fillers aside; 64,154 after the second) | top synthesis; top-eco-t6-e |
-| Partition outline | at most 36,000 um2 | 200.88 x 170.64 um, 34,278 um2 | partition sign-off run |
-| Top outline | at most 185,000 um2, about 1.3:1 | 486.00 x 373.68 um, 181,608 um2, 1.301:1 | floorplan check, top-eco-t6-d |
-| Partition utilization | 52% within 2 points | 53.7% after the ECO | final report, part-eco-7 |
+| Partition cells | estimate 28,000 | 74,102 synthesized | **part-repair-synth** |
+| Top cells of its own | estimate 18,000 | 44,917 synthesized | **top synthesis, this landing** |
+| Partition outline | at most 36,000 um2 | 200.88 x 172.80 um, 34,712 um2 | **partition flow settings** |
+| Top outline | at most 185,000 um2, about 1.3:1 | 486.00 x 378.00 um, 183,708 um2, 1.286:1 (computed by the top's flow settings; no top floorplan yet) | **top flow settings** |
+| Partition utilization | 52% within 2 points | 51.9% placed; 53.7% after the ECO of the earlier RTL | **floorplan check on the placed partition**; part-eco-7 |
 | Channels | at most 12 um | 6.48 um | floorplan check |
 | SLVT share | at most 35% | partition 6.6% (part-eco-7); top 15.7% (top-eco-t6-d) | `scripts/check_vt_share.tcl` |
-| Partition hold buffers | explained, not a target | 4,607 routed (11,909 on the first pass); the ECO added 435 and its second route 53 | run "Partition closure, first round"; part-eco-5, part-eco-6 |
-| Setup at SS | met | partition +0.9 ps; top +5.2 ps in sign-off (`func`), flat `func` +0.9 ps (a partition's own path) | part-eco-7; top-eco-t6-e, top-eco-t6-d |
-| Hold at FF | met | partition +5.0 ps (worst over modes and corners); top +0.85 ps in sign-off, flat +0.7 ps (-4.6 ps on 25 endpoints into the partitions before the third round) | part-eco-7; top-eco-t6-e, top-eco-t6-d |
+| Setup at SS | met | partition +0.9 ps; top +5.2 ps in sign-off (`func`), flat `func` +0.9 ps | part-eco-7; top-eco-t6-e, top-eco-t6-d |
+| Hold at FF | met | partition +5.0 ps (worst over modes and corners); top +0.85 ps in sign-off, flat +0.7 ps | part-eco-7; top-eco-t6-e, top-eco-t6-d |
 | Clock-pin slew at TT | at most 60 ps | partition 56.6 ps | part-eco-7 |
 | Ports buffered | every port | partition passes; top passes | part-eco-7; top-eco-t6-e |
-| Slew at SS | at most 320 ps | partition met; top met, worst 315.6 ps at a ring repeater's input (21 pins over and 398.1 ps before the third round) | part-eco-7; top-eco-t6-e |
+| Slew at SS | at most 320 ps | partition met; top met, worst 315.6 ps at a ring repeater's input | part-eco-7; top-eco-t6-e |
 | Static IR drop | partition 0.8%, top 2.2% | partition 0.611%; top 1.28% (VDD, 8.93 mV), 1.36% (VSS, 9.49 mV) | part-eco-7; top-eco-t6-e |
 | DRC, LVS | clean | partition clean (drc and lvs pass); top drc (373 of 1,862 windows, as the command samples them) and lvs pass | part-eco-7; top-eco-t6-e |
 | Scan shift through every chain | every chain passes | partition 4 of 4 (part-eco-7); top 24 of 24 (top-eco-t6-d) | `scripts/scan_shift.py` |
@@ -69,95 +61,55 @@ for byte and whose SPEF it keeps but for the date line.
 | Clock tree balance | partitions' mean register latency within 20 ps of the top's | +0.4, +14.1, +15.2, +12.2 ps at SS; +6.1, +16.3, +3.8, +2.9 ps at FF | flat timing, top-eco-t6-d |
 | No unknown control output after each reset | none | none in four reset sequences | `scripts/four_state.sh` |
 | Top hand-off views | LEF, Liberty at SS, TT, FF, stand-alone SDC per mode and corner | written; each of the 6 SDC files reproduces the mode's slack at all 33,357 endpoints within 0.001 ps | hand-off scripts on top-eco-t6-e |
-| Sign-off | SIGNOFF PASS at both levels | partition **SIGNOFF PASS** (28 checks); top **SIGNOFF PASS** (29 checks, drc on 373 sampled windows); figures recorded | `signoff run --record`, part-eco-7; top-eco-t6-e |
+| Sign-off | SIGNOFF PASS at both levels | not run on the current RTL; earlier RTL: partition **SIGNOFF PASS** (28 checks), top **SIGNOFF PASS** (29 checks) | `signoff run --record`, part-eco-7; top-eco-t6-e |
 
 ## What is closed and what is open
 
 Closed in this round:
 
-- Slew on the top. The third ECO round cut every net over 270 ps on the extraction (98 nets, 109 buffers):
-  sign-off's electrical check passes at every corner, worst 315.6 ps at `ring_repeater_131_2/A` at SS
-  (run "Top ECO, third round").
-- Flat hold at FF into the partitions: the partition's views leave out the SDC's derates and read hold at
-  its inputs about 25 ps better than flat timing; the round's hold repair gave the partitions' clock pins
-  35 ps of hold uncertainty and placed 154 buffers. Flat timing and the scan timing run now meet hold at FF
-  (+0.7 ps), and sign-off's hold is +0.85 ps.
-- The third round's stalled route. The abstract refresh reads the routed top back from DEF, which carries
-  neither the floorplan's routing layers nor the power grid's global connection rules. The route had laid
-  wire on M8, M9 and Pad, where all its last violations lay; with the layers set again
-  (`routing_layers.tcl`) it converged in six passes. The fillers and new buffers were then on no supply net
-  (sign-off's grid and ir checks); `supply_connect.tcl` sets the rules again and stops on any supply pin
-  left on no net (seen to stop on the routed top with the same 220,756 pins as sign-off's grid check).
-- The top's sign-off: SIGNOFF PASS, with the `btu:electrical` row removed and the project's own
-  `scan_gated_paths` row removed, since nothing fails under either.
-- The top's hand-off views and SDC files, written for the final top.
-- Flat timing's scan mode no longer looks up the tree's dummy loads, which drive no net (3,516 warnings on
-  the top before, the same figures after).
+- Exactly collinear dihedrals with a bond component of 2^17 or more, and (i, j, i, l) with a long bond, are
+  degenerate (zero forces, the energy of interval 32), decided exactly on b1 x b2 and b2 x b3 in the
+  arithmetic note, the model and the engine. The partition bench's `collinear` run and the model's
+  `check_collinear` fail on the RTL and model before the repair.
+- A drain acknowledged across a core reset always runs, after the accumulator clear. The top bench's
+  `drain_resets` sweep fails before the repair (52 of 104 points acknowledged without a drain).
+- At 6 lanes dihedrals run at 500.0 per 1,000 cycles (470.6 before), with the records per partition derived
+  from the schedule (14 at 4 lanes, 20 at 6). `make bench-lanes6`, in CI, fails below the rate.
+- The interface, integration and plan notes state the transfer rule, which repeated beads are degenerate,
+  when `pos_ready` is low, the held force beat, `STATUS` bits 0 and 1, the sums' wrap, the snapshot's reset,
+  the acknowledge's window across a core reset, the readies' 131st edge after a reset, the named mixed
+  batches and the lane counts 4 and 6.
+- The tree step's scan restitch deletes the buffers left on old hops only after the step's last repair:
+  deleted before it, a chain of three stopped `repair_design` on a stale pin (ORD-2018) in the new
+  partition's clock tree.
 
 Open:
 
-- Release 1.0 is not declared. The clean build (a clone of the repository, built by `make` from synthesis
-  on, across sessions, each stage and ECO round behind a stamp of its inputs' content) has both levels
-  routed and through their ECO rounds, and its first `make -k signoff` (run release-1, commit `2d6c1e9`;
-  record "Release 1.0: make signoff of a clean checkout") gave: partition **SIGNOFF PASS** (28 checks;
-  setup +1.873 ps at SS, hold +2.619 ps at FF, IR 0.460%, utilization 53.5%); flat timing met in `func`
-  and `shift` at SS and FF (`func` setup +1.9 ps, hold +7.7 ps at SS and +3.3 ps at FF, after the third
-  round's repair on the partitions' output paths took flat hold from -4.4 ps); scan timing met; scan shift,
-  memory shapes, four-state reset, the partition's floorplan and SLVT checks and all twelve hand-off SDC
-  files pass. Two misses: the top's floorplan check, on two ring legs that run 0.3 um into u_part1's
-  north-west corner on M6 and M7 (a fourth top ECO round, `eco_ring_wires.tcl`, draws their guides inside
-  the band and routes the top again; its route was stopped at this landing, not finished), and the top's sign-off, which failed `levels` and `record` because make had
-  started it beside the partition's run, before the partition's report existed (fixed in the Makefile).
-  The same top database, judged again by `signoff run signoff/btu.toml` once the partition's run had ended
-  (run release-1b, the flow of commit `b87ad0d` and the configuration of commit `5e55231`), gives
-  **SIGNOFF PASS** (29 checks): setup +5.931 ps at SS, hold +4.352 ps at FF, IR drop 1.33% (9.31 mV), power
-  350.59 mW with the four partitions, DRC clean on the 373 windows the command samples. The next step is
-  the fourth round and one `make signoff` of the clean build with it. Nine flow changes came out of the clean build before the fourth
-  round: the SRAM clock buffers stand beside their macros' clock pins, since the
-  partition's global route had stopped on GRT-0232 while buffering the table macros' write data for hold;
-  the swap script puts no launching flop on trial in the partition's first round and at most 10 in a later
-  one, since trials of every flop within the margin grew the session to 49 GB, when the kernel stopped it;
-  the partition's routed ECO rounds route the whole partition from the kept guides, as the top's do, since
-  routed around the kept wires the router stalled at 2,143 and 3,229 violations; an ECO route that leaves
-  any violation stops the flow, where the stalled route had gone on to the next round (all in record
-  "Partition clean build: the table macros' clock buffers"); the ring gets four repeaters a leg (record
-  "Top ring with four repeaters a leg"); the last buffer of each partition's clock feed stands beside
-  the partition's clock pin, with the feeds balanced to a fixed target, since a flat preview of the clean
-  partition in the signed-off top read hold inside the two northern partitions up to 4.5 ps worse than the
-  partition alone, behind a feed buffer 43 um from their pins (record "Top clock feeds beside the partitions'
-  pins"); the top's second ECO round starts by hanging each register more than 60 um from its clock leaf on
-  the nearest leaf of the same branch, since the tree builder had put `u_ring/ring_out[0]` on a leaf 436 um
-  away and the first round left its scan hop to `scan_out[21]` 208 ps short (`eco_clock_sinks.tcl`); the
-  top's ECO routes run at a pinned 12 threads (`TOP_ECO_ROUTE_CORES`), which took a whole-top route from
-  over two hours at 8 threads to 71 and 73 minutes (same record); and the top's third round starts with hold
-  on the partitions' output paths, read with an early derate of 0.91 on the partitions' arcs, since the views
-  read those paths 11.7 ps later than flat timing (`eco_part_hold.tcl`, 51 buffers; record "Clean top:
-  detailed route, first ECO round and a register on a far clock leaf"). The committed flow therefore differs
-  from the one that made the signed-off databases named in the table.
+- The layouts of the current RTL: both levels through their ECO rounds, `make signoff` with SIGNOFF PASS at
+  each level, our own checks and the hand-off views. Until then nothing of the current RTL is signed off.
+- The partition's routed utilization: placed at 51.9% of the larger core, and the earlier layout grew by
+  about 5% from placement to the ECO, which would leave it near 53.6% against the ceiling of 54%.
 - The ring's global-route strip (`top_grt_pre.tcl`) closes every layer over the upper partitions' top
   10.8 um but leaves open the gcell column across each partition's west and east edge, through which the
-  clean build's route took two ring legs 0.3 um over u_part1. The fourth top ECO round mends the routed top;
-  the strip itself is unchanged, since widening it repeats the top's routes and ECO rounds (about seven
-  hours).
+  clean build's route of the earlier RTL took two ring legs 0.3 um over u_part1; the fourth top ECO round
+  (`eco_ring_wires.tcl`) mends a routed top, and was stopped before its route ended in that build.
 - The tree builder's clustering is not checked at CTS: a register on a far leaf, as `ring_out[0]` was, is
   found and moved only at the top's second ECO round, and the partition's ECO has no such step.
-- Margins are thin on the signed-off top: hold +0.85 ps at FF in sign-off and +0.7 ps flat, setup +0.9 ps
-  flat (a partition's own path), and the worst ring repeater input at 315.6 ps against 320. The committed
-  flow now places four repeaters on each ring leg, which leaves no repeater input over 200 ps at global
-  route; no routed top has them yet.
+- Margins were thin on the signed-off top of the earlier RTL: hold +0.85 ps at FF in sign-off and +0.7 ps
+  flat, setup +0.9 ps flat, and the worst ring repeater input at 315.6 ps against 320.
 - The ECO route's restart after DRT-1231 (a pin without access point) collects the failing cells from every
   log in the ECO's log folder, including logs of stopped earlier runs, since the rounds do not clear them.
-  With every net routed again from the guides the extra cells do no harm; the logic is not yet narrowed to
-  the round's own logs.
 - `scan_en` misses its at-speed flow budget by up to 394.8 ps into the band and 347 ps at the partitions'
   pins at global route. The flow SDC gives it 40% of each period at the top's port and the partition's SDC
   40% at its pin, which leaves the top's wire nothing. Sign-off holds `scan_en` by case analysis; the scan
   timing run (S1) times it against the 10 ns shift clocks.
-- Size: the partition synthesizes to 72,789 cells against 28,000 and the top to 45,863 against 18,000.
-- The A A A D D batch runs at 208.3 terms per 1,000 cycles: dispatch settles at three partitions of one kind.
+- Size: the partition synthesizes to 74,102 cells against 28,000 and the top to 44,917 against 18,000.
+- The A A A D D batch runs at 208.3 terms per 1,000 cycles and the A A A D D D batch at 166.5: dispatch
+  settles at three partitions of one kind.
 - Mutant survivors, each shown equivalent or unreachable by lockstep runs (evidence, not proofs):
-  partition 8, 27, 90 and 108; top 28 (a CORDIC bit on a branch where it cannot change) and 104
+  partition 8, 27, 90 and 108; top 29 (a CORDIC bit on a branch where it cannot change) and 105
   (`u_part0.advance` stuck at 1, never reached from the top's ports; the partition bench catches it).
+- Both resets together against an owed drain are not tested; a register-port reset cancels the owed drain.
 
 ## Building
 
