@@ -182,10 +182,12 @@ sized as follows (run record "Partition at 4 lanes, flat synthesis"):
    * - core reshaped for the top, 196.56 x 166.32 um (51.8%)
      - 32,692
 
-The partition keeps that area and is reshaped to 200.88 x 170.64 um (34,278 um2, at most 36,000 um2), so that
-the top comes out at 1.3:1 with the ring band added. The routed partition holds 53.5% of its core. A new
-netlist takes the same two steps, and the outline in the partition's flow settings is always the one derived
-from its latest placement.
+The dihedral's collinearity test adds 225 um2 to the synthesized netlist (run record "RTL repairs"). At 52% that
+asks for 433 um2 more core, and the core's height, rounded up to 2.16 um, becomes 168.48 um. The partition is
+therefore 200.88 x 172.80 um (34,712 um2, at most 36,000 um2), so that the top comes out near 1.3:1 with the
+ring band added. Placed on that core (196.56 x 168.48 um, 33,116 um2), standard cells, taps and macros fill
+51.9% of it (17,187 um2). A new netlist takes the same steps, and the outline in the partition's flow settings
+is always the one derived from its latest placement.
 
 Every side of the partition is a whole multiple of 2.16 um, which is a common multiple of the row height, the
 site width and the M4 and M5 track pitches. An R0 and an MY copy then put rows and pins on the same grid at the
@@ -207,7 +209,7 @@ The top's outline follows from the partition's, and the top's flow settings comp
      - Height (um)
    * - two partitions
      - 2 x 200.88
-     - 2 x 170.64
+     - 2 x 172.80
    * - spine
      - 79.92
      -
@@ -222,9 +224,9 @@ The top's outline follows from the partition's, and the top's flow settings comp
      - 4.32
    * - die
      - 486.00
-     - 373.68
+     - 378.00
 
-That is 181,608 um2 (at most 185,000 um2) and 1.301:1. The channels are 6.48 um, within the 12 um allowed.
+That is 183,708 um2 (at most 185,000 um2) and 1.286:1. The channels are 6.48 um, within the 12 um allowed.
 Only the spine and the band have rows, so every top cell and tap is in the spine or the band and the channels
 stay empty. The accumulator banks sit at the spine's south end above 21.6 um of port logic, in two rows of two
 facing pairs, and the position cache sits at the channels' height in two stacked facing pairs.

@@ -231,11 +231,13 @@ that the README names.
      - With the ring band added, the revised outline came to 473.04 x 385.04 um,
        which is 1.23:1 against 1.3:1.
      - medium
-     - The partition keeps its area and is reshaped to 200.88 x 170.64 um.
+     - The partition keeps its area and is reshaped, now to 200.88 x 172.80 um,
+       which makes the top 486.00 x 378.00 um (1.286:1, 183,708 um2).
      - Our floorplan check (aspect 1.25 to 1.35, channels) and ``die_area_um2``
-       at both levels. The floorplan check passes on the placed top (486.00 x
-       373.68 um, 1.301:1, 181,608 um2), and the partition's sign-off run gives
-       34,278 um2.
+       at both levels. On the layouts of the earlier RTL (partition 200.88 x
+       170.64 um) the floorplan check passed on the placed top (486.00 x 373.68
+       um, 1.301:1) and the partition's sign-off run gave 34,278 um2; the
+       current outline has no placed top yet.
    * - R14
      - With ``scan_en`` timed in the flow, its paths to the 576 ring scan flops
        were timed from ``clk_core`` with the 0.1 ps window between ten core and

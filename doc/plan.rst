@@ -319,10 +319,10 @@ of each level is inset by 2.16 um on every side.
      - Size (um)
      - Contents
    * - top die
-     - 486.00 x 373.68 (1.301:1, 181,608 um2)
+     - 486.00 x 378.00 (1.286:1, 183,708 um2)
      - four partitions, the spine, the ring band, two channels
    * - partition
-     - 200.88 x 170.64 (34,278 um2)
+     - 200.88 x 172.80 (34,712 um2)
      - P0 north-west and P2 south-west (R0), P1 north-east and P3 south-east (MY)
    * - spine
      - 79.92 wide, centred, from the south edge to the ring band
