@@ -169,13 +169,12 @@ module btu_core_dihedral
   // shifted right by r keeps only B = b >> r, so m = B1 x B2 of such a term need not be zero. With the dropped
   // bits L = b - B * 2^r (zero for a left shift, which is exact), each component of a cross product is
   //   E1 x E2 = 2^(r1+r2) (B1 x B2) + K,   K = 2^r1 (B1 x L2) + 2^r2 (L1 x B2) + L1 x L2,
-  // where Ev = b for a right shift and B for a left one, so E1 x E2 is zero exactly when b1 x b2 is. It is zero
-  // exactly when K is a multiple of 2^(r1+r2) and the 37-bit product equals -K / 2^(r1+r2). One datapath makes
-  // K of the six components in turn, m then n, one a cycle from FRONT_DEPTH on, in two stages. |K| < 2^26.
+  // where Ev = b for a right shift and B for a left one, so E1 x E2 is zero exactly when b1 x b2 is. One datapath
+  // makes K of the six components in turn, m then n, one a cycle from FRONT_DEPTH on, in two stages. |K| < 2^26.
   localparam int EXACT_STEPS = 6;
 
   if (FRONT_DEPTH + EXACT_STEPS + 1 > D_S_CROSS + 1 || D_S_CROSS + 1 > FRONT_DEPTH + 1 + II) begin : g_exact_depth
-    $error("btu_core_dihedral: the collinearity quotients are not all held at the cross products' depth");
+    $error("btu_core_dihedral: the collinearity terms are not all held at the cross products' depth");
   end
 
   // Three shifted copies, since a multiply would be built at the width of its sum.
@@ -254,31 +253,33 @@ module btu_core_dihedral
     right_shift_q <= right_shift_step;
   end
 
-  // K and the quotient that the product must equal
+  // K of the step's component
   logic signed [27:0] k_sum;
   logic [2:0]         k_shift;
-  logic               k_whole;
-  logic signed [28:0] k_quotient;
 
   assign k_shift = 3'(left_shift_q) + 3'(right_shift_q);
   assign k_sum = (28'(term_p_q) <<< left_shift_q) + (28'(term_q_q) <<< right_shift_q) + 28'(term_r_q);
-  assign k_whole = (k_sum & ~(28'hfffffff << k_shift)) == '0;
-  assign k_quotient = -(29'(k_sum) >>> k_shift);
 
-  // One register a component, loaded in its step's second stage and compared beside cross_zero.
+  // One register a component, loaded in its step's second stage. Beside cross_zero, 2^(r1+r2) M + K = 0 is
+  // decided without a carry chain: a + b is zero modulo 2^44 exactly when a ^ b equals (a | b) << 1, and
+  // |2^(r1+r2) M + K| < 2^43.
   for (genvar s = 0; s < 2; s++) begin : g_exact
     logic [2:0] component_zero;
 
     for (genvar c = 0; c < 3; c++) begin : g_component
-      logic signed [28:0] quotient;
-      logic               whole;
+      logic signed [27:0] k_held;
+      logic [2:0]         shift_held;
+      logic [43:0]        scaled;
+      logic [43:0]        addend;
 
       always_ff @(posedge phase_clk[(FRONT_DEPTH + 1 + 3 * s + c) % II]) begin
-        quotient <= k_quotient;
-        whole <= k_whole;
+        k_held <= k_sum;
+        shift_held <= k_shift;
       end
 
-      assign component_zero[c] = whole && cross_value[s][c] == 37'(quotient);
+      assign scaled = 44'(cross_value[s][c]) << shift_held;
+      assign addend = 44'(k_held);
+      assign component_zero[c] = (scaled ^ addend) == ((scaled | addend) << 1);
     end
 
     assign exact_zero[s] = &component_zero;
