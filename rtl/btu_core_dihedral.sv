@@ -254,32 +254,37 @@ module btu_core_dihedral
   end
 
   // K of the step's component
-  logic signed [27:0] k_sum;
+  logic signed [26:0] k_sum;
   logic [2:0]         k_shift;
 
   assign k_shift = 3'(left_shift_q) + 3'(right_shift_q);
-  assign k_sum = (28'(term_p_q) <<< left_shift_q) + (28'(term_q_q) <<< right_shift_q) + 28'(term_r_q);
+  assign k_sum = (27'(term_p_q) <<< left_shift_q) + (27'(term_q_q) <<< right_shift_q) + 27'(term_r_q);
 
-  // One register a component, loaded in its step's second stage. Beside cross_zero, 2^(r1+r2) M + K = 0 is
-  // decided without a carry chain: a + b is zero modulo 2^44 exactly when a ^ b equals (a | b) << 1, and
-  // |2^(r1+r2) M + K| < 2^43.
+  // One register a component, loaded in its step's second stage, and compared beside cross_zero without a carry
+  // chain. A collinear term has |M| < 2^20, and then |2^(r1+r2) M + K| < 2^27, so the sum is zero exactly when
+  // it is zero modulo 2^27, which holds when a ^ b equals (a | b) << 1.
   for (genvar s = 0; s < 2; s++) begin : g_exact
+    logic [2:0] shift_held;
     logic [2:0] component_zero;
 
+    always_ff @(posedge phase_clk[(FRONT_DEPTH + 1 + 3 * s) % II]) begin
+      shift_held <= k_shift;
+    end
+
     for (genvar c = 0; c < 3; c++) begin : g_component
-      logic signed [27:0] k_held;
-      logic [2:0]         shift_held;
-      logic [43:0]        scaled;
-      logic [43:0]        addend;
+      logic signed [26:0] k_held;
+      logic               narrow;
+      logic [26:0]        scaled;
+      logic [26:0]        addend;
 
       always_ff @(posedge phase_clk[(FRONT_DEPTH + 1 + 3 * s + c) % II]) begin
         k_held <= k_sum;
-        shift_held <= k_shift;
       end
 
-      assign scaled = 44'(cross_value[s][c]) << shift_held;
-      assign addend = 44'(k_held);
-      assign component_zero[c] = (scaled ^ addend) == ((scaled | addend) << 1);
+      assign narrow = cross_value[s][c][36:20] == '0 || cross_value[s][c][36:20] == '1;
+      assign scaled = 27'(cross_value[s][c]) << shift_held;
+      assign addend = k_held;
+      assign component_zero[c] = narrow && (scaled ^ addend) == ((scaled | addend) << 1);
     end
 
     assign exact_zero[s] = &component_zero;
