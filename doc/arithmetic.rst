@@ -308,20 +308,22 @@ ASAP7 LVT cells of the SS corner) and count cells after mapping.
      - Flip-flops
      - Clock gates
    * - 4
-     - 47,448
-     - 10,175
-     - 36
+     - 50,935
+     - 11,355
+     - 37
    * - 6
-     - 52,510
-     - 12,504
+     - 55,416
+     - 13,715
      - 32
 
-The engine is about twice the 25,000 cells estimated for it. With the shell and
-the table unit around it, a partition at 6 lanes comes close to the
-specification's partition ceiling of 56,000 cells, and 4 lanes leaves about
-5,000 cells more room. A synthesis that keeps the hierarchy (55,988 cells at 6
-lanes, since it merges no registers across modules) splits the engine as
-follows.
+The engine is 2.0 to 2.2 times the 25,000 cells estimated for it. At 6 lanes the
+engine alone comes within 600 cells of the specification's partition ceiling of
+56,000 cells, before the shell and the table unit are added. At 4 lanes it is
+about 4,500 cells smaller. A synthesis that keeps the hierarchy (59,557 cells at
+6 lanes, since it merges no registers across modules) splits the engine as
+follows. The collinearity test is written inside the front end and the dihedral
+datapath, so for this split we move the cells of its source lines into modules of
+their own before synthesis.
 
 .. list-table::
    :header-rows: 1
@@ -329,17 +331,19 @@ follows.
    * - Part
      - Cells
    * - multipliers (8 of 18 x 18, one of 18 x 38)
-     - 13,600
+     - 13,700
    * - held values
-     - 8,600
-   * - normalizers
-     - 6,600
+     - 8,800
    * - arctangent
-     - 5,600
+     - 6,100
+   * - normalizers
+     - 5,200
    * - dihedral datapath logic
-     - 5,300
+     - 5,200
    * - seed tables
-     - 4,200
+     - 4,300
+   * - collinearity test, with the front end's dropped bits
+     - 4,000
    * - Hermite unit, without its multiplier
      - 2,700
    * - operand selects of the units
@@ -347,19 +351,13 @@ follows.
    * - control, table index and result registers
      - 2,000
    * - angle datapath logic
-     - 1,700
+     - 1,900
    * - output shift units
      - 1,600
    * - bead differences
      - 1,500
 
-For timing we map the adders as Kogge-Stone trees (55,692 cells at 6 lanes) and
-let OpenROAD resize the netlist without placement. With ideal clocks, no wire
-load, 30 ps of uncertainty and 200 ps on the ports, the worst stage misses 1.0 ns
-by 7 ps, in the sum of squares ahead of a reciprocal seed table, and 189
-endpoints have less than 50 ps of slack (normalizers, arctangent stages, output
-shift units and the Hermite sums). No OCV is applied and no placed timing exists
-yet, so these figures are estimates only.
+We judge the engine's timing on the placed and routed partition.
 
 Error bounds
 ------------
