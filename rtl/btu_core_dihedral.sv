@@ -169,8 +169,9 @@ module btu_core_dihedral
   // shifted right by r keeps only B = b >> r, so m = B1 x B2 of such a term need not be zero. With the dropped
   // bits L = b - B * 2^r (zero for a left shift, which is exact), each component of a cross product is
   //   E1 x E2 = 2^(r1+r2) (B1 x B2) + K,   K = 2^r1 (B1 x L2) + 2^r2 (L1 x B2) + L1 x L2,
-  // where Ev = b for a right shift and B for a left one, so E1 x E2 is zero exactly when b1 x b2 is. One datapath
-  // makes K of the six components in turn, m then n, one a cycle from FRONT_DEPTH on, in two stages. |K| < 2^26.
+  // where Ev = b for a right shift and B for a left one, so E1 x E2 is zero exactly when b1 x b2 is, that is when
+  // K is a multiple of 2^(r1+r2) and M + K / 2^(r1+r2) = 0. One datapath makes that quotient for the six
+  // components in turn, m then n, one a cycle from FRONT_DEPTH on, in two stages. |K| < 2^26.
   localparam int EXACT_STEPS = 6;
 
   if (FRONT_DEPTH + EXACT_STEPS + 1 > D_S_CROSS + 1 || D_S_CROSS + 1 > FRONT_DEPTH + 1 + II) begin : g_exact_depth
@@ -253,38 +254,39 @@ module btu_core_dihedral
     right_shift_q <= right_shift_step;
   end
 
-  // K of the step's component
+  // K of the step's component, its quotient, and whether the quotient can match: K a multiple of 2^(r1+r2) and
+  // the quotient within 21 bits
   logic signed [26:0] k_sum;
   logic [2:0]         k_shift;
+  logic signed [26:0] k_quotient;
+  logic               k_candidate;
 
   assign k_shift = 3'(left_shift_q) + 3'(right_shift_q);
   assign k_sum = (27'(term_p_q) <<< left_shift_q) + (27'(term_q_q) <<< right_shift_q) + 27'(term_r_q);
+  assign k_quotient = k_sum >>> k_shift;
+  assign k_candidate = (k_sum & ~(27'h7ffffff << k_shift)) == '0
+                    && (k_quotient[26:20] == '0 || k_quotient[26:20] == '1);
 
   // One register a component, loaded in its step's second stage, and compared beside cross_zero without a carry
-  // chain. A collinear term has |M| < 2^20, and then |2^(r1+r2) M + K| < 2^27, so the sum is zero exactly when
-  // it is zero modulo 2^27, which holds when a ^ b equals (a | b) << 1.
+  // chain. A collinear term has |M| < 2^20. With M and the quotient both within 21 bits their sum is zero
+  // exactly when it is zero modulo 2^22, which holds when a ^ b equals (a | b) << 1.
   for (genvar s = 0; s < 2; s++) begin : g_exact
-    logic [2:0] shift_held;
     logic [2:0] component_zero;
 
-    always_ff @(posedge phase_clk[(FRONT_DEPTH + 1 + 3 * s) % II]) begin
-      shift_held <= k_shift;
-    end
-
     for (genvar c = 0; c < 3; c++) begin : g_component
-      logic signed [26:0] k_held;
-      logic               narrow;
-      logic [26:0]        scaled;
-      logic [26:0]        addend;
+      logic [21:0] quotient;
+      logic        candidate;
+      logic        narrow;
+      logic [21:0] product;
 
       always_ff @(posedge phase_clk[(FRONT_DEPTH + 1 + 3 * s + c) % II]) begin
-        k_held <= k_sum;
+        quotient <= k_quotient[21:0];
+        candidate <= k_candidate;
       end
 
       assign narrow = cross_value[s][c][36:20] == '0 || cross_value[s][c][36:20] == '1;
-      assign scaled = 27'(cross_value[s][c]) << shift_held;
-      assign addend = k_held;
-      assign component_zero[c] = narrow && (scaled ^ addend) == ((scaled | addend) << 1);
+      assign product = cross_value[s][c][21:0];
+      assign component_zero[c] = candidate && narrow && (product ^ quotient) == ((product | quotient) << 1);
     end
 
     assign exact_zero[s] = &component_zero;
