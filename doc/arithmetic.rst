@@ -308,18 +308,18 @@ ASAP7 LVT cells of the SS corner) and count cells after mapping.
      - Flip-flops
      - Clock gates
    * - 4
-     - 50,935
-     - 11,355
+     - 49,910
+     - 11,325
      - 37
    * - 6
-     - 55,416
-     - 13,715
+     - 54,728
+     - 13,685
      - 32
 
 The engine is 2.0 to 2.2 times the 25,000 cells estimated for it. At 6 lanes the
-engine alone comes within 600 cells of the specification's partition ceiling of
+engine alone comes within 1,300 cells of the specification's partition ceiling of
 56,000 cells, before the shell and the table unit are added. At 4 lanes it is
-about 4,500 cells smaller. A synthesis that keeps the hierarchy (59,557 cells at
+about 4,800 cells smaller. A synthesis that keeps the hierarchy (58,621 cells at
 6 lanes, since it merges no registers across modules) splits the engine as
 follows. The collinearity test is written inside the front end and the dihedral
 datapath, so for this split we move the cells of its source lines into modules of
@@ -343,7 +343,7 @@ their own before synthesis.
    * - seed tables
      - 4,300
    * - collinearity test, with the front end's dropped bits
-     - 4,000
+     - 3,000
    * - Hermite unit, without its multiplier
      - 2,700
    * - operand selects of the units
