@@ -188,7 +188,8 @@ Size
 
 ``LANES`` is 4, the lowest value that the schedule and the rate goals accept. It
 is the count nearest 28,000 cells per partition, since the engine alone comes to
-about 49,900 cells at 4 lanes and 54,700 at 6 (arithmetic note, Size and timing). At 4 lanes an angle starts every 9 cycles and a dihedral every 12, so
+about 49,900 cells at 4 lanes and 54,700 at 6 (arithmetic note, Size and
+timing). At 4 lanes an angle starts every 9 cycles and a dihedral every 12, so
 the unit sustains 0.44 angles or 0.33 dihedrals per cycle.
 
 .. list-table::
