@@ -182,11 +182,11 @@ sized as follows (run record "Partition at 4 lanes, flat synthesis"):
    * - core reshaped for the top, 196.56 x 166.32 um (51.8%)
      - 32,692
 
-The dihedral's collinearity test adds 225 um2 to the synthesized netlist (run record "RTL repairs"). At 52% that
-asks for 433 um2 more core, and the core's height, rounded up to 2.16 um, becomes 168.48 um. The partition is
+The dihedral's collinearity test adds 279 um2 to the synthesized netlist (run record "RTL repairs"). At 52% that
+asks for 537 um2 more core, and the core's height, rounded up to 2.16 um, becomes 168.48 um. The partition is
 therefore 200.88 x 172.80 um (34,712 um2, at most 36,000 um2), so that the top comes out near 1.3:1 with the
 ring band added. Placed on that core (196.56 x 168.48 um, 33,116 um2), standard cells, taps and macros fill
-51.9% of it (17,187 um2). A new netlist takes the same steps, and the outline in the partition's flow settings
+51.9% of it (17,188 um2). A new netlist takes the same steps, and the outline in the partition's flow settings
 is always the one derived from its latest placement.
 
 Every side of the partition is a whole multiple of 2.16 um, which is a common multiple of the row height, the

@@ -26,9 +26,8 @@ written again by the repaired model, change in 267 lines of ``random1`` and 3 of
 The lines with b2 = 4 b1 cannot fail before the repair, since a shift by two keeps
 the vectors parallel; they guard against a regression only.
 
-The first form of the test built all six components at once. Synthesized by the
-flow, it cost more than the partition's utilization allows, so one datapath now
-makes the components in turn.
+The test's hardware took five forms before it fitted the partition's area and
+timing, each synthesized by the flow.
 
 .. list-table::
    :header-rows: 1
@@ -36,19 +35,55 @@ makes the components in turn.
    * - Partition synthesis
      - Cells
      - Area with macros (um2)
+     - Result
    * - before the repair
      - 72,797
      - 15,569
-   * - test on six datapaths
+     -
+   * - six datapaths at once
      - 83,166
      - 16,900
-   * - test on one datapath
+     - near 58% of the core once routed; stopped at placement
+   * - one datapath, the quotient negated in its second stage
      - 74,102
      - 15,795
+     - tree step: setup -63.5 ps (flow SDC, SS) on every quotient register
+   * - K only in the second stage, the product shifted in each of six compares on 44 bits
+     - 76,036
+     - 15,984
+     - placed at 52.4%; stopped
+   * - the same compares on 27 bits behind a range test
+     - 75,573
+     - 15,930
+     - placed at 52.1%; stopped
+   * - the quotient unnegated in the second stage, compares on 22 bits
+     - 74,706
+     - placed, and laid out from there
 
-The 225 um2 more, placed at 52% and rounded to 2.16 um as the constraints note
-derives the outline, give a core of 196.56 x 168.48 um and a partition of
-200.88 x 172.80 um. The top follows at 486.00 x 378.00 um (183,708 um2, 1.286:1).
+The quotient registers' phase clocks arrive about 90 ps before the launching
+flops' clock, which the second form's path paid on top of three carry chains:
+
+.. code-block:: text
+
+   u_core.u_dihedral.g_exact[0].g_component[0].quotient[22]$_DFF_P_/D  1330.21 1393.75  -63.54 (VIOLATED)
+       448.9  clock network delay (propagated)  launch
+       358.4  clock network delay (propagated)  capture
+
+The routed partition of the earlier RTL grew by about 1.8 points of utilization
+from placement to its ECO, so placed utilization above about 52% would leave the
+routed one over the ceiling of 54%, which is why the third and fourth forms were
+stopped. With 279 um2 more, placed at 52% and rounded to 2.16 um as the
+constraints note derives the outline, the core is 196.56 x 168.48 um and the
+partition 200.88 x 172.80 um. The top follows at 486.00 x 378.00 um (183,708 um2,
+1.286:1). A trial floorplan and placement of the top with the placed partition's
+views passes our floorplan check at that outline.
+
+The tree step of the new partition also stopped in ``cts_post.tcl``'s first
+``repair_design`` with ORD-2018 (Pin is not ITerm or BTerm or modITerm), right
+after the scan restitch had deleted a chain of three repeaters left on an old hop.
+Deleting them with their pins disconnected first stopped the same way, and keeping
+them let the repair run, so the restitch now lists them and the hook deletes them
+after its last repair and report.
 
 A drain acknowledged across a core reset
 ----------------------------------------

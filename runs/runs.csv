@@ -72,4 +72,4 @@ top-clean-eco-4,btu,clean make: ECO round 4 (two ring nets over u_part1 get guid
 release-1b,btu,signoff run of the clean build's third-round top (the database of release-1) after the partition's run had ended: SIGNOFF PASS (29 checks); IR 1.33%; power 350.59 mW with the partitions,486.00 x 373.68,,,,+5.9 (sign-off func SS),,+4.35 (sign-off FF),,0 (drc deck; 373 sampled windows),release.rst
 rtl-repairs-bench,both,benches on the repaired RTL: partition 12 of 12 (collinear fails before the repair); top 17 of 17 (drain_resets fails before); 6-lane workload 500.0 dihedrals per 1000 cycles (470.6 before); mutants partition 28 of 30 and 18 of 20; top 29 of 30 and 19 of 20,,,,,,,,,,rtl_repairs.rst
 mix-variants-1,btu,probe: top bench mixed test with the generator changed in a scratch copy to A A A D D D (166.5 terms per 1000 cycles); A D D D D D D D (285.8) and A D (333.3); A A A D D gives 208.3,,,,,,,,,,rtl_repairs.rst
-part-repair-synth,btu_part,synthesis of the repaired RTL: collinearity test on six datapaths 83166 cells (16900 um2 with macros) against 72797 (15569) before; on one datapath 74102 (15795),,74102,,,,,,,,rtl_repairs.rst
+part-repair-synth,btu_part,synthesis of the repaired RTL in five forms of the collinearity test: six datapaths 83166 cells (16900 um2 with macros; 72797 and 15569 before); one datapath with a negated quotient 74102 (15795; tree step -63.5 ps); compares on 44 bits 76036 (15984; placed 52.4%); on 27 bits 75573 (15930; placed 52.1%); unnegated quotient and 22-bit compares 74706 (15848; placed 51.9%),200.88 x 172.80,74706,11570,51.9,,,,,,rtl_repairs.rst
