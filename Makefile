@@ -29,7 +29,7 @@ test:
 
 .PHONY: ci-targets
 ci-targets: part-place mutants bench model-check lookup four-state top-synth memory-check early check-floorplan-part \
-	check-vt-part bench-lanes6
+	check-vt-part bench-lanes6 size-report
 
 # MODEL
 model-check:
@@ -78,6 +78,12 @@ memory-check-case:
 		fi; \
 		grep "fakeram_256x128 is not a shape of the release" $$log || { cat $$log; exit 1; }; \
 	done
+
+# The plan's size tables (Levels): cells by kind and by unit of both synthesized levels.
+.PHONY: size-report
+size-report: part-synth top-synth
+	python3 scripts/synth_size.py $(PART_WORK)/reports/asap7/btu_part/base/synth_stat.txt $(PART_NETLIST) \
+		$(TOP_WORK)/reports/asap7/btu/base/synth_stat.txt
 
 check-vt-part: part-place
 	CHECK_ODB=$(PART_RESULTS)/3_place.odb openroad -exit -no_splash scripts/check_vt_share.tcl

@@ -201,16 +201,18 @@ the unit sustains 0.44 angles or 0.33 dihedrals per cycle.
      - Locked ceiling
    * - partition
      - 28,000
-     - 72,789
+     - 74,698
      - 56,000 (the size check allows 1.5 times)
    * - top, its own cells
      - 18,000
-     - 45,863
+     - 44,901
      - 36,000 (the size check allows 1.5 times)
 
 Both synthesized counts are measured. The partition is synthesized flat, with
 each flop named after its array element as in the RTL. The top keeps its
-hierarchy, and its count leaves out the four partitions and the twelve macros.
+hierarchy, and its count leaves out the four partitions and the twelve macros;
+the partition's leaves out its eight. ``make size-report`` (``synth_size.py``)
+prints the tables below from both synthesis reports and the partition's netlist.
 
 .. list-table::
    :header-rows: 1
@@ -219,20 +221,20 @@ hierarchy, and its count leaves out the four partitions and the twelve macros.
      - Partition
      - Top
    * - flops (``DFFHQNx1``)
-     - 13,952
-     - 14,726
+     - 14,205
+     - 14,348
    * - inverters
-     - 9,888
-     - 10,482
+     - 9,889
+     - 10,410
    * - buffers
-     - 4,354
-     - 2,707
+     - 4,437
+     - 2,626
    * - clock gates
      - 47
-     - 128
+     - 120
    * - other cells
-     - 44,548
-     - 17,820
+     - 46,120
+     - 17,397
 
 The flat netlist keeps names only on its flops, so the partition has no measured
 count of cells by unit, and its estimate stays as planned (the engine at 25,000 of
@@ -245,7 +247,7 @@ from its hierarchical synthesis report.
    * - Partition unit
      - Flops
    * - dihedral (1,001 of them in the arctangent)
-     - 5,712
+     - 5,938
    * - angle
      - 1,952
    * - lanes
@@ -257,7 +259,7 @@ from its hierarchical synthesis report.
    * - input buffer
      - 1,039
    * - front end, output stage, table, control and shell
-     - 1,860
+     - 1,887
 
 .. list-table::
    :header-rows: 1
@@ -269,17 +271,17 @@ from its hierarchical synthesis report.
    * - accumulator banks (four, macros left out)
      - 7,676
    * - dispatch records (four)
-     - 5,984
+     - 5,112
    * - scatter
-     - 5,160
+     - 5,165
    * - energy sums
      - 4,656
    * - gather
      - 4,616
    * - skid buffer, issue window, dispatch and position cache logic
-     - 2,544
+     - 2,462
    * - register port and host
-     - 2,426
+     - 2,401
    * - drain
      - 1,463
    * - ring
@@ -287,7 +289,7 @@ from its hierarchical synthesis report.
    * - partition links (four)
      - 736
    * - control, reset synchronizers and the rest
-     - 90
+     - 102
 
 The estimates were low on registers. They did not count the operand and delay
 registers of the pipelined arctangent and Hermite units, the buffers on both

@@ -42,8 +42,8 @@ the commits that the run records name.
 | RTL against netlist (rtl check) | every register | partition passes; top passes | part-eco-7; top-eco-t6-e |
 | Gate-level simulation | all pass | partition 16 of 16 (part-eco-7); top 24 of 24 | sign-off runs; top-eco-t6-e |
 | Memory shapes of the release | every instance | 8 per partition, 12 at the top; fails on a netlist with `fakeram_256x128` | `scripts/check_memories.py` |
-| Partition cells | estimate 28,000 | 74,706 synthesized | **part-repair-synth** |
-| Top cells of its own | estimate 18,000 | 44,917 synthesized | **top synthesis, this landing** |
+| Partition cells | estimate 28,000 | 74,698 synthesized, macros left out | **part-repair-synth**; `make size-report` |
+| Top cells of its own | estimate 18,000 | 44,901 synthesized, partitions and macros left out | **top synthesis, this landing**; `make size-report` |
 | Partition outline | at most 36,000 um2 | 200.88 x 172.80 um, 34,712 um2 | **partition flow settings** |
 | Top outline | at most 185,000 um2, about 1.3:1 | 486.00 x 378.00 um, 183,708 um2, 1.286:1 (computed by the top's flow settings; no top floorplan yet) | **top flow settings** |
 | Partition utilization | 52% within 2 points | 51.9% placed; 53.7% after the ECO of the earlier RTL | **floorplan check on the placed partition**; part-eco-7 |
@@ -103,7 +103,7 @@ Open:
   pins at global route. The flow SDC gives it 40% of each period at the top's port and the partition's SDC
   40% at its pin, which leaves the top's wire nothing. Sign-off holds `scan_en` by case analysis; the scan
   timing run (S1) times it against the 10 ns shift clocks.
-- Size: the partition synthesizes to 74,706 cells against 28,000 and the top to 44,917 against 18,000.
+- Size: the partition synthesizes to 74,698 cells against 28,000 and the top to 44,901 against 18,000, macros and partitions left out.
 - The A A A D D batch runs at 208.3 terms per 1,000 cycles and the A A A D D D batch at 166.5: dispatch
   settles at three partitions of one kind.
 - Mutant survivors, each shown equivalent or unreachable by lockstep runs (evidence, not proofs):
