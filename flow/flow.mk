@@ -149,10 +149,15 @@ PART_ECO_FLOW = $(PART_FLOW) FLOW_VARIANT=eco
 # own (eco_droute.tcl with BTU_ECO_REROUTE_ALL, as the top's rounds do), with a new session after a DRT-1231.
 # Routed around the kept wires, the clean build's first round stalled at 2,143 violations with the neighbours'
 # nets and at 3,229 without them, where the base route of the same placement ended at none.
+# The route needs about 29 GB, so no other detailed route runs beside it, and it runs at a pinned
+# PART_ECO_ROUTE_CORES threads instead of FLOW_CORES: the router's result depends on the thread count, so a
+# rebuild at the same count repeats it.
+# A repair session that changed no cell and no net leaves the last route's wires (eco_droute.tcl).
+PART_ECO_ROUTE_CORES := 14
 define part_eco_route
 	rm -f $(PART_ECO_RESULTS)/eco_access.txt
 	ok=0; for try in 1 2 3; do \
-		if $(PART_ECO_FLOW) BTU_ECO_REROUTE_ALL=1 RUN_SCRIPT=$(abspath flow/scripts/eco_droute.tcl) \
+		if $(PART_ECO_FLOW) NUM_CORES=$(PART_ECO_ROUTE_CORES) BTU_ECO_REROUTE_ALL=1 RUN_SCRIPT=$(abspath flow/scripts/eco_droute.tcl) \
 			RUN_LOG_NAME_STEM=6_0_eco_droute$(1)_$$try run; then ok=1; break; fi; \
 	done; test $$ok = 1
 endef

@@ -60,7 +60,25 @@ if {[info exists ::env(BTU_ECO_GUIDES_FROM)]} {
   source [file join [file dirname [info script]] copy_guides.tcl]
   btu_copy_guides $block $::env(BTU_ECO_GUIDES_FROM)
 }
-if {[info exists ::env(BTU_ECO_REROUTE_ALL)] && $::env(BTU_ECO_REROUTE_ALL)} {
+# A repair session that changed no cell and no net (eco_changed.txt, written by eco_route.tcl) leaves every
+# wire as the last route left it: the whole level is not routed again, and the router runs on the kept wires,
+# which gives the violation report that route_drc.tcl reads.
+set unchanged 0
+set changed_file $::env(RESULTS_DIR)/eco_changed.txt
+if {![file exists $changed_file]} {
+  error "eco_droute: no $changed_file from the repair session"
+}
+set handle [open $changed_file]
+set counts [string trim [read $handle]]
+close $handle
+if {![regexp {^([0-9]+) ([0-9]+)$} $counts - changed_cells changed_nets]} {
+  error "eco_droute: unparsed counts '$counts' in $changed_file"
+}
+if {$changed_cells == 0 && $changed_nets == 0 && $again == 0} {
+  set unchanged 1
+  puts "eco_droute: the repair session changed no cell and no net; the kept wires stand"
+}
+if {[info exists ::env(BTU_ECO_REROUTE_ALL)] && $::env(BTU_ECO_REROUTE_ALL) && !$unchanged} {
   set cleared 0
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net getSigType] in {POWER GROUND}} continue

@@ -93,6 +93,7 @@ global_route -start_incremental
 set_dont_use $::env(DONT_USE_CELLS)
 
 set index 0
+set inserted 0
 foreach plan $plans {
   lassign $plan port port_buffer head_inst head_mterm names
   set pb [$block findInst $port_buffer]
@@ -126,6 +127,7 @@ foreach plan $plans {
     insert_buffer -buffer_cell $repeater -net [get_nets [[$load getNet] getName]] \
       -load_pins [get_pins [[$load getInst] getName]/[[$load getMTerm] getName]] \
       -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name "${name}_net"
+    incr inserted
     # insert_buffer may append a number to the name: the new buffer drives the load's net now.
     set load [[[[$load getNet] getFirstOutput] getInst] findITerm A]
   }
@@ -174,4 +176,8 @@ foreach port $ports {
   report_checks -path_delay max -to [get_ports $port] -format full -digits 1
 }
 puts [format "eco_repeat: setup %.1f ps after" [worst_slack -max]]
+# The counts that eco_droute.tcl reads (eco_route.tcl).
+set handle [open $::env(RESULTS_DIR)/eco_changed.txt w]
+puts $handle "$inserted [dict size $touched]"
+close $handle
 write_db $::env(RESULTS_DIR)/6_1_eco_pre_route.odb

@@ -201,4 +201,9 @@ if {[dict size $over] > 0} {
 # routed around the kept wires of all others in this session, the clean top stopped at DRT-1231 on an untouched
 # register's pin 40% into the first pass. The fillers go, as the round's route places them again.
 remove_fillers
+# The counts that eco_droute.tcl reads (eco_route.tcl): no cell changes here, and each ring net over a
+# partition lost its wires.
+set handle [open $::env(RESULTS_DIR)/eco_changed.txt w]
+puts $handle "0 [dict size $over]"
+close $handle
 write_db $::env(RESULTS_DIR)/6_1_eco_pre_route.odb

@@ -373,6 +373,10 @@ proc btu_destroy_wires {nets} {
 }
 btu_destroy_wires [dict values $touched]
 puts "eco_route: $changed cells new, moved or resized, [dict size $touched] nets to route again"
+# The counts for eco_droute.tcl, which routes the whole level again only when they are not both zero.
+set handle [open $::env(RESULTS_DIR)/eco_changed.txt w]
+puts $handle "$changed [dict size $touched]"
+close $handle
 global_route -end_incremental
 # The database before detailed routing, to restart from.
 write_db $::env(RESULTS_DIR)/6_1_eco_pre_route.odb
