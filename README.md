@@ -13,15 +13,19 @@ hooks, with 44 SRAM macros.
 The top after its three ECO rounds, drawn from top-eco-t6-d of the earlier RTL (below): the ring band along
 the north edge, the four partitions (abstracts, dark) below it, and the spine between them with the position
 cache (upper four macros) and the accumulator banks (lower eight). The placed top is in
-doc/figures/btu_place.png and the partition of part-eco-7 in doc/figures/btu_part_route.png: its eight table
-macros on the west edge, the logic to the east.
+doc/figures/btu_place.png and the routed partition of part-eco-7 in doc/figures/btu_part_route.png, both of
+the earlier RTL. The placed partition of the current RTL (part-repair-1) is in
+doc/figures/btu_part_place.png: its eight table macros on the west edge, the logic to the east, and the link
+pins at the middle of the east edge.
 
 The current RTL is not signed off. It differs from the RTL of the last signed-off layouts (commit `07f5aee`
 and earlier) in the dihedral's collinearity test, the register front end across a core reset and the
 streamer's records per partition (record "RTL repairs"), and the partition is 2.16 um taller for the
 collinearity test's area (200.88 x 172.80 um), which makes the top 486.00 x 378.00 um. Both levels are being
-laid out again from synthesis by `make`: at this landing the partition is through placement and in its clock
-tree, and the top is synthesized. The table gives each target's figure for the current RTL where it has been
+laid out again from synthesis by `make`. The partition's first base route of the current RTL stalled beside
+its link pins and was stopped (run part-repair-1, record "Partition layout of the repaired RTL"); with the
+clock tree's latency trim reaching through the clock gates it is being laid out again from its floorplan,
+and at this landing it has not been routed. The top is synthesized. The table gives each target's figure for the current RTL where it has been
 measured (source in **bold**), and otherwise the figure of the last signed-off layouts of the earlier RTL,
 which the new layouts must reproduce: the partition of part-eco-7 and the top of top-eco-t6-e, both
 **SIGNOFF PASS** (28 and 29 checks), whose sign-offs the clean build reproduced at commit `2d6c1e9`
@@ -46,7 +50,7 @@ the commits that the run records name.
 | Top cells of its own | estimate 18,000 | 44,901 synthesized, partitions and macros left out | **top synthesis, this landing**; `make size-report` |
 | Partition outline | at most 36,000 um2 | 200.88 x 172.80 um, 34,712 um2 | **partition flow settings** |
 | Top outline | at most 185,000 um2, about 1.3:1 | 486.00 x 378.00 um, 183,708 um2, 1.286:1 (computed by the top's flow settings; no top floorplan yet) | **top flow settings** |
-| Partition utilization | 52% within 2 points | 51.9% placed; 53.7% after the ECO of the earlier RTL | **floorplan check on the placed partition**; part-eco-7 |
+| Partition utilization | 52% within 2 points | 51.9% placed; 53.7% after the ECO of the earlier RTL | **floorplan check on the placed partition (part-repair-1)**; part-eco-7 |
 | Channels | at most 12 um | 6.48 um | floorplan check |
 | SLVT share | at most 35% | partition 6.6% (part-eco-7); top 15.7% (top-eco-t6-d) | `scripts/check_vt_share.tcl` |
 | Setup at SS | met | partition +0.9 ps; top +5.2 ps in sign-off (`func`), flat `func` +0.9 ps | part-eco-7; top-eco-t6-e, top-eco-t6-d |
@@ -87,6 +91,12 @@ Open:
 
 - The layouts of the current RTL: both levels through their ECO rounds, `make signoff` with SIGNOFF PASS at
   each level, our own checks and the hand-off views. Until then nothing of the current RTL is signed off.
+- The partition's link pins: the first base route of the current RTL held at 38 violations, all in one
+  20 x 20 um window beside the link pins, where the clock tree's hold repair had put 2,307 of its 3,659 hold
+  buffers. The trim through the clock gates brings them to 1,890 of 3,112 on the same placement; the 812 on
+  the input ports' paths remain, and whether the route now converges is not known.
+- The ECO's path for a repair session that changed nothing (the kept wires routed incrementally instead of
+  the whole level from the guides) has not run yet.
 - The partition's routed utilization: placed at 51.9% of the larger core, and the earlier layout grew by
   about 5% from placement to the ECO, which would leave it near 53.6% against the ceiling of 54%.
 - The ring's global-route strip (`top_grt_pre.tcl`) closes every layer over the upper partitions' top
