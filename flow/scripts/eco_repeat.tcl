@@ -176,8 +176,15 @@ foreach port $ports {
   report_checks -path_delay max -to [get_ports $port] -format full -digits 1
 }
 puts [format "eco_repeat: setup %.1f ps after" [worst_slack -max]]
-# The counts that eco_droute.tcl reads (eco_route.tcl).
+# The counts that eco_droute.tcl reads, added to those of the round's repair session (eco_route.tcl), which
+# runs before this step.
+set handle [open $::env(RESULTS_DIR)/eco_changed.txt]
+set counts [string trim [read $handle]]
+close $handle
+if {![regexp {^([0-9]+) ([0-9]+)$} $counts - cells nets]} {
+  error "eco_repeat: unparsed counts '$counts' in eco_changed.txt"
+}
 set handle [open $::env(RESULTS_DIR)/eco_changed.txt w]
-puts $handle "$inserted [dict size $touched]"
+puts $handle "[expr {$cells + $inserted}] [expr {$nets + [dict size $touched]}]"
 close $handle
 write_db $::env(RESULTS_DIR)/6_1_eco_pre_route.odb
