@@ -75,13 +75,6 @@ export PRE_CTS_TCL = $(REPO_DIR)/flow/scripts/cts_pre.tcl
 export POST_CTS_TCL = $(REPO_DIR)/flow/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BTU_FLOW_SDC = $(REPO_DIR)/sdc/btu_part_flow.sdc
-# The trim reaches through the clock gates (cts_post.tcl, LATENCY TRIM): the link buffers' gated registers
-# arrived 22.5 ps after the mean and the table write registers 44.8 ps, behind chains above their gates, and
-# their hold repair put 2,307 of the 3,659 hold buffers east of x = 180 um, beside the link pins, where the
-# base route of the repaired RTL stalled. Through the gates five delay buffers go instead of one, and repair
-# places 3,112 hold buffers, 1,890 of them there, with the same setup slack (record "Partition layout of the
-# repaired RTL").
-export BTU_TRIM_GATED = 1
 export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 # A gated leaf spread over 22 x 54 um gave one clock pin 83 ps of slew at TT against 60. Leaves are kept within
 # 25 um.
