@@ -3,9 +3,11 @@ Partition layout of the repaired RTL
 
 The partition of the repaired RTL (record "RTL repairs") was laid out from synthesis by
 ``make part-views FLOW_CORES=8`` at commit ``f58caa2``. Its base route did not converge on
-one spot beside the link pins and was stopped. The cause was traced to the hold repair of
-the clock tree, and the tree's latency trim now reaches through the clock gates (commit
-``cb8c94f``). The partition was started again from its floorplan with that change.
+one spot beside the link pins and was stopped. The spot was traced to the hold buffers of
+the clock tree and global route steps beside the link registers. A latency trim through the
+clock gates (commit ``cb8c94f``) placed fewer of them at the tree step, but a run from the
+floorplan with it (part-repair-2) ended its global route worse, and it was taken back
+(commit ``37751c7``). The spot is open.
 
 Synthesis, placement, clock tree and global route (part-repair-1)
 -----------------------------------------------------------------
@@ -118,15 +120,50 @@ Trials on the same placement
    * - latency trim through the clock gates (``BTU_TRIM_GATED``, as at the top)
      - 3,112 (1,890)
      - -2.6 ps, hold +4.86 ps
-     - five delay buffers removed instead of one; taken
+     - five delay buffers removed instead of one; run from the floorplan (below)
 
 With the trim through the gates the 812 buffers on the port paths remain, and the fullest
-bin is still 77.6%. Whether the route now converges is not known at this record.
+bin is still 77.6%.
+
+Global route with the trim through the gates (part-repair-2)
+------------------------------------------------------------
+
+The partition was placed again (51.9%, the same placement at 8 threads) and taken through
+its tree step and global route with the trim. The tree step gave the trial's figures. The
+global route's repair then added hold and setup buffers, and the result was worse than
+part-repair-1's in every figure that decides:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After global route (flow SDC, SS)
+     - part-repair-1
+     - part-repair-2
+   * - overflow
+     - 0
+     - 0
+   * - hold buffers (east of x = 180 um)
+     - not counted
+     - 3,969 (2,398)
+   * - fullest 10 um bins
+     - 78.6%, 77.3%, 77.1%
+     - 78.7%, 77.2%, 77.1%
+   * - worst register-to-register setup
+     - -14.9 ps
+     - -26.1 ps
+   * - worst setup (a port path)
+     - -101.8 ps
+     - -223.9 ps
+   * - TNS
+     - -253.1 ps
+     - -1,596.6 ps
+
+The trim was taken back; the partition is not routed at this record.
 
 Flow changes from this run
 --------------------------
 
-- ``flow/btu_part/config.mk``: ``BTU_TRIM_GATED = 1``.
+- ``flow/btu_part/config.mk``: ``BTU_TRIM_GATED = 1``, taken back after part-repair-2.
 - The partition's ECO routes run at a pinned 14 threads (``PART_ECO_ROUTE_CORES``), as the
   top's do at 12, since no other route runs beside them.
 - A repair session that changed no cell and no net (``eco_changed.txt``) leaves the wires of
@@ -136,7 +173,8 @@ Flow changes from this run
 Open
 ----
 
-- The route of the partition with the trim through the gates, and its ECO rounds.
-- The port chains: 812 hold buffers beside the link pins. Budgeting the outside register's
-  clock-to-output time in the input hold constraint, or room reserved beside the link
-  registers at placement, are the candidates; neither has been tried.
+- The hot spot beside the link pins, and with it the partition's route and ECO rounds. The
+  hold buffers on the port paths (812 at the tree step) and on the paths into the link
+  buffers stand where the link registers are packed. Room reserved beside the link
+  registers at placement, or an input hold budget that counts the outside register's
+  clock-to-output time, are the candidates; neither has been tried.

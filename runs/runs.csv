@@ -75,4 +75,5 @@ mix-variants-1,btu,probe: top bench mixed test with the generator changed in a s
 part-repair-synth,btu_part,synthesis of the repaired RTL in five forms of the collinearity test: six datapaths 83166 cells (16900 um2 with macros; 72797 and 15569 before); one datapath with a negated quotient 74102 (15795; tree step -63.5 ps); compares on 44 bits 76036 (15984; placed 52.4%); on 27 bits 75573 (15930; placed 52.1%); unnegated quotient and 22-bit compares 74706 (15848; placed 51.9%),200.88 x 172.80,74706,11570,51.9,,,,,,rtl_repairs.rst
 part-repair-1,btu_part,make part-views FLOW_CORES=8 from synthesis at f58caa2: placed; clock tree (3659 hold buffers; 2307 east of x = 180 um); global route; base route stopped 3 h 39 min in with 38 violations left for three passes; all in one 20 x 20 um window beside the link pins,200.88 x 172.80,74706,15848,51.9,-14.9 (global route; register to register; flow SDC),,,0,38 (router; stopped),part_repair_layout.rst
 part-pins-trial,btu_part,trial: link pins at four M4 tracks apiece (123.1 um window); placed again; clock tree: 3413 hold buffers (2376 east of x = 180 um); same full bins; not taken,200.88 x 172.80,,,,-51.1 (clock tree; flow),,,,,part_repair_layout.rst
-part-trim-gated-trial,btu_part,trial: clock tree on the placement of part-repair-1 with the latency trim through the clock gates; five delay buffers removed; 3112 hold buffers (1890 east of x = 180 um); taken (cb8c94f),200.88 x 172.80,,,,-2.6 (clock tree; flow),,+4.86 (clock tree; flow),,,part_repair_layout.rst
+part-trim-gated-trial,btu_part,trial: clock tree on the placement of part-repair-1 with the latency trim through the clock gates; five delay buffers removed; 3112 hold buffers (1890 east of x = 180 um); run from the floorplan as part-repair-2 (cb8c94f),200.88 x 172.80,,,,-2.6 (clock tree; flow),,+4.86 (clock tree; flow),,,part_repair_layout.rst
+part-repair-2,btu_part,make part-grt FLOW_CORES=8 from the floorplan at cb8c94f (trim through the clock gates): placed as part-repair-1; global route with 3969 hold buffers (2398 east of x = 180 um) and the same full bins; worse than part-repair-1; trim taken back (37751c7),200.88 x 172.80,74706,15848,51.9,-223.9 (global route; port path; flow SDC),-1596.6,,0,not routed,part_repair_layout.rst

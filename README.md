@@ -23,9 +23,9 @@ and earlier) in the dihedral's collinearity test, the register front end across 
 streamer's records per partition (record "RTL repairs"), and the partition is 2.16 um taller for the
 collinearity test's area (200.88 x 172.80 um), which makes the top 486.00 x 378.00 um. Both levels are being
 laid out again from synthesis by `make`. The partition's first base route of the current RTL stalled beside
-its link pins and was stopped (run part-repair-1, record "Partition layout of the repaired RTL"); with the
-clock tree's latency trim reaching through the clock gates it is being laid out again from its floorplan,
-and at this landing it has not been routed. The top is synthesized. The table gives each target's figure for the current RTL where it has been
+its link pins and was stopped (run part-repair-1, record "Partition layout of the repaired RTL"). A clock
+tree trim through the clock gates, tried from the floorplan (part-repair-2), ended its global route worse and
+was taken back; at this landing the partition is not routed, and the top is synthesized. The table gives each target's figure for the current RTL where it has been
 measured (source in **bold**), and otherwise the figure of the last signed-off layouts of the earlier RTL,
 which the new layouts must reproduce: the partition of part-eco-7 and the top of top-eco-t6-e, both
 **SIGNOFF PASS** (28 and 29 checks), whose sign-offs the clean build reproduced at commit `2d6c1e9`
@@ -93,8 +93,9 @@ Open:
   each level, our own checks and the hand-off views. Until then nothing of the current RTL is signed off.
 - The partition's link pins: the first base route of the current RTL held at 38 violations, all in one
   20 x 20 um window beside the link pins, where the clock tree's hold repair had put 2,307 of its 3,659 hold
-  buffers. The trim through the clock gates brings them to 1,890 of 3,112 on the same placement; the 812 on
-  the input ports' paths remain, and whether the route now converges is not known.
+  buffers, 812 of them on the input ports' paths. A wider pin window and a trim through the clock gates left
+  the same bins full to 77 to 79% and were not kept; room beside the link registers at placement, or an
+  input hold budget that counts the outside register's clock-to-output time, are untried.
 - The ECO's path for a repair session that changed nothing (the kept wires routed incrementally instead of
   the whole level from the guides) has not run yet.
 - The partition's routed utilization: placed at 51.9% of the larger core, and the earlier layout grew by
