@@ -83,6 +83,8 @@ Closed in this round:
   when `pos_ready` is low, the held force beat, `STATUS` bits 0 and 1, the sums' wrap, the snapshot's reset,
   the acknowledge's window across a core reset, the readies' 131st edge after a reset, the named mixed
   batches and the lane counts 4 and 6.
+- The plan's size tables (cells by kind and by unit at both levels) are printed by `make size-report`, in
+  CI, from both synthesis reports and the partition's netlist, and give the current RTL's counts.
 - The tree step's scan restitch deletes the buffers left on old hops only after the step's last repair:
   deleted before it, a chain of three stopped `repair_design` on a stale pin (ORD-2018) in the new
   partition's clock tree.
