@@ -25,8 +25,8 @@ collinearity test's area (200.88 x 172.80 um), which makes the top 486.00 x 378.
 laid out again from synthesis by `make`. The partition's first base route of the current RTL stalled beside
 its link pins and was stopped (run part-repair-1, record "Partition layout of the repaired RTL"). A clock
 tree trim through the clock gates, tried from the floorplan (part-repair-2), ended its global route worse and
-was taken back; at this landing the partition is not routed, and the top is synthesized. The table gives each target's figure for the current RTL where it has been
-measured (source in **bold**), and otherwise the figure of the last signed-off layouts of the earlier RTL,
+was taken back; at this landing the partition is not routed, and the top is synthesized. The table gives
+each target's figure for the current RTL where it has been measured (source in **bold**), and otherwise the figure of the last signed-off layouts of the earlier RTL,
 which the new layouts must reproduce: the partition of part-eco-7 and the top of top-eco-t6-e, both
 **SIGNOFF PASS** (28 and 29 checks), whose sign-offs the clean build reproduced at commit `2d6c1e9`
 (release-1, release-1b). Current-RTL figures come from commit `e068ad8` and later, earlier-RTL figures from
