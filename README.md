@@ -42,7 +42,7 @@ the commits that the run records name.
 | Mixed batches | reported | A A A D D 208.3/kcycle; lowest A A A D D D 166.5 | **top bench `mixed`; mix-variants-1** |
 | Ring latency | exactly 2 cycles | 2 | **top bench, every run** |
 | Table lookup | at most 3 cycles | 3 | lookup unit bench |
-| Mutants, all and control | 26 of 30, 14 of 20 | top 29 and 19, partition 28 and 18 | **rtl-repairs-bench** |
+| Mutants, all and control | 26 of 30, 14 of 20 | top 28 and 19, partition 28 and 18 | **CI run at 59199b9** (`make mutants`) |
 | RTL against netlist (rtl check) | every register | partition passes; top passes | part-eco-7; top-eco-t6-e |
 | Gate-level simulation | all pass | partition 16 of 16 (part-eco-7); top 24 of 24 | sign-off runs; top-eco-t6-e |
 | Memory shapes of the release | every instance | 8 per partition, 12 at the top; fails on a netlist with `fakeram_256x128` | `scripts/check_memories.py` |
@@ -119,9 +119,12 @@ Open:
 - Size: the partition synthesizes to 74,698 cells against 28,000 and the top to 44,901 against 18,000, macros and partitions left out.
 - The A A A D D batch runs at 208.3 terms per 1,000 cycles and the A A A D D D batch at 166.5: dispatch
   settles at three partitions of one kind.
-- Mutant survivors, each shown equivalent or unreachable by lockstep runs (evidence, not proofs):
-  partition 8, 27, 90 and 108; top 29 (a CORDIC bit on a branch where it cannot change) and 105
-  (`u_part0.advance` stuck at 1, never reached from the top's ports; the partition bench catches it).
+- Mutant survivors on the current RTL (CI run at 59199b9): partition 8, 28, 90 and 108; top 3
+  (`u_part1` collinearity test's `quotient[15]` stuck at 1: the top bench sends no exactly collinear
+  dihedral with a long bond through that partition's second datapath step), 29 (a CORDIC bit on a branch
+  where it cannot change) and 105 (`u_part0.advance` stuck at 1, never reached from the top's ports; the
+  partition bench catches it). Top 3 wants a better top test and partition 28 has not been examined; the
+  others were shown equivalent or unreachable by lockstep runs on the earlier RTL (evidence, not proofs).
 - Both resets together against an owed drain are not tested; a register-port reset cancels the owed drain.
 
 ## Building
