@@ -120,8 +120,7 @@ Open:
 - The A A A D D batch runs at 208.3 terms per 1,000 cycles and the A A A D D D batch at 166.5: dispatch
   settles at three partitions of one kind.
 - Mutant survivors on the current RTL (CI run at 59199b9): partition 8, 28, 90 and 108; top 3
-  (`u_part1` collinearity test's `quotient[15]` stuck at 1: the top bench sends no exactly collinear
-  dihedral with a long bond through that partition's second datapath step), 29 (a CORDIC bit on a branch
+  (`quotient[15]` of `u_part1`'s collinearity test stuck at 1; not yet traced), 29 (a CORDIC bit on a branch
   where it cannot change) and 105 (`u_part0.advance` stuck at 1, never reached from the top's ports; the
   partition bench catches it). Top 3 wants a better top test and partition 28 has not been examined; the
   others were shown equivalent or unreachable by lockstep runs on the earlier RTL (evidence, not proofs).
