@@ -108,7 +108,7 @@
       "+test=midtraffic +reg_ns=2",
       "+test=repeats +reg_ns=2",
       "+test=credits +reg_ns=2",
-      "+test=resets,drain_resets",
+      "+test=resets,drain_resets,drain_resets_next +next_reg_ns=50",
       "+test=sweep +reg_ns=3.3",
       "+test=directed",
       "+test=dispatch +reg_ns=2"

@@ -15,8 +15,11 @@ Clocks and resets
   domain by two flops inside the block and then acts synchronously.
 - A core reset clears the accumulators after it ends. ``term_ready`` and
   ``pos_ready`` rise on the 131st ``clk_core`` edge after ``rst_core_n`` is
-  released (two synchronizer stages, the 128-cycle clear and the ready register).
-  Neither reset clears the position cache or the tables.
+  released (two synchronizer stages, the 128-cycle clear and the ready register),
+  or later when the register front end releases the core later (Interface,
+  Resets): with ``rst_reg_n`` high and no drain owed, only when the ``clk_reg``
+  period exceeds 23 ``clk_core`` periods. Neither reset clears the position cache or the
+  tables.
 
 .. list-table::
    :header-rows: 1

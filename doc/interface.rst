@@ -374,8 +374,9 @@ Resets
      - clears the core domain (streamer, dispatch, partitions' control, scatter,
        accumulator pipelines, energy sums, the ``ENERGY`` snapshot register, drain
        and the core side of the register crossing), then clears the accumulators
-       (128 cycles) before ``term_ready`` and ``pos_ready`` rise. An ``ENERGY_HI``
-       read returns 0 until an ``ENERGY_LO`` read has been performed.
+       (128 cycles) before ``term_ready`` and ``pos_ready`` rise, and opens those
+       ports only once the register front end has released the core (below). An
+       ``ENERGY_HI`` read returns 0 until an ``ENERGY_LO`` read has been performed.
    * - ``rst_reg_n``
      - 8 ``clk_reg`` cycles or 5 ``clk_core`` cycles, whichever is longer
      - clears the register front end and ``TBL_DATA0`` to ``TBL_DATA3``; an access
@@ -405,6 +406,19 @@ the reset ends (a table commit is repeated from the staged words, which the core
 reset does not touch), and only then acknowledged. A host request that arrives
 while the front end sends such a drain waits for it, and a register-port reset
 cancels it.
+
+After a core reset the core opens its term and position ports only once the
+register front end has released it. The front end releases the core once it is out
+of its own reset, has seen ``rst_core_n`` high through its two synchronizer stages,
+and has sent any drain that it owes and seen that drain acknowledged. An owed drain
+therefore starts before any term is accepted after the reset, at any ratio of the
+clocks. ``term_ready`` and ``pos_ready`` rise on the 131st ``clk_core`` edge after
+``rst_core_n`` is released or four to five ``clk_core`` edges after the front end's
+release, whichever is later. When no drain is owed and ``rst_reg_n`` is high, the
+front end releases the core at most five ``clk_reg`` cycles and eight ``clk_core``
+cycles after ``rst_core_n`` is released, so the readies rise on the 131st edge
+whenever the ``clk_reg`` period is at most 23 ``clk_core`` periods, as at the rated
+clocks.
 
 If ``rst_reg_n`` acts while a core-domain access is pending, the core sees the
 synchronized request fall. A request that is still waiting (a table commit behind

@@ -79,6 +79,8 @@ module btu
   logic [31:0]  xreq_wdata;
   logic [127:0] xreq_entry;
   logic [31:0]  xack_rdata;
+  logic         core_up;
+  logic         front_go;
 
   btu_regif u_regif (
     .clk        (clk_reg),
@@ -96,7 +98,18 @@ module btu
     .xreq_addr  (xreq_addr),
     .xreq_wdata (xreq_wdata),
     .xreq_entry (xreq_entry),
-    .xack_rdata (xack_rdata)
+    .xack_rdata (xack_rdata),
+    .core_up    (core_up),
+    .front_go   (front_go)
+  );
+
+  // The core's release from the front end after a core reset (btu_ctrl, btu_regif).
+  logic front_go_core;
+
+  btu_sync u_front_go_sync (
+    .clk      (clk_core),
+    .async_in (front_go),
+    .sync_out (front_go_core)
   );
 
   // HOST SIDE OF THE CORE
@@ -453,6 +466,8 @@ module btu
     .batch_open    (batch_open),
     .unit_quiet    (unit_quiet),
     .unit_idle     (unit_idle),
+    .core_up       (core_up),
+    .front_go      (front_go_core),
     .term_enable   (term_enable),
     .pos_enable    (pos_enable)
   );

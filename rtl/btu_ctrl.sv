@@ -23,6 +23,10 @@ module btu_ctrl (
   output logic       unit_quiet,
   output logic       unit_idle,
 
+  // restart handshake with the register front end
+  output logic       core_up,          // register output, to the front end's synchronizer
+  input  logic       front_go,         // the front end's release, synchronized to clk
+
   // port enables of the streamer
   output logic       term_enable,
   output logic       pos_enable
@@ -71,8 +75,27 @@ module btu_ctrl (
   assign unit_quiet = quiet_count == 2'd3 && !clearing;
   assign unit_idle = unit_quiet && !drain_busy;
 
+  // RESTART
+  // After a core reset the ports stay shut until the register front end has seen the reset end and has sent
+  // the drain that it may owe from across the reset (btu_regif). core_up rises only once front_go is seen low,
+  // so that a release still high from before the reset is never taken, and the ports open once front_go is
+  // seen high again. At the rated clocks this ends within the clear.
+  logic opened;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_up <= 1'b0;
+      opened <= 1'b0;
+    end else begin
+      if (!front_go)
+        core_up <= 1'b1;
+      if (core_up && front_go)
+        opened <= 1'b1;
+    end
+  end
+
   // PORT ENABLES
-  assign term_enable = rst_n && !clearing && !drain_start && !drain_busy && !table_busy;
-  assign pos_enable = rst_n && !clearing && !batch_open;
+  assign term_enable = rst_n && opened && !clearing && !drain_start && !drain_busy && !table_busy;
+  assign pos_enable = rst_n && opened && !clearing && !batch_open;
 
 endmodule

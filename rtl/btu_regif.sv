@@ -20,7 +20,11 @@ module btu_regif
   output logic [15:0]  xreq_addr,
   output logic [31:0]  xreq_wdata,
   output logic [127:0] xreq_entry,        // TBL_DATA0 to TBL_DATA3, held while xreq is high
-  input  logic [31:0]  xack_rdata         // held by the core while xack is high
+  input  logic [31:0]  xack_rdata,        // held by the core while xack is high
+
+  // restart handshake with the core
+  input  logic         core_up,           // level from the core, not synchronized
+  output logic         front_go           // register output
 );
 
   // ADDRESS DECODE
@@ -92,6 +96,27 @@ module btu_regif
         watch <= watch - 2'd1;
       end
       reg_ack <= answer || (answered && !replay) || (reg_ack && !release_ack);
+    end
+  end
+
+  // RESTART
+  // The core opens its term and position ports after a core reset only once front_go, raised here, answers its
+  // core_up. front_go waits for the synchronized core_up and core_run and for the owed drain to be sent and
+  // answered, so that the drain starts before the core can take a term, at any ratio of the clocks. It falls
+  // when core_up falls in a core reset.
+  logic core_up_sync;
+
+  btu_sync u_core_up_sync (
+    .clk      (clk),
+    .async_in (core_up),
+    .sync_out (core_up_sync)
+  );
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      front_go <= 1'b0;
+    end else begin
+      front_go <= core_up_sync && core_run && !drain_owed && !replay;
     end
   end
 

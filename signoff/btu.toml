@@ -48,6 +48,16 @@ from = ["u_host*xack$*"]
 reason = "register-port acknowledge, a register on clk_core, synchronized into the register domain by btu_sync"
 
 [[crossing]]
+scheme = "synchroniser"
+from = ["u_ctrl*core_up$*"]
+reason = "restart request after a core reset, a register on clk_core, synchronized into the register domain by btu_sync"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regif*front_go$*"]
+reason = "release of the core after a core reset, a register on clk_reg, synchronized into the core by btu_sync"
+
+[[crossing]]
 scheme = "qualified"
 from = ["u_regif*xreq_we$*", "u_regif*xreq_addr*", "u_regif*xreq_wdata*", "u_regif*xreq_entry*"]
 reason = "held from before the request rises until its acknowledge is seen; the core copies them only after its synchronized request"

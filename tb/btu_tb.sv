@@ -7,6 +7,7 @@ module btu_tb;
   localparam int RECORDS = 4096;
   localparam int MAX_ERRORS = 20;
   localparam int CLEAR_CYCLES = 128;
+  localparam int READY_EDGE = 131;
   localparam int CORE_RESET_CYCLES = 16;
   localparam int REG_RESET_CYCLES = 8;
   localparam logic [15:0] REG_ENERGY_LO = REG_ENERGY_BASE;
@@ -582,6 +583,46 @@ module btu_tb;
   core_access_held: assert property (@(posedge clk_reg) reg_core_blocked && !rst_core_n |-> !reg_ack)
     else fail($sformatf("access to 0x%04h was acknowledged while the core is in reset", reg_addr));
 
+  // RELEASE WATCH
+  // Edges count from the release of rst_core_n, the first clk_core edge after it being edge 1. Each port is
+  // sampled before the edge acts, so a signal first seen high on edge n rose on edge n - 1.
+  bit      release_watch = 0;
+  realtime release_time = 0;
+  realtime release_bound_time = 0;
+  int      release_edges = 0;
+  int      edges_in_bound = 0;
+  int      term_ready_seen = -1;
+  int      pos_ready_seen = -1;
+  int      term_taken_seen = -1;
+  int      frc_valid_seen = -1;
+
+  task automatic watch_release(input realtime bound_span);
+    release_time = $realtime;
+    release_bound_time = $realtime + bound_span;
+    release_edges = 0;
+    edges_in_bound = 0;
+    term_ready_seen = -1;
+    pos_ready_seen = -1;
+    term_taken_seen = -1;
+    frc_valid_seen = -1;
+    release_watch = 1;
+  endtask
+
+  always @(posedge clk_core)
+    if (release_watch && rst_core_n) begin
+      release_edges++;
+      if ($realtime <= release_bound_time)
+        edges_in_bound = release_edges;
+      if (term_ready && term_ready_seen < 0)
+        term_ready_seen = release_edges;
+      if (pos_ready && pos_ready_seen < 0)
+        pos_ready_seen = release_edges;
+      if (term_valid && term_ready && term_taken_seen < 0)
+        term_taken_seen = release_edges;
+      if (frc_valid && frc_valid_seen < 0)
+        frc_valid_seen = release_edges;
+    end
+
   function automatic bit core_domain(logic [15:0] address);
     return address == REG_STATUS || address == REG_CONTROL || address == REG_TBL_COMMIT ||
            (address >= REG_ENERGY_BASE && address < REG_ENERGY_BASE + 16'd32);
@@ -893,9 +934,9 @@ module btu_tb;
     split_tests();
     $timeformat(-9, 2, "", 0);
 
-    // The drain sweep runs on the reset vectors, alone or after the reset run.
+    // The drain sweeps run on the reset vectors, alone or after the reset run.
     if (!$value$plusargs("vectors=%s", vector_name))
-      vector_name = tests[0] == "drain_resets" ? "resets" : tests[0];
+      vector_name = tests[0] == "drain_resets" || tests[0] == "drain_resets_next" ? "resets" : tests[0];
     if ($value$plusargs("period_ns=%f", core_period) == 0)
       core_period = 1.0;
     if ($value$plusargs("reg_ns=%f", reg_period) == 0)
@@ -1677,6 +1718,268 @@ module btu_tb;
     check_energies();
   endtask
 
+  // REGISTER CLOCK CHANGE
+  // The sign-off bench allows twelve runs, so a test that wants a slower clk_reg after the runs before it in
+  // the same list sets it with +next_reg_ns. The clock generator reads the period on every half cycle.
+  task automatic change_reg_clock();
+    real period;
+
+    if (!$value$plusargs("next_reg_ns=%f", period))
+      return;
+    @(negedge clk_reg);
+    reg_period = period;
+    repeat (4) @(negedge clk_reg);
+    $display("clk_reg changed to %.2f ns at %.2f ns", reg_period, $realtime);
+  endtask
+
+  // NEXT BATCH AFTER A DRAIN WRITE ACROSS A CORE RESET
+  function automatic bit sums_loaded();
+    for (int b = 0; b < BEADS; b++)
+      if (expect_a[b] != 0)
+        return 1;
+    return 0;
+  endfunction
+
+  // Readies rise no earlier than edge 131, and with no drain owed no later than edge 131 or five edges after the
+  // last edge within five clk_reg and eight clk_core cycles of the release, whichever is later.
+  task automatic judge_readies(input string where, input bit owed, input bit drain_first, inout int earliest,
+                               inout int worst_free, inout int worst_bound, inout int worst_owed, inout int bounded);
+    int term_rise = term_ready_seen - 1;
+    int pos_rise = pos_ready_seen - 1;
+    int bound = edges_in_bound + 5 > READY_EDGE ? edges_in_bound + 5 : READY_EDGE;
+
+    if (term_ready_seen < 0 || pos_ready_seen < 0) begin
+      fail($sformatf("term_ready or pos_ready never rose after a %s", where));
+      return;
+    end
+    if (term_rise < READY_EDGE || pos_rise < READY_EDGE)
+      fail($sformatf("after a %s term_ready rose on edge %0d and pos_ready on %0d, before edge %0d", where, term_rise,
+                     pos_rise, READY_EDGE));
+    if (earliest < 0 || pos_rise < earliest)
+      earliest = pos_rise;
+    if (term_rise < earliest)
+      earliest = term_rise;
+    if (owed) begin
+      if (pos_rise > worst_owed)
+        worst_owed = pos_rise;
+      return;
+    end
+
+    bounded++;
+    if (pos_rise > bound)
+      fail($sformatf("with no drain owed, pos_ready rose on edge %0d after a %s, past edge %0d", pos_rise, where, bound));
+    if (!drain_first && term_rise > bound)
+      fail($sformatf("with no drain owed, term_ready rose on edge %0d after a %s, past edge %0d", term_rise, where,
+                     bound));
+    if (pos_rise > worst_free) begin
+      worst_free = pos_rise;
+      worst_bound = bound;
+    end
+    if (!drain_first && term_rise > worst_free) begin
+      worst_free = term_rise;
+      worst_bound = bound;
+    end
+  endtask
+
+  // The sweep of run_drain_resets, with the terms of a next batch offered without a gap from the release of
+  // rst_core_n. Those terms carry the sums that the next point's drain write must not return. A write answered
+  // inside the reset, or answered before the fall and then drained again, leaves an owed drain, which must be
+  // offered before the core takes any term and must return 1024 zero beats. A write answered after the release
+  // was performed again after the reset, so its drain may follow terms and is judged against them. Core resets
+  // with no access in flight follow, so that term_ready too is held to the release bound.
+  task automatic run_drain_resets_next();
+    logic [31:0] word;
+    bit          acknowledged;
+    real         step = reg_period / 8.0;
+    // Each fall comes a tenth of a step late, so that it never meets a clock edge.
+    real         nudge = step / 10.0;
+    real         seen_span;
+    realtime     bound_span = 5.0 * reg_period + 8.0 * core_period;
+    int          lengths [2];
+    int          drain_limit = CLEAR_CYCLES + BEADS + 64;
+    int          batch_size = 16;
+    int          points = 0;
+    int          answered = 0;
+    int          answered_in_reset = 0;
+    int          answered_early = 0;
+    int          owed_seen = 0;
+    int          bounded = 0;
+    int          earliest_rise = -1;
+    int          worst_free_rise = -1;
+    int          worst_free_bound = -1;
+    int          worst_owed_pos_rise = -1;
+    int          quiet = 0;
+
+    reg_limit = 200;
+    term_gap = 0;
+    term_pause = 0;
+    frc_policy = FRC_ALWAYS;
+    lengths[0] = core_reset_min();
+    lengths[1] = core_reset_min() + $rtoi($ceil(2.0 * reg_period / core_period));
+
+    // Undisturbed drain write
+    load_sums();
+    drain_requested = 1;
+    drain_acknowledged = 0;
+    reg_access(1, REG_CONTROL, 32'h1, word, acknowledged);
+    drain_acknowledged = 1;
+    if (!acknowledged) begin
+      fail("the undisturbed drain write was not acknowledged");
+      return;
+    end
+    seen_span = reg_seen_time - reg_raise_time;
+    finish_drain(4000);
+
+    // Sweep
+    foreach (lengths[l])
+      for (int n = -8; n * step + nudge < seen_span; n++) begin
+        real     offset = n * step + nudge;
+        string   where = $sformatf("%0d-cycle core reset at %.2f ns", lengths[l], offset);
+        bit      in_reset;
+        bit      early;
+        bit      owed;
+        bit      host_drain;
+        bit      drain_first;
+        int      drains_before;
+        int      beats_before;
+        int      nonzero_before;
+        int      drains;
+        int      beats;
+        int      nonzero;
+        int      waited = 0;
+        string   kind;
+
+        if (!sums_loaded())
+          load_sums();
+        wait_idle(200);
+        frc_policy = FRC_HOLD;
+        drains_before = drains_done;
+        drain_requested = 1;
+        drain_acknowledged = 0;
+        @(negedge clk_reg);
+        beats_before = beats_taken;
+        nonzero_before = beats_nonzero;
+        fork
+          reg_access(1, REG_CONTROL, 32'h1, word, acknowledged);
+          begin
+            core_reset(reg_period + offset, lengths[l]);
+            frc_policy = FRC_ALWAYS;
+            watch_release(bound_span);
+            for (int i = 0; i < batch_size; i++)
+              term_queue.push_back(group_terms[0][i * group_terms[0].size() / batch_size]);
+          end
+        join
+        points++;
+
+        // Acknowledge
+        in_reset = acknowledged && ack_rise_in_reset && ack_rise_time >= core_fall_time;
+        early = acknowledged && ack_rise_time < core_fall_time;
+        host_drain = acknowledged && !in_reset && !early;
+        if (!acknowledged)
+          fail($sformatf("a drain write with a %s was not acknowledged", where));
+        answered += acknowledged;
+        answered_in_reset += in_reset;
+        answered_early += early;
+
+        // Batch, and the drains around it
+        wait_sent(4000);
+        while ((drain_running || (drains_done == drains_before && (in_reset || host_drain))) && waited < drain_limit) begin
+          @(posedge clk_core);
+          waited++;
+        end
+        wait_idle(200);
+        waited = 0;
+        while (drain_running && waited < drain_limit) begin
+          @(posedge clk_core);
+          waited++;
+        end
+        release_watch = 0;
+        if (drains_done == drains_before) begin
+          drain_requested = 0;
+          drain_running = 0;
+          drain_next = 0;
+        end
+        drains = drains_done - drains_before;
+        beats = beats_taken - beats_before;
+        nonzero = beats_nonzero - nonzero_before;
+
+        // A drain written before the fall may be sent again, and then it is owed like one answered inside it.
+        owed = in_reset || (early && frc_valid_seen >= 0);
+        owed_seen += owed && frc_valid_seen >= 0;
+        kind = in_reset ? "answered inside the reset" : early ? "answered before the fall" :
+               acknowledged ? "answered after the release" : "not answered";
+        $display("next batch, %s: write %s; drain offered on edge %0d, first term on edge %0d;", where, kind,
+                 frc_valid_seen, term_taken_seen, " term_ready rose on edge %0d, pos_ready on %0d;", term_ready_seen - 1,
+                 pos_ready_seen - 1, " %0d drains, %0d beats, %0d with a force", drains, beats, nonzero);
+
+        // Owed drain ahead of the batch
+        if (in_reset && frc_valid_seen < 0)
+          fail($sformatf("a drain write answered inside a %s was never drained after the release", where));
+        if (owed && frc_valid_seen >= 0) begin
+          if (term_taken_seen >= 0 && term_taken_seen <= frc_valid_seen)
+            fail($sformatf("after a %s a term was accepted on edge %0d, before the owed drain was offered on edge %0d",
+                           where, term_taken_seen, frc_valid_seen));
+          if (drains != 1 || beats != BEADS)
+            fail($sformatf("the owed drain after a %s gave %0d drains and %0d beats, not one of %0d", where, drains,
+                           beats, BEADS));
+          if (nonzero != 0)
+            fail($sformatf("the owed drain after a %s returned %0d beats with a force", where, nonzero));
+        end
+        if (early && !owed && drains != 0)
+          fail($sformatf("a drain that the host did not request ran after a %s", where));
+        if (host_drain && (drains != 1 || beats != BEADS))
+          fail($sformatf("the drain write performed again after a %s gave %0d drains and %0d beats", where, drains,
+                         beats));
+        if (term_taken_seen < 0)
+          fail($sformatf("no term of the next batch was accepted after a %s", where));
+
+        // Readiness
+        // A drain request that reaches the core first holds term_ready low until the drain ends.
+        drain_first = host_drain && frc_valid_seen >= 0 && frc_valid_seen <= term_ready_seen;
+        judge_readies(where, owed, drain_first, earliest_rise, worst_free_rise, worst_free_bound, worst_owed_pos_rise,
+                      bounded);
+      end
+
+    // Resets alone, from a falling clk_reg edge
+    foreach (lengths[l])
+      for (int n = 0; n < 8; n++) begin
+        string where = $sformatf("%0d-cycle core reset alone at %.2f ns", lengths[l], n * step + nudge);
+        int    drains_before = drains_done;
+
+        wait_idle(200);
+        @(negedge clk_reg);
+        core_reset(n * step + nudge, lengths[l]);
+        watch_release(bound_span);
+        for (int i = 0; i < batch_size; i++)
+          term_queue.push_back(group_terms[0][i * group_terms[0].size() / batch_size]);
+        wait_sent(4000);
+        wait_idle(200);
+        release_watch = 0;
+        quiet++;
+        $display("next batch, %s: term_ready rose on edge %0d, pos_ready on %0d, first term on edge %0d", where,
+                 term_ready_seen - 1, pos_ready_seen - 1, term_taken_seen);
+        if (drains_done != drains_before || frc_valid_seen >= 0)
+          fail($sformatf("a drain ran after a %s", where));
+        if (term_taken_seen < 0)
+          fail($sformatf("no term of the next batch was accepted after a %s", where));
+        judge_readies(where, 0, 0, earliest_rise, worst_free_rise, worst_free_bound, worst_owed_pos_rise, bounded);
+      end
+
+    // Last batch
+    drain();
+    check_energies();
+
+    $display("next batch sweep: %0d points, %0d acknowledged (%0d inside the reset, %0d before the fall),", points,
+             answered, answered_in_reset, answered_early, " %0d owed drains seen, %0d resets alone", owed_seen, quiet);
+    $display("next batch sweep: readies rose on edge %0d at the earliest;", earliest_rise,
+             " with no drain owed on edge %0d at the latest of %0d points, bound %0d;", worst_free_rise, bounded,
+             worst_free_bound, " with a drain owed pos_ready on edge %0d at the latest", worst_owed_pos_rise);
+    if (owed_seen == 0)
+      fail("no drain was owed across a core reset, so the order of drain and next batch went unchecked");
+    if (bounded == 0)
+      fail("no reset left no drain owed, so the release bound went unchecked");
+  endtask
+
   // Partition 0 takes the last angle of the block and closes on a tie when the dihedrals reach the head of the
   // window, and another partition that empties first takes their kind. Partition 0 must then reopen for angles,
   // so once the dihedrals have their partition no angle waits longer than two angle intervals. Which partition
@@ -1871,6 +2174,10 @@ module btu_tb;
         "directed": run_directed();
         "dispatch": run_dispatch();
         "drain_resets": run_drain_resets();
+        "drain_resets_next": begin
+          change_reg_clock();
+          run_drain_resets_next();
+        end
         default: fail($sformatf("unknown test '%s'", tests[i]));
       endcase
     wait_core(20);
