@@ -66,7 +66,8 @@ $(PART_STAMPS)/floorplan.inputs: $(PART_STAMPS)/synth.done flow/btu_part/config.
 	$(write_stamp)
 
 $(PART_STAMPS)/place.inputs: $(PART_STAMPS)/floorplan.done flow/btu_part/config.mk flow/scripts/part_pins.tcl \
-		flow/scripts/scan_stitch.tcl flow/scripts/scan_lib.tcl FORCE
+		flow/scripts/scan_stitch.tcl flow/scripts/scan_lib.tcl flow/scripts/place_reserve.tcl \
+		flow/scripts/place_release.tcl FORCE
 	$(write_stamp)
 
 $(PART_STAMPS)/synth.done: $(PART_STAMPS)/synth.inputs
@@ -86,10 +87,11 @@ $(PART_STAMPS)/place.done: $(PART_STAMPS)/place.inputs
 
 $(PART_STAMPS)/cts.inputs: $(PART_STAMPS)/place.done flow/btu_part/config.mk flow/scripts/cts_pre.tcl \
 		flow/scripts/cts_post.tcl flow/scripts/clock_leaves.tcl flow/scripts/scan_reorder.tcl flow/scripts/scan_lib.tcl \
-		sdc/btu_part_flow.sdc FORCE
+		flow/scripts/hold_cells.tcl sdc/btu_part_flow.sdc FORCE
 	$(write_stamp)
 
-$(PART_STAMPS)/grt.inputs: $(PART_STAMPS)/cts.done flow/btu_part/config.mk FORCE
+$(PART_STAMPS)/grt.inputs: $(PART_STAMPS)/cts.done flow/btu_part/config.mk flow/scripts/grt_pre.tcl \
+		flow/scripts/hold_cells.tcl FORCE
 	$(write_stamp)
 
 $(PART_STAMPS)/cts.done: $(PART_STAMPS)/cts.inputs
@@ -270,7 +272,7 @@ $(TOP_STAMPS)/place.inputs: $(TOP_STAMPS)/floorplan.done flow/btu/config.mk flow
 	$(write_stamp)
 
 $(TOP_STAMPS)/cts.inputs: $(TOP_STAMPS)/place.done flow/btu/config.mk flow/scripts/cts_pre.tcl \
-		flow/scripts/cts_post.tcl flow/scripts/cts_post_top.tcl flow/scripts/clock_leaves.tcl flow/scripts/scan_reorder.tcl flow/scripts/scan_lib.tcl sdc/btu_flow.sdc \
+		flow/scripts/cts_post.tcl flow/scripts/cts_post_top.tcl flow/scripts/clock_leaves.tcl flow/scripts/scan_reorder.tcl flow/scripts/scan_lib.tcl flow/scripts/hold_cells.tcl sdc/btu_flow.sdc \
 		$(PART_VIEWS)/btu_part_slow.latency FORCE
 	$(write_stamp)
 

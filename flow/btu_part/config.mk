@@ -64,6 +64,12 @@ export PRE_IO_PLACEMENT_TCL = $(REPO_DIR)/flow/scripts/part_pins.tcl
 export IO_PLACER_H = M4
 export IO_PLACER_V = M5
 export POST_GLOBAL_PLACE_TCL = $(REPO_DIR)/flow/scripts/scan_stitch.tcl
+# Three tenths of each row beside the link pins is held by spacer cells from global placement to the end of detailed
+# placement, and left to the tree step's hold cells (place_reserve.tcl).
+export PRE_GLOBAL_PLACE_TCL = $(REPO_DIR)/flow/scripts/place_reserve.tcl
+export POST_DETAIL_PLACE_TCL = $(REPO_DIR)/flow/scripts/place_release.tcl
+export BTU_RESERVE = 178 50 198.72 130
+export BTU_RESERVE_SHARE = 0.3
 export SCAN_CHAINS = clk_core:4
 export SCAN_PORT_FIRST = 0
 
@@ -81,6 +87,11 @@ export CTS_BUF_LIST = BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
 export CTS_CLUSTER_DIAMETER = 25
 
 # REPAIR
+# Hold repair strings delay cells instead of BUFx2 cells (hold_cells.tcl), in the tree step and at global route.
+# With BUFx2 cells, 2,307 of the tree step's 3,659 hold buffers stood in the east strip beside the link pins,
+# filled its bins to 79%, and the base route stalled there.
+export BTU_HOLD_CELLS = */HB?xp67_ASAP7_75t_*
+export PRE_GLOBAL_ROUTE_TCL = $(REPO_DIR)/flow/scripts/grt_pre.tcl
 # Scan stitching by place puts 14,000 short Q-to-SI hops across leaves of the tree. At a 20 ps margin they asked
 # for over 15,800 hold buffers and stopped repair (RSZ-0060); 5 ps covers the offset that flat timing shows.
 export HOLD_SLACK_MARGIN = 5

@@ -316,6 +316,8 @@ report_clock_skew -setup
 report_clock_skew -hold
 
 # REPAIR
+# Hold repair may use the delay cells of BTU_HOLD_CELLS (hold_cells.tcl), which wraps repair_timing_helper.
+source [file join [file dirname [info script]] hold_cells.tcl]
 # A level may raise the resizer's buffer budget (BTU_MAX_BUFFER_PERCENT), where scan hops between gated
 # branches ask for more hold buffers than the default allows.
 if {[info exists ::env(BTU_MAX_BUFFER_PERCENT)]} {
@@ -335,8 +337,10 @@ if {[info exists ::env(BTU_HOLD_PASSES)]} {
     estimate_parasitics -placement
     if {[sta::worst_slack_cmd min] >= 0} break
     puts "cts_post: hold repair pass $pass"
+    set hold_cells [btu_hold_cells_free]
     log_cmd repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) \
       -max_buffer_percent $::env(BTU_MAX_BUFFER_PERCENT) -verbose
+    btu_hold_cells_bar $hold_cells
     set result [catch {detailed_placement} message]
     if {$result != 0} {
       error "cts_post: detailed placement after hold pass $pass failed: $message"
