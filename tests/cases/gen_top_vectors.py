@@ -70,6 +70,43 @@ def cloud(rng, count, centre, radius):
     return [wrap([centre[k] + rng.uniform(-radius, radius) for k in range(3)]) for _ in range(count)]
 
 
+def long_bond(rng, multiple=1, grid=1):
+    """A bond on a grid with one component of 2^17 or more, and the index of that component.
+
+    The limit keeps multiple times the bond, one LSB added, inside the minimum image."""
+    limit = ((1 << 20) - 2) // multiple // grid
+    vector = [grid * rng.randrange(-limit, limit + 1) for _ in range(3)]
+    dominant = rng.randrange(3)
+    vector[dominant] = grid * rng.choice((-1, 1)) * rng.randrange(((1 << 17) + grid - 1) // grid, limit + 1)
+    return vector, dominant
+
+
+def short_bond(rng):
+    return [rng.choice((-1, 1)) * rng.randrange(1 << 11, 1 << 16) for _ in range(3)]
+
+
+def shifted(point, vector, factor=1):
+    return [p + factor * v for p, v in zip(point, vector)]
+
+
+def collinear_points(rng, shape, multiple=1, off=False):
+    """Points i, j, k and l of a dihedral with long bonds on one line, or one LSB short of the line when off.
+
+    line: k = j + multiple b1. tail: l = k + multiple b2. back: k on i, so b2 = -b1."""
+    bond, dominant = long_bond(rng, multiple, 8 if off else 1)
+    miss = [0, 0, 0]
+    miss[(dominant + 1) % 3] = -1 if off else 0
+    start = [rng.randrange(COORD) for _ in range(3)]
+    if shape == "line":
+        j = shifted(start, bond)
+        k = shifted(shifted(j, bond, multiple), miss)
+        return [start, j, k, shifted(k, short_bond(rng))]
+    if shape == "tail":
+        k = shifted(start, bond)
+        return [shifted(start, short_bond(rng)), start, k, shifted(shifted(k, bond, multiple), miss)]
+    return [start, shifted(start, bond), shifted(start, miss), shifted(start, short_bond(rng))]
+
+
 # FILE
 class Vectors:
     """Records of one run, with a unit model that follows the positions and table it loads."""
@@ -423,6 +460,41 @@ def directed(v):
     results.append(v.unit.result(words[0]))
     v.terms(words * 16, 9)
     assert len({str(result) for result in results}) == 3, "the probe reads the same result from two contents"
+
+    # Dihedrals on exact lines through long bonds, which the normalization floors, so that only the exact test on
+    # the differences finds them degenerate, and controls one LSB short of a line on a grid of 8. They go out
+    # behind the last probes, nine shapes in turn, so that round robin gives every partition each shape.
+    shapes = [("line", 3), ("tail", 3), ("line", 4), ("back", 1), ("tail", 3), ("line", 5), ("tail", 3)]
+    controls = [("line", 4), ("tail", 3), ("back", 1)]
+
+    # Every entry of the type, so that a line taken for a proper dihedral reads a real slope wherever its angle falls.
+    for index in range(7 << 6, 8 << 6):
+        if index not in v.loaded and index not in v.unit.table:
+            v.loaded.add(index)
+            v.entry(index, v.base[index])
+
+    words, offs = [], []
+    bead = 120
+    for round_ in range(7):
+        for number, (shape, multiple) in enumerate(shapes + [controls[(2 * round_ + k) % 3] for k in range(2)]):
+            off = number >= len(shapes)
+            points = collinear_points(v.rng, shape, multiple, off)
+            ids = [bead, bead + 1, bead if shape == "back" and not off else bead + 2, bead + 3]
+            placed = dict(zip(ids, points))
+            v.positions([wrap(point) for point in placed.values()], list(placed))
+            words.append(dihedral(7, *ids))
+            offs.append(off)
+            bead += 4
+    v.terms(words, 9)
+
+    # The model must agree: zero forces and v_lo of interval 32 on a line, forces off it.
+    flat = v.unit.table[(7 << 6) | 32][0] & MASK32
+    for word, off in zip(words, offs):
+        _, forces, energy = v.unit.result(word)
+        if off:
+            assert any(any(force) for force in forces), f"control {word:#x} has no force"
+        else:
+            assert not any(any(force) for force in forces) and energy == flat, f"line {word:#x} is not degenerate"
 
 
 def dispatch(v):
