@@ -29,7 +29,7 @@ test:
 
 .PHONY: ci-targets
 ci-targets: part-place mutants bench model-check lookup four-state top-synth memory-check early check-floorplan-part \
-	check-vt-part bench-lanes6 size-report
+	check-vt-part bench-lanes6 bench-late size-report
 
 # MODEL
 model-check:
@@ -48,6 +48,11 @@ bench-top:
 .PHONY: bench-lanes6
 bench-lanes6:
 	scripts/bench_lanes.sh 6
+
+# The reset sweep with synchronizers that resolve late, on internal signals that the sign-off bench never reads.
+.PHONY: bench-late
+bench-late:
+	scripts/bench_late.sh
 
 mutants:
 	$(SIGNOFF) signoff/btu_part.toml --only mutants --out build/signoff/btu_part.mutants

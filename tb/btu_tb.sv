@@ -595,6 +595,7 @@ module btu_tb;
   int      pos_ready_seen = -1;
   int      term_taken_seen = -1;
   int      frc_valid_seen = -1;
+  int      front_release_seen = -1;
 
   task automatic watch_release(input realtime bound_span);
     release_time = $realtime;
@@ -605,6 +606,7 @@ module btu_tb;
     pos_ready_seen = -1;
     term_taken_seen = -1;
     frc_valid_seen = -1;
+    front_release_seen = -1;
     release_watch = 1;
   endtask
 
@@ -622,6 +624,15 @@ module btu_tb;
       if (frc_valid && frc_valid_seen < 0)
         frc_valid_seen = release_edges;
     end
+
+  // Checks on internal signals are built only with BTU_TB_LATE_RESOLUTION, since the sign-off bench also runs on netlists.
+`ifdef BTU_TB_LATE_RESOLUTION
+  // The front end's release is internal, and is watched for the readies that must follow it. A release still high
+  // from before the reset has no rising edge here, so the one counted is the release given after the reset.
+  always @(posedge dut.front_go)
+    if (release_watch && rst_core_n && front_release_seen < 0)
+      front_release_seen = release_edges;
+`endif
 
   function automatic bit core_domain(logic [15:0] address);
     return address == REG_STATUS || address == REG_CONTROL || address == REG_TBL_COMMIT ||
@@ -1732,6 +1743,103 @@ module btu_tb;
     $display("clk_reg changed to %.2f ns at %.2f ns", reg_period, $realtime);
   endtask
 
+`ifdef BTU_TB_LATE_RESOLUTION
+  // SYNCHRONIZER LATE RESOLUTION
+  // A first stage that meets a change of its input may resolve either way, so a synchronized copy can arrive one
+  // edge of its clock later than in this zero-delay model. With late_enable set, each first stage whose input
+  // differs from it on an edge keeps its old value for that edge at random, by a force that the next edge releases.
+  // The input may have changed anywhere since the last edge, which stands for the same change arriving just
+  // before this edge. A test sets late_enable only for itself, so every other test keeps the zero-delay outcome.
+  localparam int SYNCS = 6;
+
+  bit          late_enable = 0;
+  logic [63:0] late_state = 64'hD1B5_4A32_D192_ED03;
+  bit          sync_held [SYNCS];
+  logic        sync_value [SYNCS];
+  int          sync_changes [SYNCS];
+  int          sync_late [SYNCS];
+  string       sync_name [SYNCS] = '{"rst_core_n to clk_core", "rst_core_n to clk_reg", "core_up to clk_reg",
+                                     "front_go to clk_core", "xreq to clk_core", "xack to clk_reg"};
+
+  function automatic bit resolve_late(int index);
+    late_state ^= late_state << 13;
+    late_state ^= late_state >> 7;
+    late_state ^= late_state << 17;
+    sync_changes[index]++;
+    if (late_state[32]) begin
+      sync_late[index]++;
+      return 1;
+    end
+    return 0;
+  endfunction
+
+  // The force takes a held copy, since a forced expression would follow any later change of the stage.
+  `define BTU_TB_LATE_SYNC(index, path) \
+    always @(posedge path.clk) \
+      if (sync_held[index]) begin \
+        release path.stage1; \
+        sync_held[index] = 0; \
+      end else if (late_enable && path.async_in !== path.stage1 && resolve_late(index)) begin \
+        sync_value[index] = path.stage1; \
+        force path.stage1 = sync_value[index]; \
+        sync_held[index] = 1; \
+      end
+
+  `BTU_TB_LATE_SYNC(0, dut.u_core_reset_sync)
+  `BTU_TB_LATE_SYNC(1, dut.u_core_reset_reg_sync)
+  `BTU_TB_LATE_SYNC(2, dut.u_regif.u_core_up_sync)
+  `BTU_TB_LATE_SYNC(3, dut.u_front_go_sync)
+  `BTU_TB_LATE_SYNC(4, dut.u_host.u_xreq_sync)
+  `BTU_TB_LATE_SYNC(5, dut.u_regif.u_xack_sync)
+  `undef BTU_TB_LATE_SYNC
+
+  // Stale release
+  // A core that leaves its reset while the front end's release from before the reset is still high must not take
+  // it. Such resets are counted, so that a test can show it reached them.
+  int stale_releases = 0;
+  bit core_held_before = 0;
+
+  always @(posedge clk_core) begin
+    if (late_enable && core_held_before && dut.core_rst_n && dut.front_go_core)
+      stale_releases++;
+    core_held_before = !dut.core_rst_n;
+  end
+
+  task automatic start_late_resolution();
+    int seed;
+
+    if ($value$plusargs("late_seed=%d", seed))
+      late_state = 64'(seed) ^ 64'hD1B5_4A32_D192_ED03;
+    foreach (sync_changes[i]) begin
+      sync_changes[i] = 0;
+      sync_late[i] = 0;
+    end
+    stale_releases = 0;
+    late_enable = 1;
+  endtask
+
+  // Every synchronizer must have resolved both ways, and some core reset must have ended on a stale release.
+  task automatic stop_late_resolution();
+    int late_total = 0;
+
+    late_enable = 0;
+    foreach (sync_changes[i]) begin
+      $display("late resolution, %s: %0d of %0d changes one edge late", sync_name[i], sync_late[i],
+               sync_changes[i]);
+      late_total += sync_late[i];
+      if (sync_late[i] == 0 || sync_late[i] == sync_changes[i])
+        fail($sformatf("the %s synchronizer did not resolve both ways (%0d of %0d changes late)", sync_name[i],
+                       sync_late[i], sync_changes[i]));
+    end
+    $display("late resolution: %0d late edges, %0d core resets ended with the old release still high", late_total,
+             stale_releases);
+    if (late_total == 0)
+      fail("no synchronizer resolved late");
+    if (stale_releases == 0)
+      fail("no core reset ended with the old release still high, so the core's wait for it went unchecked");
+  endtask
+`endif
+
   // NEXT BATCH AFTER A DRAIN WRITE ACROSS A CORE RESET
   function automatic bit sums_loaded();
     for (int b = 0; b < BEADS; b++)
@@ -1740,12 +1848,16 @@ module btu_tb;
     return 0;
   endfunction
 
-  // Readies rise no earlier than edge 131, and with no drain owed no later than edge 131 or five edges after the
-  // last edge within five clk_reg and eight clk_core cycles of the release, whichever is later.
+  // Readies rise no earlier than edge 131 or the fourth edge after the front end's release, and with no drain owed
+  // no later than edge 131 or five edges after the last edge within five clk_reg and eight clk_core cycles of the
+  // release, whichever is later.
+  int front_margin_least = -1;
+
   task automatic judge_readies(input string where, input bit owed, input bit drain_first, inout int earliest,
                                inout int worst_free, inout int worst_bound, inout int worst_owed, inout int bounded);
     int term_rise = term_ready_seen - 1;
     int pos_rise = pos_ready_seen - 1;
+    int first_rise = term_rise < pos_rise ? term_rise : pos_rise;
     int bound = edges_in_bound + 5 > READY_EDGE ? edges_in_bound + 5 : READY_EDGE;
 
     if (term_ready_seen < 0 || pos_ready_seen < 0) begin
@@ -1755,6 +1867,15 @@ module btu_tb;
     if (term_rise < READY_EDGE || pos_rise < READY_EDGE)
       fail($sformatf("after a %s term_ready rose on edge %0d and pos_ready on %0d, before edge %0d", where, term_rise,
                      pos_rise, READY_EDGE));
+`ifdef BTU_TB_LATE_RESOLUTION
+    if (front_release_seen < 0)
+      fail($sformatf("after a %s the readies rose with no release from the front end", where));
+    else if (first_rise < front_release_seen + 4)
+      fail($sformatf("after a %s term_ready rose on edge %0d and pos_ready on %0d, before the fourth edge after the front end's release, given after edge %0d",
+                     where, term_rise, pos_rise, front_release_seen));
+    else if (front_margin_least < 0 || first_rise - front_release_seen < front_margin_least)
+      front_margin_least = first_rise - front_release_seen;
+`endif
     if (earliest < 0 || pos_rise < earliest)
       earliest = pos_rise;
     if (term_rise < earliest)
@@ -1787,6 +1908,8 @@ module btu_tb;
   // offered before the core takes any term and must return 1024 zero beats. A write answered after the release
   // was performed again after the reset, so its drain may follow terms and is judged against them. Core resets
   // with no access in flight follow, so that term_ready too is held to the release bound.
+  // Built with BTU_TB_LATE_RESOLUTION, the synchronizers resolve late at random throughout, so that a
+  // minimum-length reset can end before the front end has dropped its release.
   task automatic run_drain_resets_next();
     logic [31:0] word;
     bit          acknowledged;
@@ -1814,6 +1937,9 @@ module btu_tb;
     term_gap = 0;
     term_pause = 0;
     frc_policy = FRC_ALWAYS;
+`ifdef BTU_TB_LATE_RESOLUTION
+    start_late_resolution();
+`endif
     lengths[0] = core_reset_min();
     lengths[1] = core_reset_min() + $rtoi($ceil(2.0 * reg_period / core_period));
 
@@ -1825,6 +1951,9 @@ module btu_tb;
     drain_acknowledged = 1;
     if (!acknowledged) begin
       fail("the undisturbed drain write was not acknowledged");
+`ifdef BTU_TB_LATE_RESOLUTION
+      late_enable = 0;
+`endif
       return;
     end
     seen_span = reg_seen_time - reg_raise_time;
@@ -1968,12 +2097,18 @@ module btu_tb;
     // Last batch
     drain();
     check_energies();
+`ifdef BTU_TB_LATE_RESOLUTION
+    stop_late_resolution();
+`endif
 
     $display("next batch sweep: %0d points, %0d acknowledged (%0d inside the reset, %0d before the fall),", points,
              answered, answered_in_reset, answered_early, " %0d owed drains seen, %0d resets alone", owed_seen, quiet);
     $display("next batch sweep: readies rose on edge %0d at the earliest;", earliest_rise,
              " with no drain owed on edge %0d at the latest of %0d points, bound %0d;", worst_free_rise, bounded,
              worst_free_bound, " with a drain owed pos_ready on edge %0d at the latest", worst_owed_pos_rise);
+`ifdef BTU_TB_LATE_RESOLUTION
+    $display("next batch sweep: readies rose %0d edges at the least after the front end's release", front_margin_least);
+`endif
     if (owed_seen == 0)
       fail("no drain was owed across a core reset, so the order of drain and next batch went unchecked");
     if (bounded == 0)
