@@ -281,7 +281,7 @@ fourth top ECO round routes inside the band.
   held static in every sign-off mode and timed against the 10 ns shift clocks
   in the scan timing run.
 - Size: the partition synthesizes to 74,698 cells against an estimate of 28,000,
-  and the top to 44,901 against 18,000, macros and partitions left out.
+  and the top to 44,755 against 18,000, macros and partitions left out.
 - At 4 lanes the A A A D D batch (A an angle, D a dihedral) runs at 208.3 terms
   per 1,000 cycles, because dispatch settles at three partitions of one kind. The
   lowest rate measured for a mix is 166.5, for A A A D D D.

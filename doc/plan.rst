@@ -205,7 +205,7 @@ the unit sustains 0.44 angles or 0.33 dihedrals per cycle.
      - 56,000 (the size check allows 1.5 times)
    * - top, its own cells
      - 18,000
-     - 44,901
+     - 44,755
      - 36,000 (the size check allows 1.5 times)
 
 Both synthesized counts are measured. The partition is synthesized flat, with
@@ -222,19 +222,19 @@ prints the tables below from both synthesis reports and the partition's netlist.
      - Top
    * - flops (``DFFHQNx1``)
      - 14,205
-     - 14,348
+     - 14,355
    * - inverters
      - 9,889
-     - 10,410
+     - 10,389
    * - buffers
      - 4,437
-     - 2,626
+     - 2,589
    * - clock gates
      - 47
      - 120
    * - other cells
      - 46,120
-     - 17,397
+     - 17,302
 
 The flat netlist keeps names only on its flops, so the partition has no measured
 count of cells by unit, and its estimate stays as planned (the engine at 25,000 of
@@ -273,7 +273,7 @@ from its hierarchical synthesis report.
    * - dispatch records (four)
      - 5,112
    * - scatter
-     - 5,165
+     - 5,153
    * - energy sums
      - 4,656
    * - gather
@@ -281,7 +281,7 @@ from its hierarchical synthesis report.
    * - skid buffer, issue window, dispatch and position cache logic
      - 2,462
    * - register port and host
-     - 2,401
+     - 2,252
    * - drain
      - 1,463
    * - ring
@@ -289,7 +289,7 @@ from its hierarchical synthesis report.
    * - partition links (four)
      - 736
    * - control, reset synchronizers and the rest
-     - 102
+     - 117
 
 The estimates were low on registers. They did not count the operand and delay
 registers of the pipelined arctangent and Hermite units, the buffers on both

@@ -7,7 +7,9 @@ one spot beside the link pins and was stopped. The spot was traced to the hold b
 the clock tree and global route steps beside the link registers. A latency trim through the
 clock gates (commit ``cb8c94f``) placed fewer of them at the tree step, but a run from the
 floorplan with it (part-repair-2) ended its global route worse, and it was taken back
-(commit ``37751c7``). The spot is open.
+(commit ``37751c7``). Hold repair with delay cells and room held beside the pins through
+placement (commit ``7329c75``) cleared the spot: the base route of part-repair-3 ended with no
+violations, and the partition went on to its ECO rounds.
 
 Synthesis, placement, clock tree and global route (part-repair-1)
 -----------------------------------------------------------------
@@ -160,6 +162,109 @@ part-repair-1's in every figure that decides:
 
 The trim was taken back; the partition is not routed at this record.
 
+Hold cells and room beside the pins (part-hold-cells-trial, part-repair-3)
+-------------------------------------------------------------------------
+
+Two causes were left in the hot spot: the count of hold buffers, which the platform's dont-use list made
+BUFx2 cells, and the link registers themselves, packed against their pins before any hold buffer came. We
+mended both.
+
+- Hold cells (``hold_cells.tcl``). The platform bars every cell named ``*xp*``, and with it the delay cells
+  HB1xp67 to HB4xp67. At FF, into 1 fF, a BUFx2 RVT takes 15.0 ps in 0.073 um2 and an HB4xp67 RVT 41.0 ps in
+  0.102 um2 (sta on the Liberty files). Hold repair now runs with the delay cells freed, then once more
+  with them barred, since it inserts its one cell only where the setup slack covers the cell's slow-corner
+  delay (80 ps for HB4xp67). Alone, the first pass left 318.6 ps of hold TNS at the tree step, and the
+  BUFx2 pass mended it with three buffers.
+- Room beside the pins (``place_reserve.tcl``, ``place_release.tcl``). From global placement to the end of
+  detailed placement, 2,360 fixed spacer cells hold three tenths of each row in x 178 to 198.72 um and y 50
+  to 130 um, the pin window (y 55.6 to 117.2 um) with a margin. They are removed before the placement is
+  written, which leaves the room to the tree step's hold cells.
+
+The hold cells were first tried alone on the placement of part-repair-1 (part-hold-cells-trial), then
+both changes together from the floorplan (part-repair-3, 8 threads, the commit of this record's flow
+change). Bins are 10 um squares, filled by the cells whose centres lie in them, against the bin's area
+outside macros (this count reads the core's edge column low, since its last 1.3 um hold no rows).
+
+.. list-table::
+   :header-rows: 1
+
+   * - After the tree step (flow SDC)
+     - part-repair-2 (trim)
+     - part-hold-cells-trial
+     - part-repair-3
+   * - hold cells (east of x = 180 um)
+     - 3,112 BUFx2 (1,890)
+     - 1,691 HB4xp67 and 3 BUFx2 (935)
+     - 1,589 HB4xp67 and 1 BUFx2 (691)
+   * - setup, hold after repair
+     - -2.6 ps, +4.86 ps
+     - -2.59 ps, +4.17 ps
+     - +0.07 ps, +3.96 ps
+   * - fullest bin
+     - 82.0% at (190, 100) um
+     - 76.7% at (190, 100) um
+     - 71.3% at (160, 60) um
+
+.. list-table::
+   :header-rows: 1
+
+   * - After global route (flow SDC; SS setup, FF hold, each corner in a session of its own)
+     - part-repair-1
+     - part-hold-cells-trial
+     - part-repair-3
+   * - overflow
+     - 0
+     - 0
+     - 0
+   * - hold cells (east of x = 180 um)
+     - not counted
+     - 2,028 (1,059)
+     - 1,737 (699)
+   * - worst setup
+     - -101.8 ps (port ``plink_pos[6]``)
+     - -15.9 ps (``plink_pos_q[157]``)
+     - -8.8 ps (``u_middle_seed.low[18]``, register to register)
+   * - worst register-to-register setup
+     - -14.9 ps
+     - -9.7 ps
+     - -8.8 ps
+   * - TNS
+     - -253.1 ps
+     - -234.7 ps
+     - -22.2 ps
+   * - worst hold at FF
+     - not read
+     - +1.7 ps
+     - -0.5 ps (``plink_pos_q[213]``)
+   * - fullest bins
+     - 78.6%, 77.3%, 77.1% (the record's count)
+     - 76.7%, 72.4%, 71.6%
+     - 71.5%, 69.8%, 69.0%, none beside the pins
+
+The link ports gained most. With fewer and slower cells on each port path, the port paths are no longer
+the worst, and the fullest bins are now in the logic at the middle of the core.
+
+Detailed route of part-repair-3
+-------------------------------
+
+The placement, the tree step's database and the global route of the trial folder were rebuilt in the
+project's build by ``make part-grt FLOW_CORES=8`` at ``7329c75``. The placement and the tree step came out
+byte for byte the same; the global route's database differed in its bytes but wrote the same DEF and the
+same 759,142 route guides (sum of coordinates equal), so the trial's detailed route was taken into the
+build. It ran at 8 threads beside other runs:
+
+.. code-block:: text
+
+   pass      0     1     2    3   4   5   6   7
+   left  30144  4753  3357  167  13   4   4   0
+
+   Elapsed time: 1:21:50  Peak memory: 30118180KB
+
+The flow's final report of the routed partition (both corners in one session) read setup -28.98 ps and TNS
+-341.4 ps, and the ECO's first session read setup -29.0 ps and hold -6.1 ps on the routed extraction. These
+go to the ECO rounds (``make part-eco FLOW_CORES=8``), whose first round swapped threshold voltages
+(setup -0.9 ps after two rounds of swaps) and routed the partition again from its guides at 14 threads.
+
 Flow changes from this run
 --------------------------
 
@@ -169,12 +274,15 @@ Flow changes from this run
 - A repair session that changed no cell and no net (``eco_changed.txt``) leaves the wires of
   the last route, and the router runs on them instead of routing the whole level again.
   This path has not run yet.
+- Hold repair with delay cells (``hold_cells.tcl``, ``BTU_HOLD_CELLS``) in the tree step and,
+  through ``grt_pre.tcl``, at global route.
+- Spacer cells beside the link pins from global placement to the end of detailed placement
+  (``place_reserve.tcl``, ``place_release.tcl``, ``BTU_RESERVE``, ``BTU_RESERVE_SHARE``).
 
 Open
 ----
 
-- The hot spot beside the link pins, and with it the partition's route and ECO rounds. The
-  hold buffers on the port paths (812 at the tree step) and on the paths into the link
-  buffers stand where the link registers are packed. Room reserved beside the link
-  registers at placement, or an input hold budget that counts the outside register's
-  clock-to-output time, are the candidates; neither has been tried.
+- The partition's ECO rounds, its final views and its sign-off of the current RTL, and from them the top's
+  layout.
+- The trial measured the hot spot by our own 10 um bin count, which reads the core's east column low; the
+  record of part-repair-1 used another count. Both show the bins beside the pins fall out of the fullest.

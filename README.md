@@ -14,18 +14,21 @@ The top after its three ECO rounds, drawn from top-eco-t6-d of the earlier RTL (
 the north edge, the four partitions (abstracts, dark) below it, and the spine between them with the position
 cache (upper four macros) and the accumulator banks (lower eight). The placed top is in
 doc/figures/btu_place.png and the routed partition of part-eco-7 in doc/figures/btu_part_route.png, both of
-the earlier RTL. The placed partition of the current RTL (part-repair-1) is in
-doc/figures/btu_part_place.png: its eight table macros on the west edge, the logic to the east, and the link
-pins at the middle of the east edge.
+the earlier RTL. The placed partition of the current RTL (part-repair-3) is in doc/figures/btu_part_place.png:
+its eight table macros on the west edge, the logic to the east, the link pins at the middle of the east edge
+and, beside them, the rows that placement left partly free for the hold cells. Its routed partition before the
+ECO rounds is in doc/figures/btu_part_route.png.
 
 The current RTL is not signed off. It differs from the RTL of the last signed-off layouts (commit `07f5aee`
 and earlier) in the dihedral's collinearity test, the register front end across a core reset and the
-streamer's records per partition (record "RTL repairs"), and the partition is 2.16 um taller for the
+streamer's records per partition (record "RTL repairs") and the core's restart after a core reset (record
+"Core restart after a core reset"), and the partition is 2.16 um taller for the
 collinearity test's area (200.88 x 172.80 um), which makes the top 486.00 x 378.00 um. Both levels are being
 laid out again from synthesis by `make`. The partition's first base route of the current RTL stalled beside
-its link pins and was stopped (run part-repair-1, record "Partition layout of the repaired RTL"). A clock
-tree trim through the clock gates, tried from the floorplan (part-repair-2), ended its global route worse and
-was taken back; at this landing the partition is not routed, and the top is synthesized. The table gives
+its link pins (part-repair-1). With hold repair by delay cells and room held beside the pins through placement,
+its base route ended with no violations (part-repair-3, record "Partition layout of the repaired RTL"), and
+its ECO rounds were running at this landing; the partition is routed but has no ECO result, views or sign-off
+of the current RTL, and the top is synthesized. The table gives
 each target's figure for the current RTL where it has been measured (source in **bold**), and otherwise the figure of the last signed-off layouts of the earlier RTL,
 which the new layouts must reproduce: the partition of part-eco-7 and the top of top-eco-t6-e, both
 **SIGNOFF PASS** (28 and 29 checks), whose sign-offs the clean build reproduced at commit `2d6c1e9`
@@ -34,7 +37,7 @@ the commits that the run records name.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Function, top bench (17 runs in 12 entries) | all pass | all pass | **rtl-repairs-bench** |
+| Function, top bench (12 entries, 17 items) | all pass | all pass; the reset sweep also with late synchronizers in `make bench-late` | **CI run at 7329c75; restart-bench** |
 | Function, partition bench (9 runs) | all pass | all pass | **rtl-repairs-bench** |
 | Lanes | 4 or 6 | 4; 6 in `make bench-lanes6` | **top bench `workload`** |
 | Angle rate | angles/kcycle x 9 / lanes >= 990 | 444.4/kcycle at 4 lanes, 666.7 at 6: 1000 | **top bench `workload`, `make bench-lanes6`** |
@@ -42,15 +45,15 @@ the commits that the run records name.
 | Mixed batches | reported | A A A D D 208.3/kcycle; lowest A A A D D D 166.5 | **top bench `mixed`; mix-variants-1** |
 | Ring latency | exactly 2 cycles | 2 | **top bench, every run** |
 | Table lookup | at most 3 cycles | 3 | lookup unit bench |
-| Mutants, all and control | 26 of 30, 14 of 20 | top 28 and 19, partition 28 and 18 | **CI run at 59199b9** (`make mutants`) |
+| Mutants, all and control | 26 of 30, 14 of 20 | top 28 and 18, partition 28 and 18 | **CI run at 7329c75** (`make mutants`) |
 | RTL against netlist (rtl check) | every register | partition passes; top passes | part-eco-7; top-eco-t6-e |
 | Gate-level simulation | all pass | partition 16 of 16 (part-eco-7); top 24 of 24 | sign-off runs; top-eco-t6-e |
 | Memory shapes of the release | every instance | 8 per partition, 12 at the top; fails on a netlist with `fakeram_256x128` | `scripts/check_memories.py` |
 | Partition cells | estimate 28,000 | 74,698 synthesized, macros left out | **part-repair-synth**; `make size-report` |
-| Top cells of its own | estimate 18,000 | 44,901 synthesized, partitions and macros left out | **top synthesis, this landing**; `make size-report` |
+| Top cells of its own | estimate 18,000 | 44,755 synthesized, partitions and macros left out | **CI run at 7329c75**; `make size-report` |
 | Partition outline | at most 36,000 um2 | 200.88 x 172.80 um, 34,712 um2 | **partition flow settings** |
 | Top outline | at most 185,000 um2, about 1.3:1 | 486.00 x 378.00 um, 183,708 um2, 1.286:1 (computed by the top's flow settings; no top floorplan yet) | **top flow settings** |
-| Partition utilization | 52% within 2 points | 51.9% placed; 53.7% after the ECO of the earlier RTL | **floorplan check on the placed partition (part-repair-1)**; part-eco-7 |
+| Partition utilization | 52% within 2 points | 51.9% placed; 53.7% after the ECO of the earlier RTL | **floorplan check on the placed partition (part-repair-3)**; part-eco-7 |
 | Channels | at most 12 um | 6.48 um | floorplan check |
 | SLVT share | at most 35% | partition 6.6% (part-eco-7); top 15.7% (top-eco-t6-d) | `scripts/check_vt_share.tcl` |
 | Setup at SS | met | partition +0.9 ps; top +5.2 ps in sign-off (`func`), flat `func` +0.9 ps | part-eco-7; top-eco-t6-e, top-eco-t6-d |
@@ -71,6 +74,16 @@ the commits that the run records name.
 
 Closed in this round:
 
+- A drain owed across a core reset starts before any term of the next batch at every clock ratio: the core
+  opens its ports only after the register front end's release, which waits for the owed drain. The top
+  bench's `drain_resets_next` (in the resets entry, at a 50 ns `clk_reg`) fails on the RTL before the change,
+  and `make bench-late`, in CI, repeats the sweep with synchronizers that resolve late.
+- The partition's hot spot beside its link pins: hold repair uses HB4xp67 delay cells (BUFx2 only where setup
+  cannot take one), and placement holds three tenths of the rows beside the pin window. The hold cells fell
+  from 3,659 to 1,590 at the tree step, global route closed at -8.8 ps with no overflow, and the base route
+  ended with no violations (part-repair-3).
+- The top bench's directed run ends with 63 collinear and near-collinear dihedrals with long bonds, spread
+  over the four partitions; a quotient bit of the exact test stuck at 1 fails it.
 - Exactly collinear dihedrals with a bond component of 2^17 or more, and (i, j, i, l) with a long bond, are
   degenerate (zero forces, the energy of interval 32), decided exactly on b1 x b2 and b2 x b3 in the
   arithmetic note, the model and the engine. The partition bench's `collinear` run and the model's
@@ -93,11 +106,8 @@ Open:
 
 - The layouts of the current RTL: both levels through their ECO rounds, `make signoff` with SIGNOFF PASS at
   each level, our own checks and the hand-off views. Until then nothing of the current RTL is signed off.
-- The partition's link pins: the first base route of the current RTL held at 38 violations, all in one
-  20 x 20 um window beside the link pins, where the clock tree's hold repair had put 2,307 of its 3,659 hold
-  buffers, 812 of them on the input ports' paths. A wider pin window and a trim through the clock gates left
-  the same bins full to 77 to 79% and were not kept; room beside the link registers at placement, or an
-  input hold budget that counts the outside register's clock-to-output time, are untried.
+- The partition's ECO rounds, views and sign-off on the current RTL (part-repair-3 is routed), and the top's
+  layout, which reads the partition's routed views.
 - The ECO's path for a repair session that changed nothing (the kept wires routed incrementally instead of
   the whole level from the guides) has not run yet.
 - The partition's routed utilization: placed at 51.9% of the larger core, and the earlier layout grew by
@@ -116,14 +126,19 @@ Open:
   pins at global route. The flow SDC gives it 40% of each period at the top's port and the partition's SDC
   40% at its pin, which leaves the top's wire nothing. Sign-off holds `scan_en` by case analysis; the scan
   timing run (S1) times it against the 10 ns shift clocks.
-- Size: the partition synthesizes to 74,698 cells against 28,000 and the top to 44,901 against 18,000, macros and partitions left out.
+- Size: the partition synthesizes to 74,698 cells against 28,000 and the top to 44,755 against 18,000, macros and partitions left out.
 - The A A A D D batch runs at 208.3 terms per 1,000 cycles and the A A A D D D batch at 166.5: dispatch
   settles at three partitions of one kind.
-- Mutant survivors on the current RTL (CI run at 59199b9): partition 8, 28, 90 and 108; top 3
-  (`quotient[15]` of `u_part1`'s collinearity test stuck at 1; not yet traced), 29 (a CORDIC bit on a branch
-  where it cannot change) and 105 (`u_part0.advance` stuck at 1, never reached from the top's ports; the
-  partition bench catches it). Top 3 wants a better top test and partition 28 has not been examined; the
-  others were shown equivalent or unreachable by lockstep runs on the earlier RTL (evidence, not proofs).
+- Mutant survivors on the current RTL (CI run at 7329c75): partition 8, 28, 90 and 108; top 3 (`quotient[15]`
+  of `u_part1`'s collinearity test stuck at 1, which the directed run's new collinear dihedrals catch in a
+  scratch copy; the sign-off's mutant run has not been repeated since), 29 (a CORDIC bit on a branch where it
+  cannot change), 105 (`u_part0.advance` stuck at 1, never reached from the top's ports; the partition bench
+  catches it) and 108 (`core_up` stuck at 1 where the core waits for the front end's release to fall, which
+  only a late synchronizer reaches: `make bench-late` catches it, the sign-off bench, run on netlists too,
+  reads ports only). Partition 28 has not been examined; the others were shown equivalent or unreachable by
+  lockstep runs on the earlier RTL (evidence, not proofs).
+- The top bench's runs take 47 s together, over the 40 s that the sign-off's note asks for, which slows its
+  gate-level and mutant runs.
 - Both resets together against an owed drain are not tested; a register-port reset cancels the owed drain.
 
 ## Building
@@ -135,7 +150,7 @@ ImageMagick (`convert`). Nothing else is fetched.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI run (26.3 minutes in a clean clone of `cb8c94f` with an empty HOME, beside the partition's flow at 8 threads; four targets side by side): model check, both levels' benches, mutants, the lookup unit bench, the four-state reset simulation, the 6-lane workload (`make bench-lanes6`), the partition through placement, the top's synthesis, the size tables (`make size-report`), the memory-shape checks (and their failing case), `signoff run --early` on each level, and the floorplan and scan check |
+| `make test` | the CI run (26.3 minutes in a clean clone of `cb8c94f` with an empty HOME, beside the partition's flow at 8 threads; four targets side by side): model check, both levels' benches, mutants, the lookup unit bench, the four-state reset simulation, the 6-lane workload (`make bench-lanes6`), the reset sweep with late synchronizers (`make bench-late`), the partition through placement, the top's synthesis, the size tables (`make size-report`), the memory-shape checks (and their failing case), `signoff run --early` on each level, and the floorplan and scan check |
 | `make part-place`, `make top-place` | one level through placement, each stage redone when its inputs' content changes |
 | `make part-final`, `make top-final` | one level to GDS (clock tree, global and detailed route, fill, final report, GDS) |
 | `make part-eco`, `make top-eco` | the ECO stage on a level's routed database, in the ORFS variant `eco`, which sign-off, the views and the top read (the partition's ECO has four rounds: swaps and repair with a route of the whole partition from the kept guides, swaps, a second repair and route, and last swaps; the top's ECO has four rounds, the first three each a repair session with the functional SDC read after the parasitics and a route of the whole top from the kept guides in a session of its own at 12 threads; the second first moves registers far from their clock leaf to a near leaf, and adds the scan-out repeaters and reads the top again with the partition's current abstract, restoring the routing layers and supply connections that the DEF round trip loses; the third first repairs hold on the paths from the partitions' outputs with an early derate on the partitions' arcs that makes the views read as flat timing does, then cuts nets by their slew on the extraction and repairs hold into the partitions with the views' missing margin; the fourth gives ring nets that run over a partition guides inside the band and routes the top again; each round has its own stamp and starts from a copy of the round before, so a stopped ECO resumes at its round) |
