@@ -526,6 +526,18 @@ the results of the last sign-off run of the top bench.
      - Every acknowledged drain is followed by 1,024 zero beats after the clear,
        and STATUS then reads idle. ``reg_ack`` rises no later than the second
        ``clk_reg`` edge after ``rst_core_n`` falls. Pass.
+   * - The same sweep with ``clk_reg`` at 50 ns and the next batch offered from
+       the release of ``rst_core_n``
+     - ``test=drain_resets_next``, and in ``make bench-late`` with
+       synchronizers that resolve one edge late at random
+     - Every owed drain is offered before any term of the next batch is taken
+       and returns 1,024 zero beats. The readies rise no earlier than the 131st
+       edge and, with no drain owed, within the Resets section's bound. Pass.
+   * - Collinear dihedrals with long bonds in every partition
+     - ``test=directed``
+     - Lines with k = j + m b1 (m = 3, 4, 5), l = k + 3 b2 and (i, j, i, l) drain
+       zero forces and add v_lo of interval 32; controls one LSB off the line
+       do not. Pass.
    * - Sustained dihedrals at 6 lanes
      - ``test=workload`` of ``make bench-lanes6``
      - 500.0 dihedrals and 666.7 angles per 1,000 cycles. Pass.
