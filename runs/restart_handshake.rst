@@ -61,5 +61,6 @@ Results
   late-synchronizer run catches.
 - Survivor 3 has since a test: the directed vectors end with 63 collinear and near-collinear dihedrals with
   long bonds (commit ``a7287eb``), 15 or 16 for each partition. A scratch RTL with bit 15 of that quotient
-  stuck at 1 fails the directed run on 12 terms (48 beads) and passed it with the old vectors. The sign-off's
-  mutant run has not been repeated on it.
+  stuck at 1 fails the directed run on 12 terms (48 beads) and passed it with the old vectors. In the CI dry
+  run at ``545327f`` (28 min 54 s, beside the partition's ECO route) the top's mutants came to 29 of 30 and
+  18 of 20, with survivors 29, 105 and 108.

@@ -80,3 +80,4 @@ part-repair-2,btu_part,make part-grt FLOW_CORES=8 from the floorplan at cb8c94f 
 part-hold-cells-trial,btu_part,trial: tree step and global route on the placement of part-repair-1 with hold repair by HB4xp67 delay cells then BUFx2: 1694 hold cells at the tree step (935 east of x = 180 um); global route no overflow with 2028 hold cells; worst setup -15.9 ps (a link register); TNS -234.7 ps; hold +1.7 ps at FF; fullest bin still beside the pins (76.7%),200.88 x 172.80,,,,-15.9 (global route; flow SDC),-234.7,+1.7 (global route; FF),0,,part_repair_layout.rst
 part-repair-3,btu_part,floorplan to detailed route with hold repair by delay cells and spacer cells beside the link pins (7329c75; placement and tree step rebuilt byte for byte by make part-grt FLOW_CORES=8): placed 51.9%; tree step 1590 hold cells (691 east) setup +0.07 ps hold +3.96 ps; global route no overflow; 1737 hold cells; worst setup -8.8 ps; TNS -22.2 ps; hold -0.5 ps at FF; fullest bin 71.5% away from the pins; detailed route 0 violations after 8 passes (1 h 22 min at 8 threads; 30.1 GB); routed setup -29.0 ps and hold -6.1 ps before the ECO,200.88 x 172.80,74706,11567,51.9,-29.0 (routed; before the ECO),-341.4 (flow final report),-6.1 (routed; before the ECO),0,0 (router),part_repair_layout.rst
 restart-bench,btu,top bench on the restart handshake (9ec7816): drain_resets_next at clk_reg 50 ns fails before the change (terms ahead of owed drains; up to 54 forces returned) and passes after it; make bench-late passes with 1509 late synchronizer edges and fails with the core's wait removed; CI dry run at 7329c75 passed in 29 min 26 s; mutants top 28 of 30 and 18 of 20 (survivors 3 29 105 108) and partition 28 of 30 and 18 of 20,,,,,,,,,,restart_handshake.rst
+ci-545327f,both,CI dry run of .ci/run in a clean clone of 545327f with an empty HOME beside the partition's ECO route at 14 threads: passed in 28 min 54 s; mutants top 29 of 30 and 18 of 20 (survivors 29 105 108); partition 28 of 30 and 18 of 20; make bench-late passed,,,,,,,,,,restart_handshake.rst

@@ -45,7 +45,7 @@ the commits that the run records name.
 | Mixed batches | reported | A A A D D 208.3/kcycle; lowest A A A D D D 166.5 | **top bench `mixed`; mix-variants-1** |
 | Ring latency | exactly 2 cycles | 2 | **top bench, every run** |
 | Table lookup | at most 3 cycles | 3 | lookup unit bench |
-| Mutants, all and control | 26 of 30, 14 of 20 | top 28 and 18, partition 28 and 18 | **CI run at 7329c75** (`make mutants`) |
+| Mutants, all and control | 26 of 30, 14 of 20 | top 29 and 18, partition 28 and 18 | **CI run at 545327f** (`make mutants`) |
 | RTL against netlist (rtl check) | every register | partition passes; top passes | part-eco-7; top-eco-t6-e |
 | Gate-level simulation | all pass | partition 16 of 16 (part-eco-7); top 24 of 24 | sign-off runs; top-eco-t6-e |
 | Memory shapes of the release | every instance | 8 per partition, 12 at the top; fails on a netlist with `fakeram_256x128` | `scripts/check_memories.py` |
@@ -83,7 +83,8 @@ Closed in this round:
   from 3,659 to 1,590 at the tree step, global route closed at -8.8 ps with no overflow, and the base route
   ended with no violations (part-repair-3).
 - The top bench's directed run ends with 63 collinear and near-collinear dihedrals with long bonds, spread
-  over the four partitions; a quotient bit of the exact test stuck at 1 fails it.
+  over the four partitions, and the top's mutant 3 (a quotient bit of `u_part1`'s exact test stuck at 1) no
+  longer survives.
 - Exactly collinear dihedrals with a bond component of 2^17 or more, and (i, j, i, l) with a long bond, are
   degenerate (zero forces, the energy of interval 32), decided exactly on b1 x b2 and b2 x b3 in the
   arithmetic note, the model and the engine. The partition bench's `collinear` run and the model's
@@ -129,9 +130,7 @@ Open:
 - Size: the partition synthesizes to 74,698 cells against 28,000 and the top to 44,755 against 18,000, macros and partitions left out.
 - The A A A D D batch runs at 208.3 terms per 1,000 cycles and the A A A D D D batch at 166.5: dispatch
   settles at three partitions of one kind.
-- Mutant survivors on the current RTL (CI run at 7329c75): partition 8, 28, 90 and 108; top 3 (`quotient[15]`
-  of `u_part1`'s collinearity test stuck at 1, which the directed run's new collinear dihedrals catch in a
-  scratch copy; the sign-off's mutant run has not been repeated since), 29 (a CORDIC bit on a branch where it
+- Mutant survivors on the current RTL (CI run at 545327f): partition 8, 28, 90 and 108; top 29 (a CORDIC bit on a branch where it
   cannot change), 105 (`u_part0.advance` stuck at 1, never reached from the top's ports; the partition bench
   catches it) and 108 (`core_up` stuck at 1 where the core waits for the front end's release to fall, which
   only a late synchronizer reaches: `make bench-late` catches it, the sign-off bench, run on netlists too,
@@ -150,7 +149,7 @@ ImageMagick (`convert`). Nothing else is fetched.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI run (26.3 minutes in a clean clone of `cb8c94f` with an empty HOME, beside the partition's flow at 8 threads; four targets side by side): model check, both levels' benches, mutants, the lookup unit bench, the four-state reset simulation, the 6-lane workload (`make bench-lanes6`), the reset sweep with late synchronizers (`make bench-late`), the partition through placement, the top's synthesis, the size tables (`make size-report`), the memory-shape checks (and their failing case), `signoff run --early` on each level, and the floorplan and scan check |
+| `make test` | the CI run (28.9 minutes in a clean clone of `545327f` with an empty HOME, beside the partition's ECO route at 14 threads; four targets side by side): model check, both levels' benches, mutants, the lookup unit bench, the four-state reset simulation, the 6-lane workload (`make bench-lanes6`), the reset sweep with late synchronizers (`make bench-late`), the partition through placement, the top's synthesis, the size tables (`make size-report`), the memory-shape checks (and their failing case), `signoff run --early` on each level, and the floorplan and scan check |
 | `make part-place`, `make top-place` | one level through placement, each stage redone when its inputs' content changes |
 | `make part-final`, `make top-final` | one level to GDS (clock tree, global and detailed route, fill, final report, GDS) |
 | `make part-eco`, `make top-eco` | the ECO stage on a level's routed database, in the ORFS variant `eco`, which sign-off, the views and the top read (the partition's ECO has four rounds: swaps and repair with a route of the whole partition from the kept guides, swaps, a second repair and route, and last swaps; the top's ECO has four rounds, the first three each a repair session with the functional SDC read after the parasitics and a route of the whole top from the kept guides in a session of its own at 12 threads; the second first moves registers far from their clock leaf to a near leaf, and adds the scan-out repeaters and reads the top again with the partition's current abstract, restoring the routing layers and supply connections that the DEF round trip loses; the third first repairs hold on the paths from the partitions' outputs with an early derate on the partitions' arcs that makes the views read as flat timing does, then cuts nets by their slew on the extraction and repairs hold into the partitions with the views' missing margin; the fourth gives ring nets that run over a partition guides inside the band and routes the top again; each round has its own stamp and starts from a copy of the round before, so a stopped ECO resumes at its round) |
