@@ -262,8 +262,37 @@ build. It ran at 8 threads beside other runs:
 
 The flow's final report of the routed partition (both corners in one session) read setup -28.98 ps and TNS
 -341.4 ps, and the ECO's first session read setup -29.0 ps and hold -6.1 ps on the routed extraction. These
-go to the ECO rounds (``make part-eco FLOW_CORES=8``), whose first round swapped threshold voltages
-(setup -0.9 ps after two rounds of swaps) and routed the partition again from its guides at 14 threads.
+went to the ECO rounds (``make part-eco FLOW_CORES=8``), read by their own sessions on the routed
+extraction with the functional SDC:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - Before
+     - Work
+     - After
+   * - 1, swaps
+     - setup -29.0 ps, hold -6.1 ps
+     - 133 swaps for setup, 218 for hold
+     - setup +5.2 ps, hold -6.1 ps
+   * - 1, repair and route
+     - setup +5.2 ps, hold -6.1 ps
+     - 287 cells new, moved or resized, 547 nets; the whole partition routed again from its guides
+       at 14 threads, 0 violations after 10 passes
+     - (read by round 2)
+   * - 2, swaps
+     - setup -21.8 ps, hold -0.3 ps
+     - 41 swaps for setup, 17 for hold
+     - setup +5.1 ps, hold -0.3 ps
+   * - 3, repair and route
+     - setup +5.1 ps, hold 0.0 ps (its own session)
+     - 42 cells new, moved or resized, 79 nets; the whole partition routed again at 14 threads,
+       0 violations after 8 passes (30,294, 4,805, 3,448, 200, 24, 9, 9, 0)
+     - not read: the fourth round (swaps) and the final report were stopped at their start
+
+Setup fell from +5.2 ps before round 1's repair to -21.8 ps on its new route, and the swaps of round 2
+took it back.
 
 Flow changes from this run
 --------------------------
@@ -282,7 +311,8 @@ Flow changes from this run
 Open
 ----
 
-- The partition's ECO rounds, its final views and its sign-off of the current RTL, and from them the top's
-  layout.
+- The partition's fourth ECO round, its final report, GDS and views, and its sign-off on the current RTL,
+  and from them the top's layout. ``make part-eco`` resumes at the fourth round (stamps ``eco1`` to
+  ``eco3`` are written).
 - The trial measured the hot spot by our own 10 um bin count, which reads the core's east column low; the
   record of part-repair-1 used another count. Both show the bins beside the pins fall out of the fullest.

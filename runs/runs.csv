@@ -81,3 +81,4 @@ part-hold-cells-trial,btu_part,trial: tree step and global route on the placemen
 part-repair-3,btu_part,floorplan to detailed route with hold repair by delay cells and spacer cells beside the link pins (7329c75; placement and tree step rebuilt byte for byte by make part-grt FLOW_CORES=8): placed 51.9%; tree step 1590 hold cells (691 east) setup +0.07 ps hold +3.96 ps; global route no overflow; 1737 hold cells; worst setup -8.8 ps; TNS -22.2 ps; hold -0.5 ps at FF; fullest bin 71.5% away from the pins; detailed route 0 violations after 8 passes (1 h 22 min at 8 threads; 30.1 GB); routed setup -29.0 ps and hold -6.1 ps before the ECO,200.88 x 172.80,74706,11567,51.9,-29.0 (routed; before the ECO),-341.4 (flow final report),-6.1 (routed; before the ECO),0,0 (router),part_repair_layout.rst
 restart-bench,btu,top bench on the restart handshake (9ec7816): drain_resets_next at clk_reg 50 ns fails before the change (terms ahead of owed drains; up to 54 forces returned) and passes after it; make bench-late passes with 1509 late synchronizer edges and fails with the core's wait removed; CI dry run at 7329c75 passed in 29 min 26 s; mutants top 28 of 30 and 18 of 20 (survivors 3 29 105 108) and partition 28 of 30 and 18 of 20,,,,,,,,,,restart_handshake.rst
 ci-545327f,both,CI dry run of .ci/run in a clean clone of 545327f with an empty HOME beside the partition's ECO route at 14 threads: passed in 28 min 54 s; mutants top 29 of 30 and 18 of 20 (survivors 29 105 108); partition 28 of 30 and 18 of 20; make bench-late passed,,,,,,,,,,restart_handshake.rst
+part-repair-3-eco,btu_part,make part-eco FLOW_CORES=8 on part-repair-3: round 1 swaps (setup -29.0 to +5.2 ps; hold -6.1 ps) and repair (287 cells) with a whole route at 14 threads (0 violations); round 2 swaps (setup -21.8 to +5.1 ps; hold -0.3 ps); round 3 repair (42 cells; its session read setup +5.1 ps and hold 0.0 ps) with a whole route (0 violations after 8 passes); round 4 and the final report stopped at their start,200.88 x 172.80,,,,+5.1 (round 3 session; before its repair),,0.0 (round 3 session; before its repair),,0 (router; round 3),part_repair_layout.rst

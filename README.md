@@ -26,9 +26,10 @@ streamer's records per partition (record "RTL repairs") and the core's restart a
 collinearity test's area (200.88 x 172.80 um), which makes the top 486.00 x 378.00 um. Both levels are being
 laid out again from synthesis by `make`. The partition's first base route of the current RTL stalled beside
 its link pins (part-repair-1). With hold repair by delay cells and room held beside the pins through placement,
-its base route ended with no violations (part-repair-3, record "Partition layout of the repaired RTL"), and
-its ECO rounds were running at this landing; the partition is routed but has no ECO result, views or sign-off
-of the current RTL, and the top is synthesized. The table gives
+its base route ended with no violations (part-repair-3, record "Partition layout of the repaired RTL"). Three
+of its four ECO rounds ran (swaps, repair and a route of the whole partition with 0 violations, twice); the
+fourth round, the final report and the views were not run at this landing, so the partition has no ECO
+result, views or sign-off of the current RTL, and the top is synthesized. The table gives
 each target's figure for the current RTL where it has been measured (source in **bold**), and otherwise the figure of the last signed-off layouts of the earlier RTL,
 which the new layouts must reproduce: the partition of part-eco-7 and the top of top-eco-t6-e, both
 **SIGNOFF PASS** (28 and 29 checks), whose sign-offs the clean build reproduced at commit `2d6c1e9`
@@ -107,8 +108,9 @@ Open:
 
 - The layouts of the current RTL: both levels through their ECO rounds, `make signoff` with SIGNOFF PASS at
   each level, our own checks and the hand-off views. Until then nothing of the current RTL is signed off.
-- The partition's ECO rounds, views and sign-off on the current RTL (part-repair-3 is routed), and the top's
-  layout, which reads the partition's routed views.
+- The partition's fourth ECO round, final report, views and sign-off on the current RTL (part-repair-3 is
+  routed; `make part-eco` resumes at the fourth round), and the top's layout, which reads the partition's
+  routed views.
 - The ECO's path for a repair session that changed nothing (the kept wires routed incrementally instead of
   the whole level from the guides) has not run yet.
 - The partition's routed utilization: placed at 51.9% of the larger core, and the earlier layout grew by
