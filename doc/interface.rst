@@ -106,9 +106,10 @@ box) keeps its sign when the bond is reversed, so (i, j, i, l) or (i, j, k, j) w
 such a bond need not be degenerate.
 
 ``term_ready`` is low while the core domain is in reset, during the accumulator
-clear that follows a core reset (128 cycles), from the arrival of a drain request
-in the core domain until the drain completes, and from the arrival of a table
-commit until it completes. It is also low while the term skid buffer is full.
+clear that follows a core reset (128 cycles), after a core reset until the register
+front end releases the core (Resets), from the arrival of a drain request in the
+core domain until the drain completes, and from the arrival of a table commit until
+it completes. It is also low while the term skid buffer is full.
 
 Position port
 -------------
@@ -139,8 +140,9 @@ earlier one. Reset never clears the position cache.
 
 Positions belong to a batch of terms. A batch opens when its first term is
 accepted and closes when the drain that follows it completes. ``pos_ready`` is low
-only while the core domain is in reset, during the accumulator clear and while a
-batch is open. A table commit or a drain leaves it high when no batch is open. A
+only while the core domain is in reset, during the accumulator clear, after a core
+reset until the register front end releases the core (Resets), and while a batch is
+open. A table commit or a drain leaves it high when no batch is open. A
 position accepted on the same edge as the first term of a batch is part of that
 batch. A pause in the term stream does not end a batch.
 
@@ -414,11 +416,11 @@ and has sent any drain that it owes and seen that drain acknowledged. An owed dr
 therefore starts before any term is accepted after the reset, at any ratio of the
 clocks. ``term_ready`` and ``pos_ready`` rise on the 131st ``clk_core`` edge after
 ``rst_core_n`` is released or four to five ``clk_core`` edges after the front end's
-release, whichever is later. When no drain is owed and ``rst_reg_n`` is high, the
-front end releases the core at most five ``clk_reg`` cycles and eight ``clk_core``
-cycles after ``rst_core_n`` is released, so the readies rise on the 131st edge
-whenever the ``clk_reg`` period is at most 23 ``clk_core`` periods, as at the rated
-clocks.
+release, whichever is later. When no drain is owed, the front end releases the core
+at most five ``clk_reg`` cycles and eight ``clk_core`` cycles after the later of the
+releases of ``rst_core_n`` and ``rst_reg_n``. When ``rst_reg_n`` was already high at
+the release of ``rst_core_n``, the readies therefore rise on the 131st edge whenever
+the ``clk_reg`` period is at most 23 ``clk_core`` periods, as at the rated clocks.
 
 If ``rst_reg_n`` acts while a core-domain access is pending, the core sees the
 synchronized request fall. A request that is still waiting (a table commit behind

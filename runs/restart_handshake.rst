@@ -64,3 +64,14 @@ Results
   stuck at 1 fails the directed run on 12 terms (48 beads) and passed it with the old vectors. In the CI dry
   run at ``545327f`` (28 min 54 s, beside the partition's ECO route) the top's mutants came to 29 of 30 and
   18 of 20, with survivors 29, 105 and 108.
+
+Ready rules after the restart handshake
+---------------------------------------
+
+The interface's Term port and Position port sections listed every cause of a low ready but not the wait for
+the front end's release after a core reset, and the Resets section bounded that release only when
+``rst_reg_n`` was high at the release of ``rst_core_n``. Both port sections now name the wait, and the bound
+counts from the later of the two releases. In ``btu_regif`` the release (``front_go``) is a register on
+``clk_reg`` whose inputs are the two-stage copies of ``core_up`` and ``rst_core_n`` and the owed-drain state,
+all held in the register reset, so the same count of ``clk_reg`` edges follows whichever reset ends last.
+This change is to the documents alone; no RTL, test or layout changed, and no run was made for it.
