@@ -415,22 +415,12 @@ $(TOP_STAMPS)/eco3.done: $(TOP_STAMPS)/eco3.inputs
 	$(TOP_ECO_FLOW) do-gds
 	$(call eco_round_end,$(TOP_ECO_RESULTS),$(TOP_ECO_ROUNDS),3)
 
-# Round 4: ring wires off the partitions (eco_ring_wires.tcl). The clean build's third round routed two ring legs
-# out of the band and back over u_part1's north-west corner, 0.3 um inside its edge, through a gcell column that
-# global routing leaves open; the floorplan check failed on both. Each ring net over a partition gets guides
-# inside the band, and the whole top is routed again from the guides, as in the other rounds: routed around the
-# kept wires in the step's own session, it stopped on DRT-1231 at an untouched register's pin. The step's script
-# is an input of this round alone.
-$(TOP_STAMPS)/eco4.inputs: $(TOP_STAMPS)/eco3.done flow/scripts/eco_ring_wires.tcl FORCE
-	$(write_stamp)
-
-$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco4.inputs
-	$(call eco_round_start,$(TOP_ECO_RESULTS),$(TOP_ECO_ROUNDS),3)
-	$(TOP_ECO_FLOW) RUN_SCRIPT=$(abspath flow/scripts/eco_ring_wires.tcl) RUN_LOG_NAME_STEM=6_0_eco_ring_wires run
-	rm -f $(TOP_ECO_RESULTS)/eco_access.txt
-	$(call top_eco_route,4)
-	$(TOP_ECO_FLOW) do-6_report
-	$(TOP_ECO_FLOW) do-gds
+# The round that took ring wires off the partitions (eco_ring_wires.tcl, a whole-top route of its own) is not
+# part of the build: global routing now closes the gcell column across each upper partition's west and east
+# edge under the band (top_grt_pre.tcl), through which a route of the earlier RTL took two ring legs 0.3 um
+# over u_part1. The script stays in the tree and runs as the top's fourth round at commit 58a0b17; the
+# floorplan check reads every ring wire of the routed top.
+$(TOP_STAMPS)/eco.done: $(TOP_STAMPS)/eco3.done
 	sha256sum $(TOP_ECO_RESULTS)/6_final.odb $(TOP_ECO_RESULTS)/6_final.gds > $@
 
 .PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-eco

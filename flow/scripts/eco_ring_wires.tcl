@@ -1,4 +1,8 @@
-# Ring wires off the partitions: the top's last ECO round, on the third round's routed database (6_1_fill.odb).
+# Ring wires off the partitions: an ECO round on the top's third round's routed database (6_1_fill.odb).
+#
+# Not part of the build: global routing closes the gcell column across each upper partition's west and east edge
+# under the band (top_grt_pre.tcl), so the top's layout no longer needs this round. It runs as the top's fourth
+# ECO round at commit 58a0b17.
 #
 # The plan keeps every ring wire inside the band; none runs over a partition. Global routing closes every layer
 # over a strip of the upper partitions under the band (top_grt_pre.tcl), but only gcells wholly inside the strip,

@@ -36,7 +36,10 @@ utl::info FLW 981 [format "M2 in the band from %.2f to %.2f um kept for the rail
 # Every routing layer is closed over a strip of the upper partitions 10.8 um deep under the band. The router
 # closes a gcell only when it lies wholly within the strip, so the strip reaches 0.54 um into the band,
 # whose rows over the partitions begin 1.08 um above them: short of that, 21 ring nets ran on M2 in the gcell
-# row across the partitions' top edge, once the band's own M2 was kept for the rails.
+# row across the partitions' top edge, once the band's own M2 was kept for the rails. The strip also reaches
+# 0.54 um out past each partition's west and east edge, so that the gcell column across that edge is closed:
+# stopped 0.54 um inside the edges, it left that column open, and a route of the earlier RTL took two ring legs
+# down the spine's M6 and back up on M7 at 0.3 um inside u_part1's west edge there.
 set inset [expr {round(0.54 * $dbu)}]
 set depth [expr {round(10.8 * $dbu)}]
 set closed 0
@@ -44,8 +47,8 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] ne "btu_part"} continue
   set box [$inst getBBox]
   if {[$box yMax] != $band_south} continue
-  set strip [list [expr {([$box xMin] + $inset) / double($dbu)}] [expr {([$box yMax] - $depth) / double($dbu)}] \
-    [expr {([$box xMax] - $inset) / double($dbu)}] [expr {([$box yMax] + $inset) / double($dbu)}]]
+  set strip [list [expr {([$box xMin] - $inset) / double($dbu)}] [expr {([$box yMax] - $depth) / double($dbu)}] \
+    [expr {([$box xMax] + $inset) / double($dbu)}] [expr {([$box yMax] + $inset) / double($dbu)}]]
   foreach layer {M2 M3 M4 M5 M6 M7} {
     set_global_routing_region_adjustment $strip -layer $layer -adjustment 1.0
   }
