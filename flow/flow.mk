@@ -201,10 +201,33 @@ $(PART_STAMPS)/eco3.done: $(PART_STAMPS)/eco2.done
 
 # Round 4: a last round of swaps on that extraction. The second route left one endpoint 0.1 ps short at FF,
 # behind a hold buffer and an inverter already in the slowest flavour; its launching flop is slowed on trial.
-$(PART_STAMPS)/eco.done: $(PART_STAMPS)/eco3.done
+$(PART_STAMPS)/eco4.done: $(PART_STAMPS)/eco3.done
 	$(call eco_round_start,$(PART_ECO_RESULTS),$(PART_ECO_ROUNDS),3)
 	$(PART_ECO_FLOW) $(PART_ECO_ARGS) BTU_ECO_SOURCE=$(PART_ECO_RESULTS) \
 		BTU_ECO_SDC=$(abspath sdc/btu_part_func.sdc) RUN_SCRIPT=$(abspath flow/scripts/eco_vt.tcl) RUN_LOG_NAME_STEM=6_0_eco_vt3 run
+	$(PART_ECO_FLOW) do-6_report
+	$(call eco_round_end,$(PART_ECO_RESULTS),$(PART_ECO_ROUNDS),4)
+
+# Round 5: slew on the fourth round's extraction (eco_slew.tcl, as the top's third round). After round 4 the
+# sign-off read 15 pins over 320 ps at FF, up to 333.4 ps, all loads of one 53-pin net behind a BUFx16f
+# (net13811, from u_core.dihedral_phase[4]) whose far end is set by the wire; at TT the same pin read 312 ps.
+# Nets with a load over 290 ps at either corner are cut into clusters of at most 12 loads, or get a repeater
+# halfway. The same sign-off read 13 clock pins over 60 ps at TT, up to 76.8 ps, on one leaf whose buffer stood
+# 39.8 um from its registers: a leaf buffer more than 50 um from its farthest register and 30 um from their
+# centroid moves to that centroid (eco_slew.tcl). Hold is then repaired, and the whole partition is routed
+# again from the guides, as in rounds 1 and 3. Routed around the kept wires in the repair session instead, the
+# 22 changed cells' nets and those of their 764 neighbours within 1 um (1,415 nets) went from 6,623 to 7,432
+# violations over the router's first two passes. The step's script is an input of this round alone, so that
+# the first four rounds stand.
+$(PART_STAMPS)/eco5.inputs: $(PART_STAMPS)/eco4.done flow/scripts/eco_slew.tcl FORCE
+	$(write_stamp)
+
+$(PART_STAMPS)/eco.done: $(PART_STAMPS)/eco5.inputs
+	$(call eco_round_start,$(PART_ECO_RESULTS),$(PART_ECO_ROUNDS),4)
+	$(PART_ECO_FLOW) $(PART_ECO_ARGS) BTU_ECO_SPLIT=1 BTU_ECO_SLEW_TARGET=290 BTU_ECO_SLEW_CLUSTER=12 \
+		BTU_ECO_LEAF_REACH=50 BTU_ECO_LEAF_OFFSET=30 BTU_ECO_SOURCE=$(PART_ECO_RESULTS) \
+		RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) RUN_LOG_NAME_STEM=6_0_eco_route_slew run
+	$(call part_eco_route,3)
 	$(PART_ECO_FLOW) do-6_report
 	$(PART_ECO_FLOW) do-gds
 	sha256sum $(PART_ECO_RESULTS)/6_final.odb $(PART_ECO_RESULTS)/6_final.gds > $@

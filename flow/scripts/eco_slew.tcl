@@ -181,5 +181,63 @@ proc btu_fix_extracted_slew {target cluster_size repeater_cell cluster_cell} {
     }
   }
   puts "eco_slew: $inserted buffers inserted"
+  if {[info exists ::env(BTU_ECO_LEAF_REACH)]} {
+    btu_move_far_leaf_drivers $::env(BTU_ECO_LEAF_REACH) $::env(BTU_ECO_LEAF_OFFSET)
+  }
   return $inserted
+}
+
+# FAR CLOCK LEAVES
+# The clock pins' slew limit (60 ps at the typical corner) is judged at each register. On the partition's fourth
+# ECO round, the sign-off read 13 clock pins over it, up to 76.8 ps, all on one leaf of a gated branch: 14
+# registers spread over 18 x 26 um, behind a BUFx8 that stood 39.8 um from their centroid, so that its farthest
+# pin was 52.6 um away. The extraction of this session has no typical corner, so the rule is drawn from the
+# place: a leaf buffer whose farthest register is more than reach_um away and which stands more than offset_um
+# from its registers' centroid moves to that centroid, and its input wire grows instead, which ends on a buffer
+# and not on a register. Of the partition's 738 leaves, only that one met both bounds (50 and 30 um). The moved
+# buffer counts as a changed cell (eco_route.tcl): it is legalized and its nets are routed again. Returns the
+# moved buffers.
+proc btu_move_far_leaf_drivers {reach_um offset_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set moved {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} continue
+    set sinks {}
+    set leaf 1
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set master [[[$iterm getInst] getMaster] getName]
+      if {[[$iterm getMTerm] getName] eq "CLK" && [regexp {^(SDF|DFF)} $master]} {
+        lappend sinks $iterm
+      } elseif {![string match clkload* [[$iterm getInst] getName]]} {
+        set leaf 0
+        break
+      }
+    }
+    if {!$leaf || ![llength $sinks]} continue
+    lassign [[$driver getInst] getLocation] dx dy
+    set sum_x 0
+    set sum_y 0
+    set reach 0
+    foreach iterm $sinks {
+      lassign [[$iterm getInst] getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+      set reach [expr {max($reach, abs($x - $dx) + abs($y - $dy))}]
+    }
+    set cx [expr {$sum_x / [llength $sinks]}]
+    set cy [expr {$sum_y / [llength $sinks]}]
+    set offset [expr {abs($cx - $dx) + abs($cy - $dy)}]
+    if {$reach <= $reach_um * $dbu || $offset <= $offset_um * $dbu} continue
+    set inst [$driver getInst]
+    $inst setLocation $cx $cy
+    puts [format "eco_slew: leaf buffer %s, %d registers, farthest %.1f um, %.1f um from their centroid: moved there" \
+      [$inst getName] [llength $sinks] [expr {$reach / double($dbu)}] [expr {$offset / double($dbu)}]]
+    lappend moved $inst
+  }
+  puts "eco_slew: [llength $moved] leaf buffers moved to their registers"
+  return $moved
 }
