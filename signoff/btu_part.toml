@@ -42,7 +42,7 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop after synthesis and stitches the four chains after global placement; the RTL ties scan_out low"
 
-# The front end's vector shifts (vec_shift, 17 less the leading count of a 21-bit value) lie in -4 to 17, so bits
+# The front end's vector shifts (vec_shift, 17 less the leading count of a 21-bit value) lie in -3 to 17, so bits
 # 7 and 6 of each are always equal. Along the hold chain of b3's shift in the dihedral engine
 # (u_core.u_dihedral.g_vec_shift[2]) synthesis keeps one register for both, so the RTL's bit-7 registers there
 # have no counterpart in the netlist, and the 8 registers that they feed differed from random start states
