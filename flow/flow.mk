@@ -222,12 +222,21 @@ $(PART_STAMPS)/eco4.done: $(PART_STAMPS)/eco3.done
 $(PART_STAMPS)/eco5.inputs: $(PART_STAMPS)/eco4.done flow/scripts/eco_slew.tcl FORCE
 	$(write_stamp)
 
-$(PART_STAMPS)/eco.done: $(PART_STAMPS)/eco5.inputs
+$(PART_STAMPS)/eco5.done: $(PART_STAMPS)/eco5.inputs
 	$(call eco_round_start,$(PART_ECO_RESULTS),$(PART_ECO_ROUNDS),4)
 	$(PART_ECO_FLOW) $(PART_ECO_ARGS) BTU_ECO_SPLIT=1 BTU_ECO_SLEW_TARGET=290 BTU_ECO_SLEW_CLUSTER=12 \
 		BTU_ECO_LEAF_REACH=50 BTU_ECO_LEAF_OFFSET=30 BTU_ECO_SOURCE=$(PART_ECO_RESULTS) \
 		RUN_SCRIPT=$(abspath flow/scripts/eco_route.tcl) RUN_LOG_NAME_STEM=6_0_eco_route_slew run
 	$(call part_eco_route,3)
+	$(PART_ECO_FLOW) do-6_report
+	$(call eco_round_end,$(PART_ECO_RESULTS),$(PART_ECO_ROUNDS),5)
+
+# Round 6: swaps on round 5's extraction, as round 4 after round 3. Round 5's route (0 violations after its
+# passes) left one endpoint 1.9 ps short of setup at SS and hold at +1.8 ps with the functional SDC.
+$(PART_STAMPS)/eco.done: $(PART_STAMPS)/eco5.done
+	$(call eco_round_start,$(PART_ECO_RESULTS),$(PART_ECO_ROUNDS),5)
+	$(PART_ECO_FLOW) $(PART_ECO_ARGS) BTU_ECO_SOURCE=$(PART_ECO_RESULTS) \
+		BTU_ECO_SDC=$(abspath sdc/btu_part_func.sdc) RUN_SCRIPT=$(abspath flow/scripts/eco_vt.tcl) RUN_LOG_NAME_STEM=6_0_eco_vt4 run
 	$(PART_ECO_FLOW) do-6_report
 	$(PART_ECO_FLOW) do-gds
 	sha256sum $(PART_ECO_RESULTS)/6_final.odb $(PART_ECO_RESULTS)/6_final.gds > $@

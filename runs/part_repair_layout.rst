@@ -294,6 +294,44 @@ extraction with the functional SDC:
 Setup fell from +5.2 ps before round 1's repair to -21.8 ps on its new route, and the swaps of round 2
 took it back.
 
+Round 4, the first sign-off and round 5 (part-repair-3-eco)
+-----------------------------------------------------------
+
+Round 4 (``make part-eco FLOW_CORES=8``, swaps on round 3's extraction) read setup -8.0 ps and hold +3.7 ps
+on the routed partition and ended at setup +5.8 ps and hold +3.7 ps after 19 swaps for setup and 13 for hold
+(``eco_vt.rpt``). Its final report, with the flow SDC that times ``scan_en`` at speed, gave -25.7 ps on
+``scan_en`` paths, as every earlier partition did. Placed and routed area: 12,123 um2 of cells and 5,618 um2 of
+macros in a core of 33,116 um2, 53.6% (floorplan check, passes), SLVT 7.3% (passes).
+
+``make signoff-part`` on that database (``signoff run``, 4 threads): SIGNOFF FAIL, 25 groups passed, with
+``slack``, ``drc``, ``lvs``, ``ir``, ``gatesim``, ``equiv`` and ``mutants`` among them. Four failed:
+
+- ``electrical``: 15 pins over 320 ps at FF in both modes, up to 333.4 ps, all loads of one 53-pin net
+  (``net13811``, from ``u_core.dihedral_phase[4]`` through a BUFx16f). The ECO session read the same
+  333.39 ps. At TT the worst of them read 312 ps; at SS none was over.
+- ``clocks``: 13 of 14,205 clock pins over 60 ps at TT, up to 76.8 ps, all on one leaf of lane 4's gated
+  branch: 14 registers spread over 18 x 26 um behind a BUFx8 39.8 um from their centroid. Of the
+  partition's 738 leaves it was the only one whose buffer stood more than 30 um from its registers' centroid
+  with a register more than 50 um away.
+- ``rtl``: 8 registers differed from the RTL, behind the dihedral's hold chain of b3's shift, whose bit 7
+  synthesis keeps in one register with bit 6 (the shift lies in -3 to 17). The configuration now lists the
+  dihedral's three shift chains as moved by synthesis (``[[retimed]]``); with that entry the ``rtl`` check
+  alone passed on the same database (108 s). With chain [2] alone listed it reported 660 registers.
+- ``record``: the synthesized cell count, 74,698, against 72,789 in ``runs/signoff.csv``, which is written
+  again (``--record``) once the rest passes.
+
+Round 5 cuts the nets whose loads read over 290 ps on the extraction at either corner (``eco_slew.tcl``: 18
+buffers, ``net13811`` in five clusters), moves that leaf's buffer to its registers' centroid and repairs
+hold (2 buffers): 22 cells new, moved or resized. Its first form routed the 33 nets of those cells and the
+nets of the 764 cells within 1 um (1,415 nets) around the kept wires in the repair session, at 6 threads, so
+that the rest of the partition and its views would keep their wires. After a DRT-1231 restart the router's
+first two passes went from 6,623 to 7,432 violations, and it was stopped. The round now routes the whole
+partition from its guides, as rounds 1 and 3 do: at 14 threads, 0 violations after 8 passes (30,538, 4,735,
+3,678, 232, 20, 2, 2, 0), 36.5 minutes of routing, 31.6 GB at its peak. On its extraction, with the functional
+SDC, one endpoint was 1.9 ps short of setup at SS (TNS -1.9 ps), hold was +1.8 ps at FF and no pin was over
+the slew limit (a session of our own on the final report's SPEF). Round 6 swaps on that extraction, as
+round 4 did after round 3.
+
 Flow changes from this run
 --------------------------
 
