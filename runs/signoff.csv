@@ -23,15 +23,15 @@ btu,timed_endpoints,64444
 btu,wire_length_um,832052
 btu_part,bench_part_angle_interval,9
 btu_part,bench_part_dihedral_interval,12
-btu_part,cell_area_um2,11794.4
-btu_part,core_area_um2,32691.9
-btu_part,die_area_um2,34278.2
+btu_part,cell_area_um2,11983
+btu_part,core_area_um2,33116.4
+btu_part,die_area_um2,34712.1
 btu_part,excepted_endpoints,0
 btu_part,exceptions,2
-btu_part,hold_slack_ns,0.005014
+btu_part,hold_slack_ns,0.005096
 btu_part,period_ns,1
-btu_part,power_mw,64.0532
-btu_part,setup_slack_ns,0.000895
-btu_part,synth_cells,72789
-btu_part,timed_endpoints,57652
-btu_part,wire_length_um,562286
+btu_part,power_mw,63.2883
+btu_part,setup_slack_ns,0.004626
+btu_part,synth_cells,74698
+btu_part,timed_endpoints,58664
+btu_part,wire_length_um,567644
