@@ -332,6 +332,20 @@ SDC, one endpoint was 1.9 ps short of setup at SS (TNS -1.9 ps), hold was +1.8 p
 the slew limit (a session of our own on the final report's SPEF). Round 6 swaps on that extraction, as
 round 4 did after round 3.
 
+Round 6 and the sign-off (signoff-part-r6)
+------------------------------------------
+
+Round 6 (swaps on round 5's extraction) read setup -1.9 ps and hold +1.8 ps and ended at setup +4.6 ps and
+hold +4.7 ps after 9 swaps for setup and 11 for hold. The floorplan check read 53.6% (passes), the SLVT share
+7.3%, and the scan shift of the routed netlist passed on all four chains (3,551 or 3,552 flops each).
+
+``signoff run -j 3 signoff/btu_part.toml --record`` on that database: **SIGNOFF PASS** btu_part, 28 checks,
+in 36 minutes. Its figures: setup +4.626 ps (SS), hold +5.096 ps (FF), static IR drop 0.465% (3.26 mV, limit
+0.8%), clock-pin slew 57.7 ps at TT (limit 60), no slew or capacitance violation, 63.29 mW, 58,664 timed
+endpoints, wire 567,644 um, gate-level simulation 18 of 18 (synthesized and final netlists), mutants 28 of 30
+and 18 of 20 (survivors 8, 28, 90 and 108), DRC and LVS pass. ``runs/signoff.csv`` holds the recorded
+figures.
+
 Flow changes from this run
 --------------------------
 
@@ -349,8 +363,8 @@ Flow changes from this run
 Open
 ----
 
-- The partition's fourth ECO round, its final report, GDS and views, and its sign-off on the current RTL,
-  and from them the top's layout. ``make part-eco`` resumes at the fourth round (stamps ``eco1`` to
-  ``eco3`` are written).
+- The top's layout, which reads the views of this partition. Rounds 4 and 5 were first run as one
+  round ending in ``eco.done``; their copies (``eco_rounds/4`` and ``eco_rounds/5``) and stamps were made
+  from those results when the rounds were split, so that make ran only the rounds after them.
 - The trial measured the hot spot by our own 10 um bin count, which reads the core's east column low; the
   record of part-repair-1 used another count. Both show the bins beside the pins fall out of the fullest.

@@ -82,3 +82,8 @@ part-repair-3,btu_part,floorplan to detailed route with hold repair by delay cel
 restart-bench,btu,top bench on the restart handshake (9ec7816): drain_resets_next at clk_reg 50 ns fails before the change (terms ahead of owed drains; up to 54 forces returned) and passes after it; make bench-late passes with 1509 late synchronizer edges and fails with the core's wait removed; CI dry run at 7329c75 passed in 29 min 26 s; mutants top 28 of 30 and 18 of 20 (survivors 3 29 105 108) and partition 28 of 30 and 18 of 20,,,,,,,,,,restart_handshake.rst
 ci-545327f,both,CI dry run of .ci/run in a clean clone of 545327f with an empty HOME beside the partition's ECO route at 14 threads: passed in 28 min 54 s; mutants top 29 of 30 and 18 of 20 (survivors 29 105 108); partition 28 of 30 and 18 of 20; make bench-late passed,,,,,,,,,,restart_handshake.rst
 part-repair-3-eco,btu_part,make part-eco FLOW_CORES=8 on part-repair-3: round 1 swaps (setup -29.0 to +5.2 ps; hold -6.1 ps) and repair (287 cells) with a whole route at 14 threads (0 violations); round 2 swaps (setup -21.8 to +5.1 ps; hold -0.3 ps); round 3 repair (42 cells; its session read setup +5.1 ps and hold 0.0 ps) with a whole route (0 violations after 8 passes); round 4 and the final report stopped at their start,200.88 x 172.80,,,,+5.1 (round 3 session; before its repair),,0.0 (round 3 session; before its repair),,0 (router; round 3),part_repair_layout.rst
+part-repair-3-eco-4,btu_part,make part-eco FLOW_CORES=8: round 4 swaps on round 3's route (setup -8.0 to +5.8 ps; hold +3.7 ps; 19 and 13 swaps); final report and GDS; floorplan check 53.6%; SLVT 7.3%,200.88 x 172.80,,12123,53.6,+5.8 (func; its session),,+3.7 (func; its session),,0 (router; round 3),part_repair_layout.rst
+signoff-part-r4,btu_part,signoff run on round 4 (4 threads): SIGNOFF FAIL (25 passed): slew 333.4 ps at FF on one 53-pin net; clock-pin slew 76.8 ps at TT on one leaf; rtl check 8 registers behind a merged shift bit; record (synth cells 74698 against 72789),200.88 x 172.80,,,,,,,,0 (drc pass),part_repair_layout.rst
+part-repair-3-eco-5,btu_part,make part-eco: round 5 (18 slew buffers; far leaf buffer moved; 2 hold buffers; 22 cells); routed around kept wires with 764 neighbours it rose to 7432 violations and was stopped; whole partition routed again at 14 threads (0 violations after 8 passes; 31.6 GB),200.88 x 172.80,,,,-1.9 (func SS; own session on the final SPEF),-1.9,+1.8 (func FF),,0 (router),part_repair_layout.rst
+part-repair-3-eco-6,btu_part,make part-eco: round 6 swaps (9 for setup; 11 for hold); final report and GDS; floorplan check 53.6%; SLVT 7.3%; scan shift 4 of 4 chains,200.88 x 172.80,,12125,53.6,+4.6 (func; its session),,+4.7 (func; its session),,0 (router; round 5),part_repair_layout.rst
+signoff-part-r6,btu_part,signoff run --record on round 6 (3 threads; 36 min): SIGNOFF PASS (28 checks); setup +4.626 ps; hold +5.096 ps; IR 0.465%; clock-pin slew 57.7 ps at TT; 63.29 mW; mutants 28 of 30 and 18 of 20,200.88 x 172.80,,11983,,+4.626 (sign-off),,+5.096 (sign-off),,0 (drc pass),part_repair_layout.rst
