@@ -264,15 +264,15 @@ every endpoint, all within 1 ps.
 Known limits
 ------------
 
-These are the open items at the time of writing (top after its third ECO round, run "Top ECO, third
-round", top-eco-t6-e). Both levels are signed off, each by its own sign-off run (SIGNOFF PASS, part-eco-7
-and top-eco-t6-e); release 1.0 is not declared, since no clean ``make signoff`` has reproduced them yet. In
-the clean checkout's first ``make signoff`` (run release-1, record "Release 1.0: make signoff of a clean
-checkout") the partition gave SIGNOFF PASS and flat timing of the whole block met setup and hold in both
-modes at SS and FF (hold +3.3 ps at FF); the top's floorplan check found two ring legs over u_part1, which a
-fourth top ECO round routes inside the band.
+These are the open items at the time of writing. The partition of the current RTL is signed off by its own
+sign-off run (SIGNOFF PASS, signoff-part-r6, record "Partition layout of the repaired RTL"). The top of the
+current RTL is being laid out again and is not signed off; the top's figures in these notes come from the top
+of the earlier RTL after its third ECO round (run "Top ECO, third round", top-eco-t6-e, SIGNOFF PASS), whose
+differences from the current RTL are listed in the record "RTL repairs". In the clean checkout's
+``make signoff`` of that earlier RTL (run release-1) the top's floorplan check found two ring legs over
+u_part1; global routing now closes the gcell column through which they ran.
 
-- Thin margins at the top: hold +0.85 ps at FF in sign-off and +0.7 ps in flat
+- Thin margins at the top of the earlier RTL: hold +0.85 ps at FF in sign-off and +0.7 ps in flat
   timing, setup +0.9 ps in flat timing (a partition's own path), and the worst
   ring repeater input at 315.6 ps against the 320 ps slew limit.
 - An integrator timing the block through the partition's views should keep 25 ps
