@@ -87,3 +87,4 @@ signoff-part-r4,btu_part,signoff run on round 4 (4 threads): SIGNOFF FAIL (25 pa
 part-repair-3-eco-5,btu_part,make part-eco: round 5 (18 slew buffers; far leaf buffer moved; 2 hold buffers; 22 cells); routed around kept wires with 764 neighbours it rose to 7432 violations and was stopped; whole partition routed again at 14 threads (0 violations after 8 passes; 31.6 GB),200.88 x 172.80,,,,-1.9 (func SS; own session on the final SPEF),-1.9,+1.8 (func FF),,0 (router),part_repair_layout.rst
 part-repair-3-eco-6,btu_part,make part-eco: round 6 swaps (9 for setup; 11 for hold); final report and GDS; floorplan check 53.6%; SLVT 7.3%; scan shift 4 of 4 chains,200.88 x 172.80,,12125,53.6,+4.6 (func; its session),,+4.7 (func; its session),,0 (router; round 5),part_repair_layout.rst
 signoff-part-r6,btu_part,signoff run --record on round 6 (3 threads; 36 min): SIGNOFF PASS (28 checks); setup +4.626 ps; hold +5.096 ps; IR 0.465%; clock-pin slew 57.7 ps at TT; 63.29 mW; mutants 28 of 30 and 18 of 20,200.88 x 172.80,,11983,,+4.626 (sign-off),,+5.096 (sign-off),,0 (drc pass),part_repair_layout.rst
+ci-f2da9bb,both,CI dry run of .ci/run in a clean clone of f2da9bb with an empty HOME beside the top's detailed route at 12 threads: passed in 24 min 37 s; mutants top 29 of 30 and 18 of 20 (survivors 29 105 108); partition 28 of 30 and 18 of 20,,,,,,,,,,top_repair_layout.rst
