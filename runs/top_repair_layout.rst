@@ -26,7 +26,7 @@ Placement to global route (top-repair-1)
 ``make top-grt FLOW_CORES=12`` with the views of the partition's sixth round. The floorplan, rebuilt, came
 out byte for byte as before, and placement was first skipped, since its stamp hashed only the floorplan; the
 run was stopped at the tree, and placement, the tree, global routing and the ECO now hash the partition's
-views too (commit of this record's first form). Figures:
+views too (commit `0590d1c`). Figures:
 
 - Placement: 152,497 um2 of design area with the partitions and macros, which ORFS reports as 85%
   utilization; the placed top is in doc/figures/btu_place.png.

@@ -12,29 +12,26 @@ hooks, with 44 SRAM macros.
 
 The top after its three ECO rounds, drawn from top-eco-t6-d of the earlier RTL (below): the ring band along
 the north edge, the four partitions (abstracts, dark) below it, and the spine between them with the position
-cache (upper four macros) and the accumulator banks (lower eight). The placed top is in
-doc/figures/btu_place.png and the routed partition of part-eco-7 in doc/figures/btu_part_route.png, both of
-the earlier RTL. The placed partition of the current RTL (part-repair-3) is in doc/figures/btu_part_place.png:
-its eight table macros on the west edge, the logic to the east, the link pins at the middle of the east edge
-and, beside them, the rows that placement left partly free for the hold cells. Its routed partition before the
-ECO rounds is in doc/figures/btu_part_route.png.
+cache (upper four macros) and the accumulator banks (lower eight). The placed top in doc/figures/btu_place.png
+is of the current RTL (top-repair-1): the band's stages along the north edge, the four partitions, and the
+spine's logic and macros between them. The partition of the current RTL is in doc/figures/btu_part_place.png (placed,
+part-repair-3: its eight table macros in two rows of four in the west half, the logic to the east, the link
+pins at the middle of the east edge and, beside them, the rows that placement left partly free for the hold
+cells) and doc/figures/btu_part_route.png (after its six ECO rounds, the database that signed off).
 
-The current RTL is not signed off. It differs from the RTL of the last signed-off layouts (commit `07f5aee`
-and earlier) in the dihedral's collinearity test, the register front end across a core reset and the
-streamer's records per partition (record "RTL repairs") and the core's restart after a core reset (record
-"Core restart after a core reset"), and the partition is 2.16 um taller for the
-collinearity test's area (200.88 x 172.80 um), which makes the top 486.00 x 378.00 um. Both levels are being
-laid out again from synthesis by `make`. The partition's first base route of the current RTL stalled beside
-its link pins (part-repair-1). With hold repair by delay cells and room held beside the pins through placement,
-its base route ended with no violations (part-repair-3, record "Partition layout of the repaired RTL"). Three
-of its four ECO rounds ran (swaps, repair and a route of the whole partition with 0 violations, twice); the
-fourth round, the final report and the views were not run at this landing, so the partition has no ECO
-result, views or sign-off of the current RTL, and the top is synthesized. The table gives
-each target's figure for the current RTL where it has been measured (source in **bold**), and otherwise the figure of the last signed-off layouts of the earlier RTL,
-which the new layouts must reproduce: the partition of part-eco-7 and the top of top-eco-t6-e, both
-**SIGNOFF PASS** (28 and 29 checks), whose sign-offs the clean build reproduced at commit `2d6c1e9`
-(release-1, release-1b). Current-RTL figures come from commit `e068ad8` and later, earlier-RTL figures from
-the commits that the run records name.
+The current RTL differs from the RTL of the last signed-off layouts (commit `07f5aee` and earlier) in the
+dihedral's collinearity test, the register front end across a core reset, the streamer's records per
+partition (record "RTL repairs") and the core's restart after a core reset (record "Core restart after a core
+reset"); the partition is 2.16 um taller for the collinearity test's area (200.88 x 172.80 um), which makes
+the top 486.00 x 378.00 um. **The partition of the current RTL is signed off**: `signoff run` gave
+**SIGNOFF PASS** btu_part (28 checks) on its sixth ECO round (signoff-part-r6, built by `make part-eco` at
+commit `604451c`; record "Partition layout of the repaired RTL"), and its views, floorplan check, scan shift and
+hand-off SDC checks pass. **The top of the current RTL is not signed off.** TOP_STATE
+The table gives each target's figure for the current RTL where it has been measured (source in **bold**), and
+otherwise the figure of the last signed-off top of the earlier RTL, top-eco-t6-e (**SIGNOFF PASS**, 29
+checks, reproduced by the clean build at commit `2d6c1e9`, release-1b), which the new top must reproduce.
+Current-RTL figures come from commit `e068ad8` and later, earlier-RTL figures from the commits that the run
+records name.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -46,35 +43,53 @@ the commits that the run records name.
 | Mixed batches | reported | A A A D D 208.3/kcycle; lowest A A A D D D 166.5 | **top bench `mixed`; mix-variants-1** |
 | Ring latency | exactly 2 cycles | 2 | **top bench, every run** |
 | Table lookup | at most 3 cycles | 3 | lookup unit bench |
-| Mutants, all and control | 26 of 30, 14 of 20 | top 29 and 18, partition 28 and 18 | **CI run at 545327f** (`make mutants`) |
-| RTL against netlist (rtl check) | every register | partition passes; top passes | part-eco-7; top-eco-t6-e |
-| Gate-level simulation | all pass | partition 16 of 16 (part-eco-7); top 24 of 24 | sign-off runs; top-eco-t6-e |
+| Mutants, all and control | 26 of 30, 14 of 20 | partition 28 and 18 (signoff-part-r6); top 29 and 18 (CI run at 545327f) | **signoff-part-r6; CI runs at 545327f and f2da9bb** (`make mutants`) |
+| RTL against netlist (rtl check) | every register | partition passes, with the dihedral's shift chains listed as merged by synthesis; top passes on the earlier RTL | **signoff-part-r6**; top-eco-t6-e |
+| Gate-level simulation | all pass | partition 18 of 18 (synthesized and final netlists); top 24 of 24 on the earlier RTL | **signoff-part-r6**; top-eco-t6-e |
 | Memory shapes of the release | every instance | 8 per partition, 12 at the top; fails on a netlist with `fakeram_256x128` | `scripts/check_memories.py` |
 | Partition cells | estimate 28,000 | 74,698 synthesized, macros left out | **part-repair-synth**; `make size-report` |
 | Top cells of its own | estimate 18,000 | 44,755 synthesized, partitions and macros left out | **CI run at 7329c75**; `make size-report` |
 | Partition outline | at most 36,000 um2 | 200.88 x 172.80 um, 34,712 um2 | **partition flow settings** |
 | Top outline | at most 185,000 um2, about 1.3:1 | 486.00 x 378.00 um, 183,708 um2, 1.286:1 (computed by the top's flow settings; no top floorplan yet) | **top flow settings** |
-| Partition utilization | 52% within 2 points | 51.9% placed; 53.7% after the ECO of the earlier RTL | **floorplan check on the placed partition (part-repair-3)**; part-eco-7 |
+| Partition utilization | 52% within 2 points | 53.6% routed (12,125 um2 of cells, 5,618 of macros, core 33,116 um2); 51.9% placed | **floorplan check on the routed partition (part-repair-3-eco-6)**; part-repair-3 |
 | Channels | at most 12 um | 6.48 um | floorplan check |
-| SLVT share | at most 35% | partition 6.6% (part-eco-7); top 15.7% (top-eco-t6-d) | `scripts/check_vt_share.tcl` |
-| Setup at SS | met | partition +0.9 ps; top +5.2 ps in sign-off (`func`), flat `func` +0.9 ps | part-eco-7; top-eco-t6-e, top-eco-t6-d |
-| Hold at FF | met | partition +5.0 ps (worst over modes and corners); top +0.85 ps in sign-off, flat +0.7 ps | part-eco-7; top-eco-t6-e, top-eco-t6-d |
-| Clock-pin slew at TT | at most 60 ps | partition 56.6 ps | part-eco-7 |
-| Ports buffered | every port | partition passes; top passes | part-eco-7; top-eco-t6-e |
-| Slew at SS | at most 320 ps | partition met; top met, worst 315.6 ps at a ring repeater's input | part-eco-7; top-eco-t6-e |
-| Static IR drop | partition 0.8%, top 2.2% | partition 0.611%; top 1.28% (VDD, 8.93 mV), 1.36% (VSS, 9.49 mV) | part-eco-7; top-eco-t6-e |
-| DRC, LVS | clean | partition clean (drc and lvs pass); top drc (373 of 1,862 windows, as the command samples them) and lvs pass | part-eco-7; top-eco-t6-e |
-| Scan shift through every chain | every chain passes | partition 4 of 4 (part-eco-7); top 24 of 24 (top-eco-t6-d) | `scripts/scan_shift.py` |
+| SLVT share | at most 35% | partition 7.3%; top 15.7% on the earlier RTL (top-eco-t6-d) | **`scripts/check_vt_share.tcl`, part-repair-3-eco-6** |
+| Setup at SS | met | partition +4.6 ps in sign-off; top +5.2 ps in sign-off (`func`), flat `func` +0.9 ps, earlier RTL | **signoff-part-r6**; top-eco-t6-e, top-eco-t6-d |
+| Hold at FF | met | partition +5.1 ps in sign-off (worst over modes and corners); top +0.85 ps in sign-off, flat +0.7 ps, earlier RTL | **signoff-part-r6**; top-eco-t6-e, top-eco-t6-d |
+| Clock-pin slew at TT | at most 60 ps | partition 57.7 ps | **signoff-part-r6** |
+| Ports buffered | every port | partition passes; top passes on the earlier RTL | **signoff-part-r6**; top-eco-t6-e |
+| Slew, every corner | at most 320 ps | partition met at SS, TT and FF (after its fifth ECO round; 333.4 ps at FF before); top met on the earlier RTL, worst 315.6 ps at a ring repeater's input | **signoff-part-r6**; top-eco-t6-e |
+| Static IR drop | partition 0.8%, top 2.2% | partition 0.465% (3.26 mV); top 1.28% (VDD, 8.93 mV), 1.36% (VSS, 9.49 mV) on the earlier RTL | **signoff-part-r6**; top-eco-t6-e |
+| DRC, LVS | clean | partition drc and lvs pass; top drc (373 of 1,862 windows, as the command samples them) and lvs pass on the earlier RTL | **signoff-part-r6**; top-eco-t6-e |
+| Scan shift through every chain | every chain passes | partition 4 of 4 (3,551 or 3,552 flops each); top 24 of 24 on the earlier RTL (top-eco-t6-d) | **`scripts/scan_shift.py`, part-repair-3-eco-6** |
 | Flat timing and scan timing (review row S1) | met | flat: `func` SS setup +0.9 ps, FF hold +0.7 ps; `shift` met at SS and FF; scan timing met at SS and FF, gated scan paths hold +0.9 ps, `scan_en`'s own +11.9 ps, no unclocked scan flop | `scripts/flat_timing.sh`, top-eco-t6-d |
 | Clock tree balance | partitions' mean register latency within 20 ps of the top's | +0.4, +14.1, +15.2, +12.2 ps at SS; +6.1, +16.3, +3.8, +2.9 ps at FF | flat timing, top-eco-t6-d |
 | No unknown control output after each reset | none | none in four reset sequences | `scripts/four_state.sh` |
-| Top hand-off views | LEF, Liberty at SS, TT, FF, stand-alone SDC per mode and corner | written; each of the 6 SDC files reproduces the mode's slack at all 33,357 endpoints within 0.001 ps | hand-off scripts on top-eco-t6-e |
-| Sign-off | SIGNOFF PASS at both levels | not run on the current RTL; earlier RTL: partition **SIGNOFF PASS** (28 checks), top **SIGNOFF PASS** (29 checks) | `signoff run --record`, part-eco-7; top-eco-t6-e |
+| Partition hand-off views | LEF, Liberty at SS, TT, FF, stand-alone SDC per mode and corner | written; each of the 6 SDC files reproduces the mode's slack at all 29,737 endpoints within 0.001 ps | **hand-off scripts on part-repair-3-eco-6** |
+| Top hand-off views | LEF, Liberty at SS, TT, FF, stand-alone SDC per mode and corner | written on the earlier RTL; each of the 6 SDC files reproduces the mode's slack at all 33,357 endpoints within 0.001 ps | hand-off scripts on top-eco-t6-e |
+| Sign-off | SIGNOFF PASS at both levels | partition **SIGNOFF PASS** (28 checks) on the current RTL; top not run on the current RTL (earlier RTL: **SIGNOFF PASS**, 29 checks) | **`signoff run --record`, signoff-part-r6**; top-eco-t6-e |
 
 ## What is closed and what is open
 
 Closed in this round:
 
+- The partition of the current RTL: six ECO rounds on part-repair-3 (swaps, repair with a whole route, swaps,
+  repair with a whole route, swaps; then slew and a far clock leaf with a whole route, and swaps), **SIGNOFF
+  PASS** (28 checks), views, floorplan check (53.6% routed, within 52 +- 2), SLVT share, scan shift and the
+  six hand-off SDC files. The first sign-off, on the fourth round, failed four checks: slew at FF on one
+  53-pin net, clock-pin slew at TT on one leaf, the rtl check behind a shift bit that synthesis merges, and
+  the recorded cell count. The fifth round cuts nets by their slew on the extraction and moves a leaf buffer
+  that stands far from its registers (`eco_slew.tcl`), the sign-off configuration lists the merged chains
+  (`[[retimed]]`), and the figures were recorded again (`--record`).
+- The interface's Term port and Position port sections name the wait for the front end's release after a
+  core reset among the causes of a low ready, and the Resets section bounds that release from the later of
+  the releases of `rst_core_n` and `rst_reg_n`.
+- The top's global route closes the gcell column across each upper partition's west and east edge under the
+  band, through which a route of the earlier RTL took two ring legs over u_part1. The ring-wire ECO round
+  that mended that (`eco_ring_wires.tcl`) leaves the build; it runs as the top's fourth round at commit
+  `58a0b17`.
+- Each stage of the top from placement on, and its ECO, depends on the content of the partition's views, not
+  only on the floorplan, which a change of the views' timing alone leaves the same.
 - A drain owed across a core reset starts before any term of the next batch at every clock ratio: the core
   opens its ports only after the register front end's release, which waits for the owed drain. The top
   bench's `drain_resets_next` (in the resets entry, at a 50 ns `clk_reg`) fails on the RTL before the change,
@@ -106,25 +121,29 @@ Closed in this round:
 
 Open:
 
-- The layouts of the current RTL: both levels through their ECO rounds, `make signoff` with SIGNOFF PASS at
-  each level, our own checks and the hand-off views. Until then nothing of the current RTL is signed off.
-- The partition's fourth ECO round, final report, views and sign-off on the current RTL (part-repair-3 is
-  routed; `make part-eco` resumes at the fourth round), and the top's layout, which reads the partition's
-  routed views.
-- The ECO's path for a repair session that changed nothing (the kept wires routed incrementally instead of
-  the whole level from the guides) has not run yet.
-- The partition's routed utilization: placed at 51.9% of the larger core, and the earlier layout grew by
-  about 5% from placement to the ECO, which would leave it near 53.6% against the ceiling of 54%.
-- The ring's global-route strip (`top_grt_pre.tcl`) closes every layer over the upper partitions' top
-  10.8 um but leaves open the gcell column across each partition's west and east edge, through which the
-  clean build's route of the earlier RTL took two ring legs 0.3 um over u_part1; the fourth top ECO round
-  (`eco_ring_wires.tcl`) mends a routed top, and was stopped before its route ended in that build.
-- The tree builder's clustering is not checked at CTS: a register on a far leaf, as `ring_out[0]` was, is
-  found and moved only at the top's second ECO round, and the partition's ECO has no such step.
-- Margins were thin on the signed-off top of the earlier RTL: hold +0.85 ps at FF in sign-off and +0.7 ps
+- The top of the current RTL: TOP_OPEN Then its three ECO rounds (`make top-eco`, each a repair and a
+  route of the whole top, about 75 minutes a route), `make signoff` with SIGNOFF PASS at the top, the top's
+  own checks (flat and scan timing, scan shift through the partitions, floorplan check, memory shapes of the
+  final netlists) and its hand-off views. Until then the top of the current RTL is not signed off, and the
+  top's figures in the table are of the earlier RTL.
+- The widened global-route strip has not yet been judged on a routed top: the floorplan check of the routed
+  top reads every ring wire.
+- Routed around the kept wires, the partition's fifth ECO round (22 cells, with the nets of 764 neighbours)
+  rose from 6,623 to 7,432 violations in two passes and was stopped; every routed ECO round of the partition
+  routes the whole partition from its guides, about 37 minutes at 14 threads. The ECO's path for a repair
+  session that changed nothing (the kept wires left as they are) has still not run.
+- The tree builder's clustering is not checked at CTS. The partition's fifth ECO round moves a leaf buffer
+  that stands more than 30 um from its registers' centroid with a register more than 50 um away, a rule drawn
+  from the one leaf that failed; the top's second round moves registers that hang on a far leaf.
+- Margins: the partition's clock-pin slew is 57.7 ps at TT against 60, and its setup +4.6 ps and hold
+  +5.1 ps in sign-off. On the signed-off top of the earlier RTL: hold +0.85 ps at FF in sign-off and +0.7 ps
   flat, setup +0.9 ps flat, and the worst ring repeater input at 315.6 ps against 320.
+- The rtl check's `[[retimed]]` entry names the dihedral's three shift chains (`*g_vec_shift*`), though
+  synthesis merged bit 7 in one of them; names that picked one chain did not match or left 660 registers
+  unmatched. What those chains feed rests on the check's random runs.
 - The ECO route's restart after DRT-1231 (a pin without access point) collects the failing cells from every
-  log in the ECO's log folder, including logs of stopped earlier runs, since the rounds do not clear them.
+  log in the ECO's log folder, including logs of stopped earlier runs, since the rounds do not clear them. The
+  log of the stopped in-session route of the partition's fifth round was moved out of the folder by hand.
 - `scan_en` misses its at-speed flow budget by up to 394.8 ps into the band and 347 ps at the partitions'
   pins at global route. The flow SDC gives it 40% of each period at the top's port and the partition's SDC
   40% at its pin, which leaves the top's wire nothing. Sign-off holds `scan_en` by case analysis; the scan
@@ -132,12 +151,15 @@ Open:
 - Size: the partition synthesizes to 74,698 cells against 28,000 and the top to 44,755 against 18,000, macros and partitions left out.
 - The A A A D D batch runs at 208.3 terms per 1,000 cycles and the A A A D D D batch at 166.5: dispatch
   settles at three partitions of one kind.
-- Mutant survivors on the current RTL (CI run at 545327f): partition 8, 28, 90 and 108; top 29 (a CORDIC bit on a branch where it
-  cannot change), 105 (`u_part0.advance` stuck at 1, never reached from the top's ports; the partition bench
-  catches it) and 108 (`core_up` stuck at 1 where the core waits for the front end's release to fall, which
-  only a late synchronizer reaches: `make bench-late` catches it, the sign-off bench, run on netlists too,
-  reads ports only). Partition 28 has not been examined; the others were shown equivalent or unreachable by
-  lockstep runs on the earlier RTL (evidence, not proofs).
+- Mutant survivors on the current RTL: partition 8, 28, 90 and 108 (signoff-part-r6); top 29 (a CORDIC bit on
+  a branch where it cannot change), 105 (`u_part0.advance` stuck at 1, never reached from the top's ports;
+  the partition bench catches it) and 108 (`core_up` stuck at 1 where the core waits for the front end's
+  release to fall, which only a late synchronizer reaches: `make bench-late` catches it, the sign-off bench,
+  run on netlists too, reads ports only) (CI run at 545327f). Partition 28 inverts bit 6 of the sine before
+  the exponent alignment; read from the RTL, that bit reaches the arctangent's 19-bit normalized inputs only
+  when both values of the pair lie below about 2^25, which no bench vector reaches; no test for it has been
+  written. The others were shown equivalent or unreachable by lockstep runs on the earlier RTL (evidence, not
+  proofs).
 - The top bench's runs take 47 s together, over the 40 s that the sign-off's note asks for, which slows its
   gate-level and mutant runs.
 - Both resets together against an owed drain are not tested; a register-port reset cancels the owed drain.
@@ -151,10 +173,10 @@ ImageMagick (`convert`). Nothing else is fetched.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI run (28.9 minutes in a clean clone of `545327f` with an empty HOME, beside the partition's ECO route at 14 threads; four targets side by side): model check, both levels' benches, mutants, the lookup unit bench, the four-state reset simulation, the 6-lane workload (`make bench-lanes6`), the reset sweep with late synchronizers (`make bench-late`), the partition through placement, the top's synthesis, the size tables (`make size-report`), the memory-shape checks (and their failing case), `signoff run --early` on each level, and the floorplan and scan check |
+| `make test` | the CI run (24.6 minutes in a clean clone of `f2da9bb` with an empty HOME, beside the top's detailed route at 12 threads; four targets side by side): model check, both levels' benches, mutants, the lookup unit bench, the four-state reset simulation, the 6-lane workload (`make bench-lanes6`), the reset sweep with late synchronizers (`make bench-late`), the partition through placement, the top's synthesis, the size tables (`make size-report`), the memory-shape checks (and their failing case), `signoff run --early` on each level, and the floorplan and scan check |
 | `make part-place`, `make top-place` | one level through placement, each stage redone when its inputs' content changes |
 | `make part-final`, `make top-final` | one level to GDS (clock tree, global and detailed route, fill, final report, GDS) |
-| `make part-eco`, `make top-eco` | the ECO stage on a level's routed database, in the ORFS variant `eco`, which sign-off, the views and the top read (the partition's ECO has four rounds: swaps and repair with a route of the whole partition from the kept guides, swaps, a second repair and route, and last swaps; the top's ECO has four rounds, the first three each a repair session with the functional SDC read after the parasitics and a route of the whole top from the kept guides in a session of its own at 12 threads; the second first moves registers far from their clock leaf to a near leaf, and adds the scan-out repeaters and reads the top again with the partition's current abstract, restoring the routing layers and supply connections that the DEF round trip loses; the third first repairs hold on the paths from the partitions' outputs with an early derate on the partitions' arcs that makes the views read as flat timing does, then cuts nets by their slew on the extraction and repairs hold into the partitions with the views' missing margin; the fourth gives ring nets that run over a partition guides inside the band and routes the top again; each round has its own stamp and starts from a copy of the round before, so a stopped ECO resumes at its round) |
+| `make part-eco`, `make top-eco` | the ECO stage on a level's routed database, in the ORFS variant `eco`, which sign-off, the views and the top read. The partition's has six rounds: swaps; repair with a route of the whole partition from the kept guides; swaps; a second repair and route; swaps; nets cut by their slew on the extraction, a far clock leaf's buffer moved to its registers and hold repaired, with a route; and last swaps. The top's has three, each a repair session with the functional SDC read after the parasitics and a route of the whole top from the kept guides in a session of its own at 12 threads: the second first moves registers far from their clock leaf to a near leaf, and adds the scan-out repeaters and reads the top again with the partition's current abstract, restoring the routing layers and supply connections that the DEF round trip loses; the third first repairs hold on the paths from the partitions' outputs with an early derate on the partitions' arcs that makes the views read as flat timing does, then cuts nets by their slew on the extraction and repairs hold into the partitions with the views' missing margin. Each round has its own stamp and starts from a copy of the round before, so a stopped ECO resumes at its round |
 | `make signoff` | both levels to GDS, `signoff run` at each level (the top's after the partition's), our own checks and the hand-off views in `build/handoff` (hours; run with `FLOW_CORES=8`) |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, and a stand-alone SDC per mode and corner that is admitted only if it times every endpoint as the project's SDC does |
 | `python3 tests/cases/gen_top_vectors.py` | regenerates the top bench's vectors from the model |
