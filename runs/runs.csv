@@ -88,3 +88,6 @@ part-repair-3-eco-5,btu_part,make part-eco: round 5 (18 slew buffers; far leaf b
 part-repair-3-eco-6,btu_part,make part-eco: round 6 swaps (9 for setup; 11 for hold); final report and GDS; floorplan check 53.6%; SLVT 7.3%; scan shift 4 of 4 chains,200.88 x 172.80,,12125,53.6,+4.6 (func; its session),,+4.7 (func; its session),,0 (router; round 5),part_repair_layout.rst
 signoff-part-r6,btu_part,signoff run --record on round 6 (3 threads; 36 min): SIGNOFF PASS (28 checks); setup +4.626 ps; hold +5.096 ps; IR 0.465%; clock-pin slew 57.7 ps at TT; 63.29 mW; mutants 28 of 30 and 18 of 20,200.88 x 172.80,,11983,,+4.626 (sign-off),,+5.096 (sign-off),,0 (drc pass),part_repair_layout.rst
 ci-f2da9bb,both,CI dry run of .ci/run in a clean clone of f2da9bb with an empty HOME beside the top's detailed route at 12 threads: passed in 24 min 37 s; mutants top 29 of 30 and 18 of 20 (survivors 29 105 108); partition 28 of 30 and 18 of 20,,,,,,,,,,top_repair_layout.rst
+top-repair-probe,btu,make top-synth FLOW_CORES=4 then make top-grt FLOW_CORES=8 on the partition's fourth-round views: no overflow; own session with the functional SDC: setup -26.2 (clk_core) and -270.0 (scan_out[21]); hold -7.3; not routed (views changed),486.00 x 378.00,,,,-270.0 (func SS; global route),,-7.3 (func FF; global route),0,,top_repair_layout.rst
+top-repair-1-grt,btu,make top-grt FLOW_CORES=12 on the signed-off partition's views: placement 152497 um2 (85% by ORFS); 2933 hold buffers at the tree; global route 927567 um with no overflow and 279 hold buffers; own session: setup -11.5 (clk_core) and -78.7 (scan_out[21]); hold +0.1,486.00 x 378.00,,,85,-78.7 (func SS; global route),,+0.1 (func FF; global route),0,,top_repair_layout.rst
+top-repair-1-route,btu,make top-final FLOW_CORES=12: detailed route 0 violations after 8 passes in 67 min (30.4 GB); own session on the routed top: setup -61.1 (scan_out[21]) and -42.7 (clk_core); hold -14.5; floorplan check: no ring wire over a partition; one port buffer (input612) in the band (FAIL),486.00 x 378.00,,,,-61.1 (func SS; routed),-699.6,-14.5 (func FF; routed),,0 (router),top_repair_layout.rst

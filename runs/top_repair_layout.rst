@@ -40,7 +40,29 @@ views too (commit `0590d1c`). Figures:
 Detailed route (top-repair-1)
 -----------------------------
 
-``make top-final FLOW_CORES=12`` from that global route. ROUTE_RESULT
+``make top-final FLOW_CORES=12`` from that global route: 0 violations after 8 passes (23,819, 3,652, 2,492,
+84, 8, 7, 7, 0), 67 minutes of routing at 12 threads, 30.4 GB at its peak, then fill, the final report and
+the GDS. Our session on the routed top with its own extraction and the functional SDC read setup -61.1 ps at
+SS (``scan_out[21]``; -40.8 ps at ``scan_out[22]``; on ``clk_core`` -42.7 ps at ``u_scatter/bead_force``), TNS
+-699.6 ps, and hold -14.5 ps at FF on scan inputs of the streamer's result registers fed by the partitions'
+outputs (``g_part[0].u_results``) and -1.8 ps on the ring. These are the kinds of miss that the three ECO
+rounds were written for on the earlier RTL (setup repair, the far-leaf register and scan-out repeaters, and
+hold from the partitions' outputs).
+
+The floorplan check on this routed top (``scripts/check_floorplan.tcl``, not yet the ECO's result) read every
+one of the 3,823 ring nets from its wires and found none over a partition, so the widened global-route strip
+did what the ring-wire round had done. It failed on one cell::
+
+    FAIL input612 (BUFx2_ASAP7_75t_L) is no ring cell but lies in the band at (248.35, 354.24)
+
+a BUFx2 named as a port buffer, in the band's lowest row over the spine, where it stood from placement on
+(3_place.odb). Read from the database, its output drives one net of two pins and no net is listed on its
+input pin. Neither the cause nor a fix has been found; the ECO rounds do not move it.
+
+Open
+----
+
+- The top's three ECO rounds (``make top-eco``), its sign-off and own checks, and the port buffer in the band.
 
 CI beside the route (ci-f2da9bb)
 --------------------------------

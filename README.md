@@ -26,7 +26,13 @@ reset"); the partition is 2.16 um taller for the collinearity test's area (200.8
 the top 486.00 x 378.00 um. **The partition of the current RTL is signed off**: `signoff run` gave
 **SIGNOFF PASS** btu_part (28 checks) on its sixth ECO round (signoff-part-r6, built by `make part-eco` at
 commit `604451c`; record "Partition layout of the repaired RTL"), and its views, floorplan check, scan shift and
-hand-off SDC checks pass. **The top of the current RTL is not signed off.** TOP_STATE
+hand-off SDC checks pass. **The top of the current RTL is not signed off.** It is routed from synthesis against those views, with no
+violations from the router (top-repair-1, `make top-final FLOW_CORES=12` at commit `0590d1c`; record "Top
+layout of the repaired RTL"), and its ECO rounds, sign-off and own checks have not run. On that routed top, a
+session of our own with the functional SDC reads setup -61.1 ps at SS and hold -14.5 ps at FF, the kinds of
+miss that the three ECO rounds mend; the floorplan check finds no ring wire over a partition but one port
+buffer in the band (below, Open).
+
 The table gives each target's figure for the current RTL where it has been measured (source in **bold**), and
 otherwise the figure of the last signed-off top of the earlier RTL, top-eco-t6-e (**SIGNOFF PASS**, 29
 checks, reproduced by the clean build at commit `2d6c1e9`, release-1b), which the new top must reproduce.
@@ -121,13 +127,15 @@ Closed in this round:
 
 Open:
 
-- The top of the current RTL: TOP_OPEN Then its three ECO rounds (`make top-eco`, each a repair and a
+- The top of the current RTL: routed (top-repair-1); its three ECO rounds (`make top-eco`, each a repair and a
   route of the whole top, about 75 minutes a route), `make signoff` with SIGNOFF PASS at the top, the top's
   own checks (flat and scan timing, scan shift through the partitions, floorplan check, memory shapes of the
   final netlists) and its hand-off views. Until then the top of the current RTL is not signed off, and the
   top's figures in the table are of the earlier RTL.
-- The widened global-route strip has not yet been judged on a routed top: the floorplan check of the routed
-  top reads every ring wire.
+- The floorplan check of the routed top fails on one port buffer, `input612` (BUFx2), placed in the band's
+  lowest row over the spine from placement on; the database lists no net on its input pin. Its cause has not
+  been found, and no ECO round moves it. The same check found no ring wire over a partition with the widened
+  global-route strip.
 - Routed around the kept wires, the partition's fifth ECO round (22 cells, with the nets of 764 neighbours)
   rose from 6,623 to 7,432 violations in two passes and was stopped; every routed ECO round of the partition
   routes the whole partition from its guides, about 37 minutes at 14 threads. The ECO's path for a repair
