@@ -55,9 +55,10 @@ did what the ring-wire round had done. It failed on one cell::
 
     FAIL input612 (BUFx2_ASAP7_75t_L) is no ring cell but lies in the band at (248.35, 354.24)
 
-a BUFx2 named as a port buffer, in the band's lowest row over the spine, where it stood from placement on
-(3_place.odb). Read from the database, its output drives one net of two pins and no net is listed on its
-input pin. Neither the cause nor a fix has been found; the ECO rounds do not move it.
+the input buffer of ``reg_addr[12]``, whose pin sits on the north edge at x = 248.2 um over the spine, in the
+band's lowest row, where it stood from placement on (3_place.odb). The register port's pins lie north of the
+band, so their buffers are placed between the pins and the spine; this one went into the band instead of
+below it. Why placement let it in has not been found, and the ECO rounds do not move it.
 
 Open
 ----

@@ -132,9 +132,9 @@ Open:
   own checks (flat and scan timing, scan shift through the partitions, floorplan check, memory shapes of the
   final netlists) and its hand-off views. Until then the top of the current RTL is not signed off, and the
   top's figures in the table are of the earlier RTL.
-- The floorplan check of the routed top fails on one port buffer, `input612` (BUFx2), placed in the band's
-  lowest row over the spine from placement on; the database lists no net on its input pin. Its cause has not
-  been found, and no ECO round moves it. The same check found no ring wire over a partition with the widened
+- The floorplan check of the routed top fails on one port buffer, `input612` (BUFx2, the input buffer of
+  `reg_addr[12]`, whose pin is on the north edge over the spine), placed in the band's lowest row from
+  placement on. Why placement let it into the band has not been found, and no ECO round moves it. The same check found no ring wire over a partition with the widened
   global-route strip.
 - Routed around the kept wires, the partition's fifth ECO round (22 cells, with the nets of 764 neighbours)
   rose from 6,623 to 7,432 violations in two passes and was stopped; every routed ECO round of the partition
