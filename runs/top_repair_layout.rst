@@ -58,7 +58,11 @@ did what the ring-wire round had done. It failed on one cell::
 the input buffer of ``reg_addr[12]``, whose pin sits on the north edge at x = 248.2 um over the spine, in the
 band's lowest row, where it stood from placement on (3_place.odb). The register port's pins lie north of the
 band, so their buffers are placed between the pins and the spine; this one went into the band instead of
-below it. Why placement let it in has not been found, and the ECO rounds do not move it.
+below it. Read from the stage databases: global placement left it at y = 375.08 um, beside its pin in the
+band's top row; ``top_resize_pre.tcl`` removes the band's hard blockage and moves such cells to three rows
+below the band (353.43 um); the detailed placement then moved it up into the band's lowest row (354.24 um),
+which the blockage no longer closed. The ECO rounds do not move it. A fix (a lower target for the moved cells,
+or a check after the detailed placement) would repeat the top from placement on.
 
 Open
 ----

@@ -134,7 +134,9 @@ Open:
   top's figures in the table are of the earlier RTL.
 - The floorplan check of the routed top fails on one port buffer, `input612` (BUFx2, the input buffer of
   `reg_addr[12]`, whose pin is on the north edge over the spine), placed in the band's lowest row from
-  placement on. Why placement let it into the band has not been found, and no ECO round moves it. The same check found no ring wire over a partition with the widened
+  placement on: `top_resize_pre.tcl` moves cells that global placement left in the band to three rows below
+  it, once the band's hard blockage is gone, and the detailed placement moved this one up into the band's
+  lowest row. No ECO round moves it; a fix repeats the top from placement on. The same check found no ring wire over a partition with the widened
   global-route strip.
 - Routed around the kept wires, the partition's fifth ECO round (22 cells, with the nets of 764 neighbours)
   rose from 6,623 to 7,432 violations in two passes and was stopped; every routed ECO round of the partition
