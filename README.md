@@ -187,7 +187,7 @@ ImageMagick (`convert`). Nothing else is fetched.
 | `make part-place`, `make top-place` | one level through placement, each stage redone when its inputs' content changes |
 | `make part-final`, `make top-final` | one level to GDS (clock tree, global and detailed route, fill, final report, GDS) |
 | `make part-eco`, `make top-eco` | the ECO stage on a level's routed database, in the ORFS variant `eco`, which sign-off, the views and the top read. The partition's has six rounds: swaps; repair with a route of the whole partition from the kept guides; swaps; a second repair and route; swaps; nets cut by their slew on the extraction, a far clock leaf's buffer moved to its registers and hold repaired, with a route; and last swaps. The top's has three, each a repair session with the functional SDC read after the parasitics and a route of the whole top from the kept guides in a session of its own at 12 threads: the second first moves registers far from their clock leaf to a near leaf, and adds the scan-out repeaters and reads the top again with the partition's current abstract, restoring the routing layers and supply connections that the DEF round trip loses; the third first repairs hold on the paths from the partitions' outputs with an early derate on the partitions' arcs that makes the views read as flat timing does, then cuts nets by their slew on the extraction and repairs hold into the partitions with the views' missing margin. Each round has its own stamp and starts from a copy of the round before, so a stopped ECO resumes at its round |
-| `make signoff` | both levels to GDS, `signoff run` at each level (the top's after the partition's), our own checks and the hand-off views in `build/handoff` (hours; run with `FLOW_CORES=8`) |
+| `make signoff` | both levels to GDS, `signoff run` at each level (the top's after the partition's), our own checks and the hand-off views in `build/handoff` (hours; the router's result depends on its thread count: the signed-off partition was built with `FLOW_CORES=8` and its ECO routes at a pinned 14 threads, the routed top of top-repair-1 with `FLOW_CORES=12`) |
 | `make handoff` | GDS, abstract LEF, Liberty at SS, TT and FF, netlist, SPEF, and a stand-alone SDC per mode and corner that is admitted only if it times every endpoint as the project's SDC does |
 | `python3 tests/cases/gen_top_vectors.py` | regenerates the top bench's vectors from the model |
 
