@@ -301,17 +301,18 @@ $(TOP_STAMPS)/floorplan.inputs: $(TOP_STAMPS)/synth.done $(PART_VIEW_FILES) flow
 # Placement, the tree and global routing time the partitions by their Liberty views, so each stage of the top
 # depends on the views' content, not only the floorplan, which a change of timing alone leaves the same.
 $(TOP_STAMPS)/place.inputs: $(TOP_STAMPS)/floorplan.done $(PART_VIEW_FILES) flow/btu/config.mk flow/scripts/top_pins.tcl \
-		flow/scripts/top_ring.tcl flow/scripts/top_resize_pre.tcl flow/scripts/scan_stitch.tcl \
+		flow/scripts/top_ring.tcl flow/scripts/top_resize_pre.tcl flow/scripts/band_fence.tcl flow/scripts/scan_stitch.tcl \
 		flow/scripts/scan_lib.tcl FORCE
 	$(write_stamp)
 
-$(TOP_STAMPS)/cts.inputs: $(TOP_STAMPS)/place.done flow/btu/config.mk flow/scripts/cts_pre.tcl \
+$(TOP_STAMPS)/cts.inputs: $(TOP_STAMPS)/place.done flow/btu/config.mk flow/scripts/top_cts_pre.tcl \
+		flow/scripts/band_fence.tcl flow/scripts/cts_pre.tcl \
 		flow/scripts/cts_post.tcl flow/scripts/cts_post_top.tcl flow/scripts/clock_leaves.tcl flow/scripts/scan_reorder.tcl flow/scripts/scan_lib.tcl flow/scripts/hold_cells.tcl sdc/btu_flow.sdc \
 		$(PART_VIEW_FILES) FORCE
 	$(write_stamp)
 
 $(TOP_STAMPS)/grt.inputs: $(TOP_STAMPS)/cts.done $(PART_VIEW_FILES) flow/btu/config.mk flow/scripts/top_grt_pre.tcl \
-		flow/scripts/top_grt_post.tcl FORCE
+		flow/scripts/top_grt_post.tcl flow/scripts/band_fence.tcl FORCE
 	$(write_stamp)
 
 $(TOP_STAMPS)/synth.done: $(TOP_STAMPS)/synth.inputs | $(PART_PLACE_VIEW_FILES)
@@ -384,7 +385,7 @@ endef
 $(TOP_STAMPS)/eco.inputs: $(TOP_STAMPS)/final.done $(PART_VIEW_FILES) flow/btu/config.mk flow/eco.mk flow/scripts/eco_vt.tcl \
 		flow/scripts/eco_route.tcl flow/scripts/eco_droute.tcl flow/scripts/eco_repeat.tcl \
 		flow/scripts/eco_abstract.tcl flow/scripts/eco_slew.tcl flow/scripts/read_spef_flat.tcl flow/scripts/copy_guides.tcl flow/scripts/routing_layers.tcl flow/scripts/supply_connect.tcl \
-		flow/scripts/route_drc.tcl flow/scripts/clock_leaves.tcl sdc/btu_func.sdc FORCE
+		flow/scripts/route_drc.tcl flow/scripts/clock_leaves.tcl flow/scripts/band_fence.tcl sdc/btu_func.sdc FORCE
 	$(write_stamp)
 
 TOP_ECO_ROUNDS := $(TOP_WORK)/eco_rounds

@@ -73,6 +73,8 @@ export PLACE_PINS_ARGS = -min_distance 2 -min_distance_in_tracks
 export PRE_GLOBAL_PLACE_TCL = $(REPO_DIR)/flow/scripts/top_ring.tcl
 export POST_GLOBAL_PLACE_TCL = $(REPO_DIR)/flow/scripts/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(REPO_DIR)/flow/scripts/top_resize_pre.tcl
+# From the detailed placement on, every legalization keeps the cells that are no ring cells out of the band.
+export PRE_DETAIL_PLACE_TCL = $(REPO_DIR)/flow/scripts/band_fence.tcl
 export SCAN_CHAINS = clk_core:5 clk_ring:2 clk_reg:1
 export SCAN_PORT_FIRST = 16
 # Each stage-to-stage wire of the ring (about 470 um) is cut into five by four repeaters, which stand outside
@@ -93,7 +95,7 @@ export RING_INPUT_DELAYS = 4
 # the tree where the partition's mean register latency (BTU_PART_LATENCY, from its routed views) meets the
 # mean of the top's registers.
 export BTU_PART_LATENCY = $(PART_VIEWS)/btu_part_slow.latency
-export PRE_CTS_TCL = $(REPO_DIR)/flow/scripts/cts_pre.tcl
+export PRE_CTS_TCL = $(REPO_DIR)/flow/scripts/top_cts_pre.tcl
 export POST_CTS_TCL = $(REPO_DIR)/flow/scripts/cts_post.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export BTU_FLOW_SDC = $(REPO_DIR)/sdc/btu_flow.sdc

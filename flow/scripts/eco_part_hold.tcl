@@ -27,6 +27,8 @@ set block [ord::get_db_block]
 puts "eco_part_hold: [btu_plain_names $block] names with an escaped divider made plain"
 source [file join [file dirname [info script]] routing_layers.tcl]
 puts "eco_part_hold: routing layers [btu_routing_layers $block]"
+# The legalization keeps other cells out of the ring band (band_fence.tcl).
+source [file join [file dirname [info script]] band_fence.tcl]
 
 proc btu_read_extraction {} {
   foreach corner $::env(CORNERS) {

@@ -20,6 +20,8 @@ close $handle
 load_design 6_1_eco_pre_route.odb eco_none.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+# The legalization keeps other cells out of the ring band (band_fence.tcl).
+source [file join [file dirname [info script]] band_fence.tcl]
 set spacing $::env(BTU_ECO_REPEAT_SPACING)
 set repeater [lindex [get_lib_cells $::env(BTU_ECO_REPEAT_CELL)] 0]
 

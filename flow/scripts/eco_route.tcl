@@ -52,6 +52,10 @@ puts "eco_route: [btu_plain_names $block] names with an escaped divider made pla
 # It has lost the floorplan's routing settings too (routing_layers.tcl).
 source [file join [file dirname [info script]] routing_layers.tcl]
 puts "eco_route: routing layers [btu_routing_layers $block]"
+# At the top (RING_BAND set), the legalization keeps other cells out of the ring band (band_fence.tcl).
+if {[info exists ::env(RING_BAND)]} {
+  source [file join [file dirname [info script]] band_fence.tcl]
+}
 
 # PARASITICS
 # The routed database's own extraction (the final report's SPEF), read for each corner apart. The swaps before

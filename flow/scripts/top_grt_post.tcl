@@ -4,6 +4,8 @@
 # band run), and took about 90 minutes there. Slew, capacitance and hold are repaired here: the tree's hold
 # repair worked on placement parasitics, and the global route's clock wires left the results buffers'
 # registers up to 50 ps short at the fast corner.
+# The legalization keeps other cells out of the ring band (band_fence.tcl).
+source [file join [file dirname [info script]] band_fence.tcl]
 set_propagated_clock [all_clocks]
 estimate_parasitics -global_routing
 

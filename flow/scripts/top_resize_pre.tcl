@@ -31,23 +31,16 @@ proc add_buffer {block master name x y orient} {
 }
 
 # BAND BLOCKAGE
-# Global placement still leaves a few cells of the register port in the band's top rows, next to the north pins
-# (its blockages only weigh on density). They go back below the band, where the legalizer finds them sites in
-# the spine.
+# The hard blockage that kept the band clear for global placement goes, so that repeaters, hold buffers and the
+# clk_ring tree can be legalized there. From the detailed placement on, each legalization keeps every other
+# cell out of the band (band_fence.tcl), including the few cells of the register port that global placement
+# still leaves in the band's top rows next to the north pins.
 foreach blockage [$block getBlockages] {
   if {![$blockage isSoft] && [[$blockage getBBox] yMin] == $band_south} {
     odb::dbBlockage_destroy $blockage
   }
 }
 set row_height [[[lindex [$block getRows] 0] getBBox] dy]
-set pushed 0
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] ne "PLACED" || [string match u_ring/* [$inst getName]]} continue
-  if {[[$inst getBBox] yMin] >= $band_south} {
-    $inst setLocation [lindex [$inst getLocation] 0] [expr {$band_south - 3 * $row_height}]
-    incr pushed
-  }
-}
 
 # RING CELLS
 # The stages go back to PLACED, so that the legalizer can make room where repair resizes a cell, and the port
@@ -176,8 +169,7 @@ foreach inst $ring_cells {
     incr gates
   }
 }
-utl::info FLW 971 [format "%d ring nets with %d repeaters each, %d band gates, %d cells moved out of the band." \
-  [dict size $hops] $count $gates $pushed]
+utl::info FLW 971 [format "%d ring nets with %d repeaters each, %d band gates." [dict size $hops] $count $gates]
 
 # LONG NETS
 # The partitions' Liberty views give their pins no transition limit, so repair saw no slew fault on the
