@@ -38,16 +38,43 @@ proc btu_band_signal_pins {inst} {
   return [list $inputs $outputs]
 }
 
-# The ring's instances in the band, as a dict of names.
+# The spans of the rows, by the rows' lower edge.
+proc btu_band_row_spans {} {
+  set spans [dict create]
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    dict lappend spans [$box yMin] [list [$box xMin] [$box xMax]]
+  }
+  return $spans
+}
+
+proc btu_band_on_row {inst spans} {
+  set bbox [$inst getBBox]
+  if {![dict exists $spans [$bbox yMin]]} {
+    return 0
+  }
+  foreach span [dict get $spans [$bbox yMin]] {
+    if {[$bbox xMin] >= [lindex $span 0] && [$bbox xMax] <= [lindex $span 1]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# The ring's instances in the band, as a dict of names. A cell that the resizer left off every row (over a
+# partition, next to the band) is taken as well where it serves the ring, so that the legalizer brings it
+# into the band, the nearest rows: two scan_en buffers that feed band cells stood so above the partitions, more
+# than 500 sites from the spine's rows.
 proc btu_band_ring_cells {box} {
   lassign $box x0 y0 x1 y1
   set block [ord::get_db_block]
+  set spans [btu_band_row_spans]
   set members [dict create]
   set candidates {}
   foreach inst [$block getInsts] {
     if {[$inst getPlacementStatus] ni {PLACED FIRM} || [[$inst getMaster] getType] ne "CORE"} continue
     set bbox [$inst getBBox]
-    if {[$bbox yMin] < $y0 || [$bbox yMax] > $y1} continue
+    if {([$bbox yMin] < $y0 || [$bbox yMax] > $y1) && [btu_band_on_row $inst $spans]} continue
     if {[regexp {^(u_ring/|ring_(delay|repeater|gate)_)} [$inst getName]]} {
       dict set members [$inst getName] 1
       continue
