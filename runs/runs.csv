@@ -91,3 +91,4 @@ ci-f2da9bb,both,CI dry run of .ci/run in a clean clone of f2da9bb with an empty 
 top-repair-probe,btu,make top-synth FLOW_CORES=4 then make top-grt FLOW_CORES=8 on the partition's fourth-round views: no overflow; own session with the functional SDC: setup -26.2 (clk_core) and -270.0 (scan_out[21]); hold -7.3; not routed (views changed),486.00 x 378.00,,,,-270.0 (func SS; global route),,-7.3 (func FF; global route),0,,top_repair_layout.rst
 top-repair-1-grt,btu,make top-grt FLOW_CORES=12 on the signed-off partition's views: placement 152497 um2 (85% by ORFS); 2933 hold buffers at the tree; global route 927567 um with no overflow and 279 hold buffers; own session: setup -11.5 (clk_core) and -78.7 (scan_out[21]); hold +0.1,486.00 x 378.00,,,85,-78.7 (func SS; global route),,+0.1 (func FF; global route),0,,top_repair_layout.rst
 top-repair-1-route,btu,make top-final FLOW_CORES=12: detailed route 0 violations after 8 passes in 67 min (30.4 GB); own session on the routed top: setup -61.1 (scan_out[21]) and -42.7 (clk_core); hold -14.5; floorplan check: no ring wire over a partition; one port buffer (input612) in the band (FAIL),486.00 x 378.00,,,,-61.1 (func SS; routed),-699.6,-14.5 (func FF; routed),,0 (router),top_repair_layout.rst
+band-fence-scratch,btu,scratch trial outside make at 4 threads with the placed partition's views: fenced detailed placement failed (DPL-0036) on two scan_en buffers off every row above the partitions; with those grouped (bd76764) placement and tree step legalized with 3549 and 3602 ring cells grouped; floorplan check PASS on the placed and tree databases (input612 below the band); global route stopped on congestion in the spine at u_part3's link (overflow 400; placed views; not judged),486.00 x 378.00,,,,,,,400,,top_band_fence.rst

@@ -31,7 +31,8 @@ violations from the router (top-repair-1, `make top-final FLOW_CORES=12` at comm
 layout of the repaired RTL"), and its ECO rounds, sign-off and own checks have not run. On that routed top, a
 session of our own with the functional SDC reads setup -61.1 ps at SS and hold -14.5 ps at FF, the kinds of
 miss that the three ECO rounds mend; the floorplan check finds no ring wire over a partition but one port
-buffer in the band (below, Open).
+buffer in the band. The flow now keeps every cell that is no ring cell out of the band at each legalization
+(record "Ring band fence"); the top has not been laid out again with it (below, Open).
 
 The table gives each target's figure for the current RTL where it has been measured (source in **bold**), and
 otherwise the figure of the last signed-off top of the earlier RTL, top-eco-t6-e (**SIGNOFF PASS**, 29
@@ -132,12 +133,12 @@ Open:
   own checks (flat and scan timing, scan shift through the partitions, floorplan check, memory shapes of the
   final netlists) and its hand-off views. Until then the top of the current RTL is not signed off, and the
   top's figures in the table are of the earlier RTL.
-- The floorplan check of the routed top fails on one port buffer, `input612` (BUFx2, the input buffer of
-  `reg_addr[12]`, whose pin is on the north edge over the spine), placed in the band's lowest row from
-  placement on: `top_resize_pre.tcl` moves cells that global placement left in the band to three rows below
-  it, once the band's hard blockage is gone, and the detailed placement moved this one up into the band's
-  lowest row. No ECO round moves it; a fix repeats the top from placement on. The same check found no ring wire over a partition with the widened
-  global-route strip.
+- The band's placement: the floorplan check of the routed top-repair-1 fails on one port buffer, `input612`
+  (the input buffer of `reg_addr[12]`), which the detailed placement moved into the band's lowest row. The
+  flow now fences the band at every legalization of the top from the detailed placement on
+  (`band_fence.tcl`, record "Ring band fence"). On a scratch placement and tree step against the placed
+  partition's views the floorplan check passes with `input612` below the band; the top's own layout with the
+  fence has not run, so the mend is not yet shown on a routed top.
 - Routed around the kept wires, the partition's fifth ECO round (22 cells, with the nets of 764 neighbours)
   rose from 6,623 to 7,432 violations in two passes and was stopped; every routed ECO round of the partition
   routes the whole partition from its guides, about 37 minutes at 14 threads. The ECO's path for a repair
