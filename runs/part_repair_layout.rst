@@ -346,6 +346,23 @@ endpoints, wire 567,644 um, gate-level simulation 18 of 18 (synthesized and fina
 and 18 of 20 (survivors 8, 28, 90 and 108), DRC and LVS pass. ``runs/signoff.csv`` holds the recorded
 figures.
 
+Rebuild from synthesis (part-rebuild-1)
+---------------------------------------
+
+The build folder was empty at the start of a later session, so ``make part-views FLOW_CORES=8`` rebuilt the
+partition from synthesis at commit ``a006a51`` (its ECO inputs include ``eco_route.tcl`` as changed in
+``b629dd5``, where the band fence is sourced only when ``RING_BAND`` is set, which the partition's settings do
+not set). Each stage it finished repeats part-repair-3 and its ECO: the base route's violations after each
+pass (30,144, 4,753, 3,357, 167, 13, 4, 4, 0; 1 h 16 min at 8 threads, 30.1 GB), round 1's swaps (setup
+-29.0 to +5.2 ps, hold -6.1 ps, 133 and 218 swaps) and repair (287 cells, 547 nets), its route (0 violations
+after 10 passes), round 2's swaps (setup -21.8 to +5.1 ps), round 3's repair (42 cells, 79 nets) and
+route, round 4's swaps, and round 5's repair and route (0 violations after 8 passes: 30,538, 4,735, 3,678,
+232, 20, 2, 2, 0, as in part-repair-3-eco-5). Round 6 was running when its machine was shut down, so the
+rebuild wrote no views and no sign-off ran on it.
+
+The build folder was empty again at the start of the next session, and ``make part-views FLOW_CORES=8``
+rebuilds the partition from synthesis once more (part-rebuild-2).
+
 Flow changes from this run
 --------------------------
 

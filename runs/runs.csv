@@ -92,3 +92,5 @@ top-repair-probe,btu,make top-synth FLOW_CORES=4 then make top-grt FLOW_CORES=8 
 top-repair-1-grt,btu,make top-grt FLOW_CORES=12 on the signed-off partition's views: placement 152497 um2 (85% by ORFS); 2933 hold buffers at the tree; global route 927567 um with no overflow and 279 hold buffers; own session: setup -11.5 (clk_core) and -78.7 (scan_out[21]); hold +0.1,486.00 x 378.00,,,85,-78.7 (func SS; global route),,+0.1 (func FF; global route),0,,top_repair_layout.rst
 top-repair-1-route,btu,make top-final FLOW_CORES=12: detailed route 0 violations after 8 passes in 67 min (30.4 GB); own session on the routed top: setup -61.1 (scan_out[21]) and -42.7 (clk_core); hold -14.5; floorplan check: no ring wire over a partition; one port buffer (input612) in the band (FAIL),486.00 x 378.00,,,,-61.1 (func SS; routed),-699.6,-14.5 (func FF; routed),,0 (router),top_repair_layout.rst
 band-fence-scratch,btu,scratch trial outside make at 4 threads with the placed partition's views: fenced detailed placement failed (DPL-0036) on two scan_en buffers off every row above the partitions; with those grouped (bd76764) placement and tree step legalized with 3549 and 3602 ring cells grouped; floorplan check PASS on the placed and tree databases (input612 below the band); global route stopped on congestion in the spine at u_part3's link (overflow 400; placed views; not judged),486.00 x 378.00,,,,,,,400,,top_band_fence.rst
+ci-d178304,both,CI dry run of .ci/run in a clean clone of d178304 with an empty HOME beside the partition's ECO route at 14 threads: passed in 27 min 06 s,,,,,,,,,,top_band_fence.rst
+part-rebuild-1,btu_part,make part-views FLOW_CORES=8 from synthesis at a006a51 (empty build folder): base route and ECO rounds 1 to 5 repeat part-repair-3 and its ECO pass for pass (base route 1 h 16 min at 8 threads; round 5 route 0 violations after 8 passes); stopped in round 6 when its machine was shut down; no views and no sign-off,200.88 x 172.80,,,,,,,,0 (router; round 5),part_repair_layout.rst

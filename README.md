@@ -34,6 +34,12 @@ miss that the three ECO rounds mend; the floorplan check finds no ring wire over
 buffer in the band. The flow now keeps every cell that is no ring cell out of the band at each legalization
 (record "Ring band fence"); the top has not been laid out again with it (below, Open).
 
+The build folder was empty at the start of the latest session, so the partition was rebuilt from synthesis
+by `make part-views FLOW_CORES=8` (part-rebuild-1, record "Partition layout of the repaired RTL"). Every
+stage it finished repeats part-repair-3 and its ECO rounds, pass for pass where the router ran; it had not
+reached its views when the session landed, and its sign-off was not run on the rebuild. The signed-off
+figures below are those of signoff-part-r6.
+
 The table gives each target's figure for the current RTL where it has been measured (source in **bold**), and
 otherwise the figure of the last signed-off top of the earlier RTL, top-eco-t6-e (**SIGNOFF PASS**, 29
 checks, reproduced by the clean build at commit `2d6c1e9`, release-1b), which the new top must reproduce.
@@ -184,7 +190,7 @@ ImageMagick (`convert`). Nothing else is fetched.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI run (24.6 minutes in a clean clone of `f2da9bb` with an empty HOME, beside the top's detailed route at 12 threads; four targets side by side): model check, both levels' benches, mutants, the lookup unit bench, the four-state reset simulation, the 6-lane workload (`make bench-lanes6`), the reset sweep with late synchronizers (`make bench-late`), the partition through placement, the top's synthesis, the size tables (`make size-report`), the memory-shape checks (and their failing case), `signoff run --early` on each level, and the floorplan and scan check |
+| `make test` | the CI run (27.1 minutes in a clean clone of `d178304` with an empty HOME, beside the partition's ECO route at 14 threads; four targets side by side): model check, both levels' benches, mutants, the lookup unit bench, the four-state reset simulation, the 6-lane workload (`make bench-lanes6`), the reset sweep with late synchronizers (`make bench-late`), the partition through placement, the top's synthesis, the size tables (`make size-report`), the memory-shape checks (and their failing case), `signoff run --early` on each level, and the floorplan and scan check |
 | `make part-place`, `make top-place` | one level through placement, each stage redone when its inputs' content changes |
 | `make part-final`, `make top-final` | one level to GDS (clock tree, global and detailed route, fill, final report, GDS) |
 | `make part-eco`, `make top-eco` | the ECO stage on a level's routed database, in the ORFS variant `eco`, which sign-off, the views and the top read. The partition's has six rounds: swaps; repair with a route of the whole partition from the kept guides; swaps; a second repair and route; swaps; nets cut by their slew on the extraction, a far clock leaf's buffer moved to its registers and hold repaired, with a route; and last swaps. The top's has three, each a repair session with the functional SDC read after the parasitics and a route of the whole top from the kept guides in a session of its own at 12 threads: the second first moves registers far from their clock leaf to a near leaf, and adds the scan-out repeaters and reads the top again with the partition's current abstract, restoring the routing layers and supply connections that the DEF round trip loses; the third first repairs hold on the paths from the partitions' outputs with an early derate on the partitions' arcs that makes the views read as flat timing does, then cuts nets by their slew on the extraction and repairs hold into the partitions with the views' missing margin. Each round has its own stamp and starts from a copy of the round before, so a stopped ECO resumes at its round |
