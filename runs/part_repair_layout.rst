@@ -361,7 +361,11 @@ route, round 4's swaps, and round 5's repair and route (0 violations after 8 pas
 rebuild wrote no views and no sign-off ran on it.
 
 The build folder was empty again at the start of the next session, and ``make part-views FLOW_CORES=8``
-rebuilds the partition from synthesis once more (part-rebuild-2).
+rebuilt the partition from synthesis once more (part-rebuild-2, at commit ``b993339``). Its base route
+repeated part-repair-3's violations after each pass (30,144, 4,753, 3,357, 167, 13, 4, 4, 0; 1 h 22 min at 8
+threads beside other runs, 30.1 GB), and rounds 1 to 4 finished, the routes of rounds 1 and 3 with 0
+violations. Round 5 was running when the session landed; its stamps let the next ``make part-views`` resume
+at round 5 from round 4's copy. No views were written and no sign-off ran on the rebuild.
 
 Flow changes from this run
 --------------------------

@@ -94,3 +94,6 @@ top-repair-1-route,btu,make top-final FLOW_CORES=12: detailed route 0 violations
 band-fence-scratch,btu,scratch trial outside make at 4 threads with the placed partition's views: fenced detailed placement failed (DPL-0036) on two scan_en buffers off every row above the partitions; with those grouped (bd76764) placement and tree step legalized with 3549 and 3602 ring cells grouped; floorplan check PASS on the placed and tree databases (input612 below the band); global route stopped on congestion in the spine at u_part3's link (overflow 400; placed views; not judged),486.00 x 378.00,,,,,,,400,,top_band_fence.rst
 ci-d178304,both,CI dry run of .ci/run in a clean clone of d178304 with an empty HOME beside the partition's ECO route at 14 threads: passed in 27 min 06 s,,,,,,,,,,top_band_fence.rst
 part-rebuild-1,btu_part,make part-views FLOW_CORES=8 from synthesis at a006a51 (empty build folder): base route and ECO rounds 1 to 5 repeat part-repair-3 and its ECO pass for pass (base route 1 h 16 min at 8 threads; round 5 route 0 violations after 8 passes); stopped in round 6 when its machine was shut down; no views and no sign-off,200.88 x 172.80,,,,,,,,0 (router; round 5),part_repair_layout.rst
+ci-b993339,both,CI dry run of .ci/run in a clean clone of b993339 with an empty HOME beside the partition's ECO at 14 threads and a scratch top at 4: passed in 27 min 26 s; top mutant survivors 29 105 108,,,,,,,,,,top_band_fence.rst
+fence-grt-scratch,btu,scratch trials outside make at 4 threads with the placed partition's views and a hand-set 250 ps latency: without the fence 14517 hold buffers at the tree step and global route overflow 10; with it 3549 ring cells grouped at placement; 16008 hold buffers and overflow 354; both at u_part3's link pins in the spine (not judged),486.00 x 378.00,,,,,,,354,,top_band_fence.rst
+part-rebuild-2,btu_part,make part-views FLOW_CORES=8 from synthesis at b993339 (empty build folder): base route 30144 to 0 violations in 8 passes as part-repair-3 (1 h 22 min at 8 threads beside other runs; 30.1 GB); ECO rounds 1 to 4 finished; stopped in round 5 when the session landed; no views and no sign-off,200.88 x 172.80,,,,,,,,0 (router; round 3),part_repair_layout.rst

@@ -53,6 +53,30 @@ These ran outside ``make``, in a scratch folder, and decided only the script.
     not the routed one, and the routed top of the same RTL against the routed views (top-repair-1) had no
     overflow, so this global route was not judged.
 
+Global route with and without the fence
+---------------------------------------
+
+In the next session (the build folder empty again, the partition rebuilt from synthesis, its placed views
+the same), the same scratch set-up ran twice to global route at 4 threads, once with the fence and once with
+``band_fence.tcl`` emptied in a scratch copy of the flow, to see whether the fence causes the congestion
+above.
+
+- Without the fence: 14,517 hold buffers at the tree step; global route stopped on congestion (GRT-0116)
+  with a total overflow of 10 (4 on M4, 6 on M6), all of it at x = 271 to 284 um, y = 82 to 95 um, in the
+  spine beside ``u_part3``'s link pins. The spine's bins of 10 um there hold up to 88% of cell area, with the
+  accumulator banks' macros beside them.
+- With the fence: 3,549, 3,602, 3,705 and 3,723 ring cells grouped, as in the first trial; 16,008 hold buffers
+  at the tree step; global route stopped on congestion
+  (GRT-0116) with a total overflow of 354 (19 on M2, 71 on M3, 44 on M4, 65 on M5, 90 on M6, 65 on M7), at
+  x = 271 to 288 um, y = 75 to 100 um, the same place.
+
+The top-repair-1 tree step against the routed views and their written latency put 2,933 hold buffers; here
+the placed views have no clock-tree arcs and the latency was set by hand, so five times as many hold buffers
+crowd the link, with or without the fence. With the fence the tree step put 1,491 more of them and the
+overflow was 35 times as large, so the fence may add to the crowding at the link; how much it adds on the
+routed views is not known. These trials decided nothing in the flow; the top's global route on the routed
+views is where it is judged.
+
 What is left
 ------------
 

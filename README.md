@@ -34,11 +34,12 @@ miss that the three ECO rounds mend; the floorplan check finds no ring wire over
 buffer in the band. The flow now keeps every cell that is no ring cell out of the band at each legalization
 (record "Ring band fence"); the top has not been laid out again with it (below, Open).
 
-The build folder was empty at the start of the latest session, so the partition was rebuilt from synthesis
-by `make part-views FLOW_CORES=8` (part-rebuild-1, record "Partition layout of the repaired RTL"). Every
-stage it finished repeats part-repair-3 and its ECO rounds, pass for pass where the router ran; it had not
-reached its views when the session landed, and its sign-off was not run on the rebuild. The signed-off
-figures below are those of signoff-part-r6.
+The build folder was empty at the start of each of the latest two sessions, so the partition is rebuilt from
+synthesis by `make part-views FLOW_CORES=8` (record "Partition layout of the repaired RTL"). part-rebuild-1
+repeated part-repair-3 and its ECO through the fifth round and stopped in the sixth when its machine was
+shut down; part-rebuild-2 repeats it again (base route 30,144 to 0 violations in the same eight passes) and
+had finished ECO round 4 when the session landed. Neither wrote views or was signed off, so the top could not
+be laid out again; the signed-off figures below are those of signoff-part-r6.
 
 The table gives each target's figure for the current RTL where it has been measured (source in **bold**), and
 otherwise the figure of the last signed-off top of the earlier RTL, top-eco-t6-e (**SIGNOFF PASS**, 29
@@ -138,13 +139,19 @@ Open:
   route of the whole top, about 75 minutes a route), `make signoff` with SIGNOFF PASS at the top, the top's
   own checks (flat and scan timing, scan shift through the partitions, floorplan check, memory shapes of the
   final netlists) and its hand-off views. Until then the top of the current RTL is not signed off, and the
-  top's figures in the table are of the earlier RTL.
+  top's figures in the table are of the earlier RTL. From an empty build folder, the partition takes about
+  5 h to its views at 8 threads (part-rebuild-2 reached its fifth ECO round in 5 h) and the top about 6 h
+  from placement through its ECO rounds (top-repair-1 and the earlier rounds), with one detailed route at a
+  time (about 30 GB each).
 - The band's placement: the floorplan check of the routed top-repair-1 fails on one port buffer, `input612`
   (the input buffer of `reg_addr[12]`), which the detailed placement moved into the band's lowest row. The
   flow now fences the band at every legalization of the top from the detailed placement on
   (`band_fence.tcl`, record "Ring band fence"). On a scratch placement and tree step against the placed
   partition's views the floorplan check passes with `input612` below the band; the top's own layout with the
-  fence has not run, so the mend is not yet shown on a routed top.
+  fence has not run, so the mend is not yet shown on a routed top. The same scratch set-up to global route
+  (placed views, latency set by hand) congests in the spine beside `u_part3`'s link pins with and without
+  the fence, among some 15,000 hold buffers that the hand-set latency brings; with the fence the overflow was
+  354 against 10. Whether the fence adds to the crowding at the link on the routed views is not known.
 - Routed around the kept wires, the partition's fifth ECO round (22 cells, with the nets of 764 neighbours)
   rose from 6,623 to 7,432 violations in two passes and was stopped; every routed ECO round of the partition
   routes the whole partition from its guides, about 37 minutes at 14 threads. The ECO's path for a repair
@@ -190,7 +197,7 @@ ImageMagick (`convert`). Nothing else is fetched.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI run (27.1 minutes in a clean clone of `d178304` with an empty HOME, beside the partition's ECO route at 14 threads; four targets side by side): model check, both levels' benches, mutants, the lookup unit bench, the four-state reset simulation, the 6-lane workload (`make bench-lanes6`), the reset sweep with late synchronizers (`make bench-late`), the partition through placement, the top's synthesis, the size tables (`make size-report`), the memory-shape checks (and their failing case), `signoff run --early` on each level, and the floorplan and scan check |
+| `make test` | the CI run (27.4 minutes in a clean clone of `b993339` with an empty HOME, beside the partition's ECO at 14 threads and a scratch top at 4; four targets side by side): model check, both levels' benches, mutants, the lookup unit bench, the four-state reset simulation, the 6-lane workload (`make bench-lanes6`), the reset sweep with late synchronizers (`make bench-late`), the partition through placement, the top's synthesis, the size tables (`make size-report`), the memory-shape checks (and their failing case), `signoff run --early` on each level, and the floorplan and scan check |
 | `make part-place`, `make top-place` | one level through placement, each stage redone when its inputs' content changes |
 | `make part-final`, `make top-final` | one level to GDS (clock tree, global and detailed route, fill, final report, GDS) |
 | `make part-eco`, `make top-eco` | the ECO stage on a level's routed database, in the ORFS variant `eco`, which sign-off, the views and the top read. The partition's has six rounds: swaps; repair with a route of the whole partition from the kept guides; swaps; a second repair and route; swaps; nets cut by their slew on the extraction, a far clock leaf's buffer moved to its registers and hold repaired, with a route; and last swaps. The top's has three, each a repair session with the functional SDC read after the parasitics and a route of the whole top from the kept guides in a session of its own at 12 threads: the second first moves registers far from their clock leaf to a near leaf, and adds the scan-out repeaters and reads the top again with the partition's current abstract, restoring the routing layers and supply connections that the DEF round trip loses; the third first repairs hold on the paths from the partitions' outputs with an early derate on the partitions' arcs that makes the views read as flat timing does, then cuts nets by their slew on the extraction and repairs hold into the partitions with the views' missing margin. Each round has its own stamp and starts from a copy of the round before, so a stopped ECO resumes at its round |
